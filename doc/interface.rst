@@ -92,10 +92,14 @@ active slot and ``d = (reN_slot - A) mod 4``:
 0     the REG belongs to the active slot and is processed; once the
       slot's intake is closed (every CORESET complete, or closed by
       the next strobe) it is accepted and dropped
-1     the REG belongs to the next slot; it is held with ready low
-      until that slot starts
-2, 3  the REG belongs to an older slot; it is accepted and dropped
+1, 2  the REG belongs to a later slot; it is held with ready low
+      until a slot with its tag starts
+3     the REG belongs to an older slot; it is accepted and dropped
 ====  ==============================================================
+
+A tag two ahead is held rather than dropped because a replaced strobe skips
+a slot, and the replacing slot's REGs can then arrive while the slot before
+the skipped one is still active.
 
 Before the first slot after a core reset has started, every stream holds its
 first transfer with ready low.
@@ -126,10 +130,12 @@ overrun bit of ``IRQ_STATUS`` is set. The replaced slot is never screened and it
 REGs are dropped as older ones.
 
 A strobe that arrives while a slot is still taking REGs closes that slot's
-intake. The slot is scored on the CORESETs whose REGs all arrived on all four
-antennas, and ``STATUS.INCOMPLETE`` and the incomplete bit of ``IRQ_STATUS`` are
-set. A CORESET that is not complete on every antenna is not scored, and its bit
-is set in ``STATUS.CORESET_MISSING``.
+intake. REGs already accepted are still written. The slot is scored on the
+CORESETs whose REGs all arrived on all four antennas. A CORESET that is not
+complete on every antenna is not scored, and its bit is set in
+``STATUS.CORESET_MISSING``. ``STATUS.INCOMPLETE`` and the incomplete bit of
+``IRQ_STATUS`` are set when any bit of ``CORESET_MISSING`` is set, so a strobe
+that arrives just after a slot's last REG was accepted flags nothing.
 
 Candidate port
 ~~~~~~~~~~~~~~
