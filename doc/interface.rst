@@ -76,7 +76,10 @@ Port               Dir   Width  Description
 =================  ====  =====  ============================================================
 
 The streams are independent. ``reN_ready`` is registered. A transfer that was
-offered stays offered, unchanged, until it is accepted.
+offered stays offered, unchanged, until it is accepted. Within a slot the REGs
+may arrive in any order; the RE demapper usually sends them symbol by symbol
+with PRBs ascending. Each REG of a CORESET must arrive once per slot, because
+a CORESET is complete when its count of written REGs reaches ``N_REG``.
 
 A REG is written for every enabled CORESET of the active slot that contains it
 (symbol and PRB inside the CORESET), one CORESET per cycle, so a REG in two

@@ -1,0 +1,191 @@
+Design review
+=============
+
+Before design work began, the plan was reviewed by working concrete cases
+through it step by step: area and pin counts against the floorplan, latency
+and timing budgets across the boundaries, the clock and power plans, and the
+design's own hazards. Only faults that a case could show were kept. Rows R1 to
+R16 come from that review, and rows C1 to C4 from a later reading of the plan
+against the same cases. Every finding has a row, with its severity, the fix now
+in the plan or in *PDCCH pre-screener interface* (or the reason for none), and
+the test or run that covers it. A run that does not exist yet is marked as not
+run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Three CORESETs share symbols 0 to 2 (PRBs 0 to 95, 96 to 191 and 192 to
+       269). A pass that starts when a CORESET is complete holds the streams
+       for about 107 cycles, and the 810 REGs take 1,024 cycles, 126 per 100
+       REGs against the target of 100.
+     - serious
+     - A slot's passes start only after its last CORESET REG is written, so
+       the intake never waits for a pass. The pause before the next slot is
+       bounded in the plan, section Pass scheduling.
+     - Bench run ``workload`` (REG cycles per 100 REGs over three CORESETs
+       sharing symbols). Bench run ``slots`` (no-gap delivery, the next
+       slot's REGs waiting for the passes).
+   * - R2
+     - A six-REG bundle with every estimate 100 + 0j has a coherent energy of
+       360,000, but squaring each half of the read gave 180,000. The middle
+       bundle for L = 2 gave 20,000 instead of 40,000.
+     - serious
+     - The first half's partial bundle sums are held, and a bundle is squared
+       only once complete. The latency budget now reaches the scorer in cycle
+       9 of 11.
+     - Bench run ``combine`` (constant estimates on L = 6 and L = 2 CORESETs,
+       against the model). The gather latency figure of bench run
+       ``workload``.
+   * - R3
+     - The scorer column reached the north edge and the top routes east and
+       west only in its own regions. With the south strip gone in revision B,
+       ``slot_strobe`` had no path from the east edge to the controller.
+     - serious
+     - The spine runs along the whole north edge, above the scorer, and the
+       strobe pin sits on the east edge within it.
+     - Floorplan check script in CI (pin sides and regions). The top's
+       global-route congestion map, not run yet.
+   * - R4
+     - The locked cell limit of each level is twice its estimate, which reads
+       as a relaxed target.
+     - serious
+     - No change. The requirements call every count an estimate, the size is
+       brought to 116,000 through ``LIST_DEPTH``, and the locked figure only
+       stops a netlist that synthesis settings have inflated.
+     - Cell counts of every level in ``runs/`` at the first synthesis, not
+       run yet.
+   * - R5
+     - ``fakeram_256x64`` is 16.72 x 42 um with every pin on one long side.
+       Turned to face north, four need 168 um of the front end's 142 um edge,
+       and their M4 pins run across M4's direction.
+     - serious
+     - The SRAMs are never rotated. Two MY and R0 pairs stand along the north
+       edge, each facing a shared pin channel that holds the read-data
+       registers.
+     - Floorplan check script in CI (macro orientation).
+   * - R6
+     - The RE stream budget was named ``re?_*``. Sign-off's only wildcard is
+       ``*``, so the entry matched nothing and every stream port lacked a
+       budget.
+     - serious
+     - The limits name ``re0_*`` to ``re3_*``.
+     - ``signoff run --early`` on the top in CI.
+   * - R7
+     - CORESETs of 120, 3 and 12 CCEs. The third pass writes its statistics
+       into the bank that the first walk is still reading, and both sides are
+       single-port.
+     - serious
+     - A pass starts only while the scorer shows a free bank.
+     - Bench run ``banks`` (CORESETs of 120, 3 and 12 CCEs).
+   * - R8
+     - The decoder holds ``cand_ready`` low after five descriptors when the
+       next carrier's strobe arrives. Both carriers' candidates enter one list,
+       and the list is cleared. A strobe during a pass also switched that
+       pass to the new configuration.
+     - serious
+     - The strobe waits, pending, until the previous slot's last walk has
+       ended and its last descriptor has been accepted. A second strobe
+       replaces a pending one and flags an overrun with ``irq``. A slot whose
+       REGs stop short is closed by the next strobe and flagged incomplete.
+     - Bench run ``slots`` (candidate-port backpressure, strobe during a pass,
+       double strobe, short slot).
+   * - R9
+     - 5% of a 172 um die is 8.6 um, not a whole number of rows or tracks, so
+       revision B would shift rows and tracks under pins that must keep their
+       coordinates.
+     - minor
+     - The die is 172.8 um tall and the strip 8.64 um (32 rows, 180 M4 and
+       135 M6 tracks).
+     - Floorplan check script on revision B, not run yet.
+   * - R10
+     - A slot with only the seven common candidates, or with no CORESET, has
+       fewer candidates than ``LIST_DEPTH``, yet exactly ``LIST_DEPTH`` must be
+       forwarded.
+     - minor
+     - Ranks that no candidate filled are sent as empty descriptors.
+     - Bench run ``empty``.
+   * - R11
+     - ``power.macro_mw`` is added to the SRAM's Liberty power (about 2.8 mW
+       with the clock running), so a locked 3.0 would count about 5.8 mW.
+     - minor
+     - Taken out of the locked limits. Each partition's configuration sets
+       0.2 mW, derived in the plan, section Power and IR drop.
+     - IR runs of every level, not run yet.
+   * - R12
+     - The west-edge pin counts left out signals of the stream.
+     - minor
+     - Counted in full. With its slot tag a stream is 305 signals, 610 pins on
+       each west-column front end's west edge and 1,220 on the die's. They fit
+       on alternate M4 and M6 tracks.
+     - Floorplan check script in CI (pin sides).
+   * - R13
+     - The plan claimed that the three bundles of an L = 2 CCE all differ in
+       (row + column) mod 2, which two values cannot do. For R = 2 the bundle
+       that differs is not the middle one.
+     - minor
+     - The claim is now that they are never all equal, and the address
+       generator reads the odd bundle in the middle. The cases are worked in
+       the plan, section Front-end banks and the gather.
+     - The model's exhaustive bank-map check (``model/check_bank_map.py``).
+       The RTL assertion that no bank is read twice in a cycle.
+   * - R14
+     - The planned partition sizes gave 54.7% and 53.3% instead of 54% and
+       52%.
+     - minor
+     - 142 x 64 um and 48 x 132 um (54.0% and 52.1%), recomputed after the
+       trial synthesis.
+     - Floorplan check script in CI (utilization). Cell counts in ``runs/``
+       at the first synthesis, not run yet.
+   * - R15
+     - ``irq``, the test ports and every port in ``shift`` mode get delays in
+       the constraints but lie outside the locked interfaces, so sign-off
+       fails them for want of a budget.
+     - minor
+     - Each gets its own port entry in the project's sign-off configuration.
+     - ``signoff run --early`` on every level in CI.
+   * - R16
+     - Over the keep-out only M6 runs east and west, about 468 tracks, against
+       426 signals of one column's gather buses.
+     - minor
+     - Every north pin of the front end lies in its western 40 um, so all
+       four front ends meet the spine west of the keep-out and no gather bus
+       crosses it. Only the scorer's 281 signals and the strobe do.
+     - The top's global-route congestion map, not run yet.
+   * - C1
+     - REGs offered in the first cycles after a strobe were taken under the
+       previous slot's configuration, because the strobe needs a few cycles
+       to reach the front ends.
+     - serious
+     - Every RE stream carries a two-bit slot tag (``reN_slot``). The front
+       end processes only the active slot's tag, holds the next slot's REGs
+       with ``ready`` low and drops older ones.
+     - Bench run ``slots`` (no-gap delivery).
+   * - C2
+     - While a strobe was pending, the next slot's shadow writes changed the
+       configuration of the slot about to start.
+     - serious
+     - The shadow set is copied into a pending set when the strobe is
+       registered, and the active set is loaded from that copy.
+     - Bench run ``slots`` (shadow write while pending).
+   * - C3
+     - A REG lying in two overlapping CORESETs was stored for only one of
+       them.
+     - serious
+     - The front end writes an accepted REG once for every CORESET that holds
+       it, one per cycle, and holds ``ready`` low for the extra cycles.
+     - Bench run ``overlap``.
+   * - C4
+     - A slot closed early by the next strobe was scored on words that the
+       previous slot had left in the banks.
+     - serious
+     - Each front end counts the REGs written per CORESET. A pass runs only
+       for a CORESET complete on all four antennas, and the others are
+       reported in ``STATUS.CORESET_MISSING``.
+     - Bench run ``slots`` (short slot).
