@@ -168,8 +168,10 @@ Bits       Field
 45:41      rank, 0 for the best
 47:46      slot tag
 54:48      slot number ``n_s``
-62:55      zero
-63         empty: no candidate filled this rank; bits 40:0 are then zero
+62:55      data energy: ``floor(D / (L 2^10))``, with ``D`` the sum of ``dat``
+           over the candidate's CCEs; it never exceeds 255
+63         empty: no candidate filled this rank; bits 40:0 and 62:55 are
+           then zero
 =========  ===================================================================
 
 AXI4-Lite slave
@@ -352,8 +354,11 @@ For each antenna ``a`` and each bundle ``beta`` of CCE ``j``, let ``H`` be the s
 right arithmetically by 4 and saturated to the range -8192 to 8191. Then
 
 * ``coh = min(2^28 - 1, sum over a and beta of (S_I^2 + S_Q^2))``
-* ``res = min(2^18 - 1, sum of res over the CCE's 24 REG words)``
-* ``dat = min(2^18 - 1, sum of dat over the CCE's 24 REG words)``
+* ``res = min(2^18 - 1, floor(sum of res over the CCE's 24 REG words / 4))``
+* ``dat = min(2^18 - 1, floor(sum of dat over the CCE's 24 REG words / 4))``
+
+The division by 4 keeps both sums in range down to an SNR of about 0 dB at an
+RE level of 2^8 per component, so that ``q`` is not biased by saturation.
 
 and the 64-bit statistic is ``{dat, res, coh}`` (``coh`` in bits 27:0).
 

@@ -347,7 +347,7 @@ def cce_statistic(cs, j, memories):
             scaled_i = saturate(sum_i >> 4, BUNDLE_SUM_MIN, BUNDLE_SUM_MAX)
             scaled_q = saturate(sum_q >> 4, BUNDLE_SUM_MIN, BUNDLE_SUM_MAX)
             coh += scaled_i * scaled_i + scaled_q * scaled_q
-    return Statistic(min(COH_MAX, coh), min(SUM_MAX, res), min(SUM_MAX, dat))
+    return Statistic(min(COH_MAX, coh), min(SUM_MAX, res // 4), min(SUM_MAX, dat // 4))
 
 
 def noise_factor(cce_count, residual_sum):
@@ -361,6 +361,12 @@ def level_code(level):
 def node_metric(stats, level, k, q):
     energy = sum(stats[c].coh for c in range(k * level, k * level + level))
     return min(METRIC_MAX, (energy * q) >> (24 + level_code(level)))
+
+
+def node_data_energy(stats, level, k):
+    """Mean data-RE energy per CCE over 1024; at most 255 because each CCE's dat is below 2^18."""
+    energy = sum(stats[c].dat for c in range(k * level, k * level + level))
+    return energy >> (10 + level_code(level))
 
 
 # Hashing
@@ -396,6 +402,7 @@ class Candidate:
     k: int
     mask: int
     metric: int = 0
+    data_energy: int = 0
 
     @property
     def first_cce(self):
@@ -430,7 +437,7 @@ def descriptor(candidate, rank, slot_tag, slot_number):
     if candidate is None:
         return value | 1 << 63
     return (value | candidate.metric | candidate.first_cce << 24 | level_code(candidate.level) << 32
-            | candidate.coreset << 35 | candidate.mask << 37)
+            | candidate.coreset << 35 | candidate.mask << 37 | candidate.data_energy << 55)
 
 
 # Slot
@@ -535,7 +542,8 @@ def screen_slot(config, transfers, slot_tag, depth):
                 key = (result.index, level, k)
                 if key not in candidates:
                     candidates[key] = Candidate(result.index, level, k, 0,
-                                                node_metric(result.stats, level, k, result.q))
+                                                node_metric(result.stats, level, k, result.q),
+                                                node_data_energy(result.stats, level, k))
                 candidates[key].mask |= 1 << s
     offered = sorted(candidates.values(), key=lambda candidate: candidate.offer_key)
 

@@ -72,11 +72,12 @@ check("gather order L=2", model.gather_order(cs, 1), [[(3, 0), (3, 1), (5, 0)], 
 check("cce regs L=2", sorted(model.cce_regs(cs, 1)), [0, 1, 6, 7, 10, 11])
 
 # constant channel, L = 6: six REGs of est 100 + 0j per antenna give S = 600 >> 4 = 37 and
-# coh = 4 * 37^2 = 5476, where two half-bundles would give 4 * 2 * 18^2 = 2592.
+# coh = 4 * 37^2 = 5476, where two half-bundles would give 4 * 2 * 18^2 = 2592. The 24 words
+# give res 24 * 3 / 4 = 18 and dat 24 * 5 / 4 = 30.
 cs = model.Coreset(True, 0, 1, False, 6, 2, 0, 6, 0, 0, 0, 0)
 memory = {model.reg_location(cs, n): model.RegWord(100, 0, 3, 5).value for n in range(6)}
 stat = model.cce_statistic(cs, 0, [memory] * 4)
-check("cce statistic L=6", (stat.coh, stat.res, stat.dat), (5476, 72, 120))
+check("cce statistic L=6", (stat.coh, stat.res, stat.dat), (5476, 18, 30))
 # L = 2, R = 2: three bundles of 200 >> 4 = 12 per antenna give 4 * 3 * 144 = 1728.
 cs = model.Coreset(True, 0, 1, True, 2, 2, 0, 12, 1, 0, 0, 0)
 memory = {model.reg_location(cs, n): model.RegWord(100, 0, 0, 0).value for n in range(12)}
@@ -90,6 +91,11 @@ check("q", model.noise_factor(16, 13824), 4971026)
 check("q saturates", model.noise_factor(12, 0), 2**24 - 1)
 stats = [model.Statistic(5476, 0, 0)] * 4
 check("metric AL4", model.node_metric(stats, 4, 0, 4971026), 1622)
+# data energy of an AL 2 node: (3000 + 5000) / (2 * 1024) = 3.9, floored
+stats = [model.Statistic(0, 0, 3000), model.Statistic(0, 0, 5000)]
+check("data energy AL2", model.node_data_energy(stats, 2, 0), 3)
+stats = [model.Statistic(0, 0, 2**18 - 1)] * 16
+check("data energy ceiling", model.node_data_energy(stats, 16, 0), 255)
 
 # hashing: n_RNTI = 1, CORESET 1 (A = 39829), n_s = 1: Y_0 = 39829, Y_1 = 39829^2 mod 65537 = 26156;
 # L = 4, N_CCE = 48, M = 2: k = 26156 mod 12 = 8 and (26156 + 6) mod 12 = 2.

@@ -141,8 +141,8 @@ module pdcch_combiner
       dat_total <= {1'b0, dat_all} + {1'b0, dat_first};
     end
     if (tag_second[7]) begin
-      res_stat <= res_total[20:18] != 0 ? 18'h3ffff : res_total[17:0];
-      dat_stat <= dat_total[20:18] != 0 ? 18'h3ffff : dat_total[17:0];
+      res_stat <= res_total[20] ? 18'h3ffff : res_total[19:2];
+      dat_stat <= dat_total[20] ? 18'h3ffff : dat_total[19:2];
     end
   end
 
