@@ -11,8 +11,7 @@ of its two modes, ``flow/constraints/LEVEL_func.sdc`` and
 that all six share are in ``flow/constraints/common.tcl``. The SDCs are in ps
 and fF, as the ASAP7 libraries are.
 
-This page derives the numbers in those files. Where a figure rests on the
-typical-only SRAM view it is an estimate.
+Every figure here that rests on the typical-only SRAM view is an estimate.
 
 Clocks
 ------
@@ -25,8 +24,8 @@ Clock          Functional   Scan shift    Registers
 ``axi_clk``    2000 ps      10,000 ps     top only, the AXI4-Lite slave
 =============  ===========  ============  ====================================
 
-Each clock is created on the port of its name with the rising edge at 0, and they are
-timed together. A path between them is an ordinary synchronous path and gets
+Each clock is created on the port of its name with the rising edge at 0, and
+the two are timed together. A path between them is an ordinary synchronous path and gets
 one ``clk`` period for setup: a ``clk`` register launching at 1 ns is captured
 by ``axi_clk`` at 2 ns, and an ``axi_clk`` register launching at 0 is captured
 by ``clk`` at 1 ns. Hold is checked on the shared edge. The top's sign-off
@@ -103,13 +102,14 @@ AXI4-Lite           ``s_axi_*``                         ``axi_clk``  1000 ps  10
 interrupt           ``irq``                             ``clk``               500 ps
 scan chains 0-14    ``scan_in``, ``scan_out``           ``clk``      200 ps   200 ps
 scan chain 15       ``scan_in[15]``, ``scan_out[15]``   ``axi_clk``  200 ps   200 ps
-resets              ``rst_n``, ``axi_rst_n``            none         bounded  
+resets              ``rst_n``, ``axi_rst_n``            none         bounded
 ==================  ==================================  ===========  =======  =======
 
-``irq`` goes to the interrupt controller beside the block, which samples it on
-``clk``. It gets the candidate port's budget. The scan ports have a budget in
-the functional mode only so that every port is timed there. The resets have
-no budget and are bounded instead, as the section Exceptions shows.
+``irq`` is registered on ``clk`` (*PDCCH pre-screener interface*, section
+Interrupt and test), and we give it the candidate port's budget. The scan ports
+are idle in the functional mode and carry a small budget there only so that
+every port is timed. The resets have no budget and are bounded instead, as the
+section Exceptions shows.
 
 In the shift mode every port except the clocks and resets gets 2.0 ns each
 way on its own clock, a fifth of the shift period, which leaves the tester the
@@ -158,32 +158,57 @@ Feed-through
 
 Streams 1 and 3 reach their front ends through the feed-through of ``u_fe0``
 and ``u_fe2``. The budgets are set so that the die pin of ``re1_data`` to the
-ingress register of ``u_fe1`` meets the specification's 450 ps input delay:
+ingress register of ``u_fe1`` meets the specification's 450 ps input delay.
 
-==========================================  =======  ==================
-Segment                                     Budget   Timed in
-==========================================  =======  ==================
-outside the die                             450 ps   the specification
-port buffer and wire to ``u_fe0``           50 ps    top
-feed-through of ``u_fe0``, about 142 um     250 ps   ``u_fe0``
-channel to ``u_fe1``, at most 12 um         20 ps    top
-pin to ingress register of ``u_fe1``        200 ps   ``u_fe1``
-setup uncertainty                           30 ps
-total                                       1000 ps
-==========================================  =======  ==================
+Each level counts the buffer that drives a boundary net: the sender into its
+10 fF load, and the receiver as its driving cell, since an input delay is the
+arrival at the driver's input. At each boundary the two budgets therefore
+overlap by about one buffer, and we take 50 ps for it. The first floorplan
+makes the front end 219.8 um wide, so the feed-through is longer than a
+spine crossing.
 
-The front end's ``thru_in_*`` inputs therefore arrive at 450 + 50 = 500 ps, and
-its ``thru_out_*`` outputs must leave 20 + 200 = 220 ps for what follows. The
-feed-through has 1000 - 30 - 500 - 220 = 250 ps, which is about three times what
-142 um of buffered M4 needs. The ``re_*`` inputs arrive at 500 + 250 + 20 =
-770 ps in ``u_fe1``. The same budget serves ``u_fe0``, whose stream arrives at
-500 ps.
+=============================================  =======  ==================
+Segment of the flat path                       Budget   Timed in
+=============================================  =======  ==================
+outside the die, to the top's port buffer      450 ps   the specification
+die pin wire and the top's port buffer         50 ps    top
+feed-through of ``u_fe0`` to its output        220 ps   ``u_fe0``
+buffer's input
+output buffer, channel of at most 12 um, and   250 ps   ``u_fe1``
+ingress of ``u_fe1`` up to the register
+setup uncertainty                              30 ps
+total                                          1000 ps
+=============================================  =======  ==================
+
+The front end's ``thru_in_*`` inputs therefore arrive at 450 + 50 = 500 ps.
+The ``re_*`` inputs of ``u_fe1`` arrive at 500 + 220 = 720 ps, which leaves its
+ingress 250 ps. Seen from ``u_fe0``, the feed-through keeps 220 ps plus the
+50 ps of its output buffer, and its ``thru_out_*`` outputs leave
+250 - 50 = 200 ps for ``u_fe1``. The same budget serves ``u_fe0``, whose own
+stream arrives at 500 ps.
 
 The ready runs the other way over the same segments. ``re_ready`` of ``u_fe1``
-leaves its register with 200 ps inside the partition, so its output delay is
-1000 - 30 - 200 = 770 ps. It reaches ``thru_out_ready`` of ``u_fe0`` at
-200 + 20 = 220 ps, and ``thru_in_ready`` must leave 50 + 450 = 500 ps for the
-top and the die.
+has 250 ps from its clock to its pin, so its output delay is
+1000 - 30 - 250 = 720 ps. It reaches the buffer that drives
+``thru_out_ready`` of ``u_fe0`` at 250 - 50 = 200 ps, and ``thru_in_ready``
+must leave 50 + 450 = 500 ps for the top and the die.
+
+We timed the placed front end (after placement repair, with placement
+parasitics and ideal clocks, at the slow corner) against these budgets:
+
+=========================================  ===========  ===========  ========
+Path                                       Budget       Measured     Slack
+=========================================  ===========  ===========  ========
+``thru_in_data`` to ``thru_out_data``      270 ps       268 ps       2 ps
+``thru_out_ready`` to ``thru_in_ready``    270 ps       231 ps       39 ps
+``re_valid`` to the ingress registers      250 ps       206 ps       44 ps
+ingress registers to ``re_ready``          250 ps       161 ps       89 ps
+=========================================  ===========  ===========  ========
+
+The measured figures include the driving cell at the input (40 to 70 ps) and
+the capturing flop's setup. The feed-through is the tight one, because the
+flow had only repaired slew and capacitance on it. It needs timing repair at
+the later stages, and flat timing of the top is the final judge of the split.
 
 Scorer's candidate port
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -203,15 +228,15 @@ side's clock to output.
 ========================================================  ====  =======  =======
 Front end ports                                           Dir   func     shift
 ========================================================  ====  =======  =======
-``re_valid``, ``re_data``, ``re_symbol``, ``re_prb``,     in    770 ps   2.5 ns
+``re_valid``, ``re_data``, ``re_symbol``, ``re_prb``,     in    720 ps   2.5 ns
 ``re_slot``
-``re_ready``                                              out   770 ps   2.5 ns
+``re_ready``                                              out   720 ps   2.5 ns
 ``thru_in_valid``, ``thru_in_data``, ``thru_in_symbol``,  in    500 ps   2.5 ns
 ``thru_in_prb``, ``thru_in_slot``
 ``thru_in_ready``                                         out   500 ps   2.5 ns
-``thru_out_valid``, ``thru_out_data``,                    out   220 ps   2.5 ns
+``thru_out_valid``, ``thru_out_data``,                    out   200 ps   2.5 ns
 ``thru_out_symbol``, ``thru_out_prb``, ``thru_out_slot``
-``thru_out_ready``                                        in    220 ps   2.5 ns
+``thru_out_ready``                                        in    200 ps   2.5 ns
 ``rst_n``, ``slot_start``, ``slot_tag``,                  in    300 ps   2.5 ns
 ``intake_close``, ``cfg_*``, ``rd_enable``,
 ``rd_addr``, ``rd_lane``, ``scan_in``
