@@ -7,7 +7,7 @@ module pdcch_rank_list
   import pdcch_pkg::*;
 #(
   parameter int DEPTH = LIST_DEPTH,
-  parameter int PAYLOAD_BITS = 17
+  parameter int PAYLOAD_BITS = 25
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

@@ -43,13 +43,15 @@ module pdcch_scorer
   output logic                             cand_last
 );
 
-  localparam int PAYLOAD_BITS = 17;
+  localparam int PAYLOAD_BITS = 25;
+  localparam int BANK_BITS = COH_BITS + DAT_BITS;
 
   // Input registers
   logic                    stat_valid_q;
   logic [7:0]              stat_cce_q;
   logic [COH_BITS-1:0]     stat_coh_q;
   logic [RES_BITS-1:0]     stat_res_q;
+  logic [DAT_BITS-1:0]     stat_dat_q;
   logic                    stat_last_q;
   logic                    pass_start_q;
   logic [1:0]              pass_coreset_q;
@@ -84,6 +86,7 @@ module pdcch_scorer
       stat_cce_q <= stat_cce;
       stat_coh_q <= stat_data[COH_BITS-1:0];
       stat_res_q <= stat_data[COH_BITS +: RES_BITS];
+      stat_dat_q <= stat_data[COH_BITS + RES_BITS +: DAT_BITS];
       stat_last_q <= stat_last;
     end
     if (pass_start) begin
@@ -133,7 +136,7 @@ module pdcch_scorer
   logic                  walk_busy;
   logic                  walk_read;
   logic [7:0]            walk_addr;
-  logic [COH_BITS-1:0]   walk_coh;
+  logic [BANK_BITS-1:0]  walk_word;
   logic [1:0]            walk_coreset;
   logic [23:0]           walk_scale;
   logic [7:0]            walk_check;
@@ -233,11 +236,12 @@ module pdcch_scorer
 
   // Banks
   // Every macro input comes straight from a register. A bank is written by
-  // its pass and read by its walk, never both at once.
+  // its pass and read by its walk, never both at once. A word holds dat above
+  // coh, and res is not stored because only the noise scale needs it.
   logic [1:0]           sram_enable;
   logic [1:0]           sram_write;
   logic [1:0][7:0]      sram_addr;
-  logic [COH_BITS-1:0]  sram_wdata;
+  logic [BANK_BITS-1:0] sram_wdata;
   logic [1:0][63:0]     sram_rdata;
 
   always_ff @(posedge clk) begin
@@ -261,7 +265,7 @@ module pdcch_scorer
       end
     end
     if (stat_accept) begin
-      sram_wdata <= stat_coh_q;
+      sram_wdata <= {stat_dat_q, stat_coh_q};
     end
   end
 
@@ -270,7 +274,7 @@ module pdcch_scorer
     .enable (sram_enable[0]),
     .write  (sram_write[0]),
     .addr   (sram_addr[0]),
-    .wdata  ({{(64-COH_BITS){1'b0}}, sram_wdata}),
+    .wdata  ({{(64-BANK_BITS){1'b0}}, sram_wdata}),
     .rdata  (sram_rdata[0])
   );
 
@@ -279,7 +283,7 @@ module pdcch_scorer
     .enable (sram_enable[1]),
     .write  (sram_write[1]),
     .addr   (sram_addr[1]),
-    .wdata  ({{(64-COH_BITS){1'b0}}, sram_wdata}),
+    .wdata  ({{(64-BANK_BITS){1'b0}}, sram_wdata}),
     .rdata  (sram_rdata[1])
   );
 
@@ -309,13 +313,16 @@ module pdcch_scorer
   logic                     node_valid;
   logic [31:0]              node_energy;
   logic                     node_carry;
+  logic [11:0]              node_data;
+  logic                     node_data_carry;
   logic [2:0]               node_level;
   logic [7:0]               node_first;
   logic [NUM_SEARCH_SPACES-1:0] node_mask;
   logic                     metric_valid;
   logic [METRIC_BITS-1:0]   metric;
   logic [2:0]               metric_level;
-  logic [PAYLOAD_BITS-4:0]  metric_payload;
+  logic [7:0]               metric_data;
+  logic [PAYLOAD_BITS-12:0] metric_payload;
   logic                     metric_busy;
   logic                     list_busy;
 
@@ -329,45 +336,50 @@ module pdcch_scorer
     end
   end
 
-  assign walk_coh = sram_rdata[walk_bank][COH_BITS-1:0];
+  assign walk_word = sram_rdata[walk_bank][BANK_BITS-1:0];
 
   pdcch_scorer_walk u_walk (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (walk_start),
-    .cces        (cs_cces_q[8*bank_coreset[walk_bank] +: 8]),
-    .read_enable (walk_read),
-    .read_addr   (walk_addr),
-    .read_coh    (walk_coh),
-    .check_cce   (walk_check),
-    .hit         (walk_hit),
-    .node_valid  (node_valid),
-    .node_energy (node_energy),
-    .node_carry  (node_carry),
-    .node_level  (node_level),
-    .node_first  (node_first),
-    .node_mask   (node_mask),
-    .done        (walk_done),
-    .busy        (walk_busy)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .start           (walk_start),
+    .cces            (cs_cces_q[8*bank_coreset[walk_bank] +: 8]),
+    .read_enable     (walk_read),
+    .read_addr       (walk_addr),
+    .read_word       (walk_word),
+    .check_cce       (walk_check),
+    .hit             (walk_hit),
+    .node_valid      (node_valid),
+    .node_energy     (node_energy),
+    .node_carry      (node_carry),
+    .node_data       (node_data),
+    .node_data_carry (node_data_carry),
+    .node_level      (node_level),
+    .node_first      (node_first),
+    .node_mask       (node_mask),
+    .done            (walk_done),
+    .busy            (walk_busy)
   );
 
   // Metric and ranked list
   pdcch_scorer_metric #(
-    .PAYLOAD_BITS (PAYLOAD_BITS - 3)
+    .PAYLOAD_BITS (PAYLOAD_BITS - 11)
   ) u_metric (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scale          (walk_scale),
-    .node_valid     (node_valid),
-    .node_energy    (node_energy),
-    .node_carry     (node_carry),
-    .node_level     (node_level),
-    .node_payload   ({node_mask, walk_coreset, node_first}),
-    .metric_valid   (metric_valid),
-    .metric         (metric),
-    .metric_level   (metric_level),
-    .metric_payload (metric_payload),
-    .busy           (metric_busy)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scale           (walk_scale),
+    .node_valid      (node_valid),
+    .node_energy     (node_energy),
+    .node_carry      (node_carry),
+    .node_data       (node_data),
+    .node_data_carry (node_data_carry),
+    .node_level      (node_level),
+    .node_payload    ({node_mask, walk_coreset, node_first}),
+    .metric_valid    (metric_valid),
+    .metric          (metric),
+    .metric_level    (metric_level),
+    .metric_data     (metric_data),
+    .metric_payload  (metric_payload),
+    .busy            (metric_busy)
   );
 
   logic                     rank_valid;
@@ -384,7 +396,7 @@ module pdcch_scorer
     .clear         (slot_start_q),
     .offer_valid   (metric_valid),
     .offer_metric  (metric),
-    .offer_payload ({metric_payload[13:8], metric_level, metric_payload[7:0]}),
+    .offer_payload ({metric_data, metric_payload[13:8], metric_level, metric_payload[7:0]}),
     .busy          (list_busy),
     .read_rank     (out_rank),
     .read_valid    (rank_valid),
@@ -405,11 +417,11 @@ module pdcch_scorer
   assign out_accept = cand_valid && cand_ready;
 
   assign out_desc[23:0] = rank_valid ? rank_metric : '0;
-  assign out_desc[40:24] = rank_valid ? rank_payload : '0;
+  assign out_desc[40:24] = rank_valid ? rank_payload[16:0] : '0;
   assign out_desc[45:41] = out_rank;
   assign out_desc[47:46] = slot_tag_q;
   assign out_desc[54:48] = slot_number_q;
-  assign out_desc[62:55] = '0;
+  assign out_desc[62:55] = rank_valid ? rank_payload[24:17] : '0;
   assign out_desc[63] = !rank_valid;
 
   always_ff @(posedge clk) begin

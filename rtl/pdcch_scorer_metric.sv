@@ -2,6 +2,7 @@
 // The twelve byte products of E and q are registered, then reduced by a
 // carry-save tree to a sum and a carry word, and the final addition is split
 // at bits 24 and 40 over three stages so that no carry chain passes 24 bits.
+// The node's data energy finishes alongside in the first stage.
 module pdcch_scorer_metric
   import pdcch_pkg::*;
 #(
@@ -14,12 +15,15 @@ module pdcch_scorer_metric
   input  logic                     node_valid,
   input  logic [31:0]              node_energy,
   input  logic                     node_carry,
+  input  logic [11:0]              node_data,
+  input  logic                     node_data_carry,
   input  logic [2:0]               node_level,
   input  logic [PAYLOAD_BITS-1:0]  node_payload,
 
   output logic                     metric_valid,
   output logic [METRIC_BITS-1:0]   metric,
   output logic [2:0]               metric_level,
+  output logic [7:0]               metric_data,
   output logic [PAYLOAD_BITS-1:0]  metric_payload,
   output logic                     busy
 );
@@ -31,6 +35,7 @@ module pdcch_scorer_metric
 
   logic [STAGES-1:0]                     stage_valid;
   logic [STAGES-1:0][2:0]                stage_level;
+  logic [STAGES-1:0][7:0]                stage_data;
   logic [STAGES-1:0][PAYLOAD_BITS-1:0]   stage_payload;
 
   logic [3:0][2:0][15:0]  byte_product;
@@ -53,6 +58,8 @@ module pdcch_scorer_metric
 
   logic [31:0]  shifted;
   logic         saturated;
+  logic [11:0]  data_sum;
+  logic [7:0]   data_energy;
 
   function automatic logic [111:0] compress(input wide_t a, input wide_t b, input wide_t c);
     wide_t sum;
@@ -61,6 +68,21 @@ module pdcch_scorer_metric
     carry = ((a & b) | (a & c) | (b & c)) << 1;
     compress = {carry, sum};
   endfunction
+
+  // Data energy
+  // The walk's high half of the dat sum is already floor(D / 2^10) but for
+  // its last carry, and dividing by L leaves at most 8 bits.
+  assign data_sum = node_data + {11'd0, node_data_carry};
+
+  always_comb begin
+    case (node_level)
+      3'd1: data_energy = data_sum[8:1];
+      3'd2: data_energy = data_sum[9:2];
+      3'd3: data_energy = data_sum[10:3];
+      3'd4: data_energy = data_sum[11:4];
+      default: data_energy = data_sum[7:0];
+    endcase
+  end
 
   // Valid and side band
   always_ff @(posedge clk) begin
@@ -74,11 +96,13 @@ module pdcch_scorer_metric
   always_ff @(posedge clk) begin
     if (node_valid) begin
       stage_level[0] <= node_level;
+      stage_data[0] <= data_energy;
       stage_payload[0] <= node_payload;
     end
     for (int stage = 1; stage < STAGES; stage++) begin
       if (stage_valid[stage-1]) begin
         stage_level[stage] <= stage_level[stage-1];
+        stage_data[stage] <= stage_data[stage-1];
         stage_payload[stage] <= stage_payload[stage-1];
       end
     end
@@ -179,6 +203,7 @@ module pdcch_scorer_metric
   assign metric = saturated ? {METRIC_BITS{1'b1}} : shifted[METRIC_BITS-1:0];
   assign metric_valid = stage_valid[STAGES-1];
   assign metric_level = stage_level[STAGES-1];
+  assign metric_data = stage_data[STAGES-1];
   assign metric_payload = stage_payload[STAGES-1];
   assign busy = |stage_valid;
 

@@ -1,6 +1,7 @@
 // CCE-tree walk of one bank.
 // The stored CCEs are read in order, one a cycle, into a four-word buffer, and
-// each CCE taken from it adds into one running node sum per aggregation level.
+// each CCE taken from it adds its coh and dat into running node sums, one pair
+// per aggregation level.
 // The hashed nodes that end at that CCE are then sent to the metric stage one
 // a cycle, lowest level first, and the walk stalls while a CCE has more than one.
 module pdcch_scorer_walk
@@ -14,7 +15,7 @@ module pdcch_scorer_walk
 
   output logic                               read_enable,
   output logic [7:0]                         read_addr,
-  input  logic [COH_BITS-1:0]                read_coh,
+  input  logic [COH_BITS+DAT_BITS-1:0]       read_word,
 
   output logic [7:0]                         check_cce,
   input  logic [4:0][NUM_SEARCH_SPACES-1:0]  hit,
@@ -22,6 +23,8 @@ module pdcch_scorer_walk
   output logic                               node_valid,
   output logic [31:0]                        node_energy,
   output logic                               node_carry,
+  output logic [11:0]                        node_data,
+  output logic                               node_data_carry,
   output logic [2:0]                         node_level,
   output logic [7:0]                         node_first,
   output logic [NUM_SEARCH_SPACES-1:0]       node_mask,
@@ -31,6 +34,8 @@ module pdcch_scorer_walk
 );
 
   localparam int LEVELS = 5;
+  localparam int BANK_BITS = COH_BITS + DAT_BITS;
+  localparam int DATA_LOW_BITS = 10;
 
   logic        active;
   logic [7:0]  count;
@@ -39,17 +44,21 @@ module pdcch_scorer_walk
 
   logic                      read_pending;
   logic                      read_landing;
-  logic [3:0][COH_BITS-1:0]  buffer;
-  logic [3:0][COH_BITS-1:0]  buffer_next;
+  logic [3:0][BANK_BITS-1:0] buffer;
+  logic [3:0][BANK_BITS-1:0] buffer_next;
   logic [2:0]                stored;
   logic [2:0]                committed;
   logic                      advance;
   logic                      take;
   logic [COH_BITS-1:0]       coh;
+  logic [DAT_BITS-1:0]       dat;
 
   logic [LEVELS-1:0][15:0]  sum_low;
   logic [LEVELS-1:0][15:0]  sum_high;
   logic [LEVELS-1:0]        sum_carry;
+  logic [LEVELS-1:0][DATA_LOW_BITS-1:0]  data_low;
+  logic [LEVELS-1:0][11:0]  data_high;
+  logic [LEVELS-1:0]        data_carry;
   logic [7:0]             node_cce;
   logic [LEVELS-1:0][NUM_SEARCH_SPACES-1:0]  pending_mask;
   logic [LEVELS-1:0]      pending;
@@ -103,7 +112,7 @@ module pdcch_scorer_walk
       buffer_next = {buffer[3], buffer[3:1]};
     end
     if (read_landing) begin
-      buffer_next[2'(stored - {2'b0, take})] = read_coh;
+      buffer_next[2'(stored - {2'b0, take})] = read_word;
     end
   end
 
@@ -113,7 +122,8 @@ module pdcch_scorer_walk
     end
   end
 
-  assign coh = buffer[0];
+  assign coh = buffer[0][COH_BITS-1:0];
+  assign dat = buffer[0][BANK_BITS-1:COH_BITS];
   assign take = advance && stored != 3'd0;
 
   // Node sums
@@ -127,7 +137,9 @@ module pdcch_scorer_walk
 
   // Each node sum is kept as a low half, a high half and the carry out of the
   // low half that the high half has not taken yet. That holds every carry
-  // chain to 16 bits, and the metric stage adds the last carry.
+  // chain to 16 bits for coh and to 12 bits for dat, and the metric stage adds
+  // the last carry. The dat sum is split at bit 10, the lowest bit the data
+  // energy keeps, so its low half never leaves the walk.
   always_ff @(posedge clk) begin
     if (take) begin
       node_cce <= taken;
@@ -136,9 +148,12 @@ module pdcch_scorer_walk
 
   for (genvar level = 0; level < LEVELS; level++) begin : g_sum
     localparam int HIGH_BITS = COH_BITS - 16 + level;
-    logic                  first;
-    logic [16:0]           low_next;
-    logic [HIGH_BITS-1:0]  high;
+    localparam int DATA_HIGH_BITS = DAT_BITS - DATA_LOW_BITS + level;
+    logic                       first;
+    logic [16:0]                low_next;
+    logic [HIGH_BITS-1:0]       high;
+    logic [DATA_LOW_BITS:0]     data_low_next;
+    logic [DATA_HIGH_BITS-1:0]  data_high_sum;
 
     if (level == 0) begin : g_single
       assign first = 1'b1;
@@ -161,6 +176,22 @@ module pdcch_scorer_walk
     end
 
     assign sum_high[level] = 16'(high);
+
+    assign data_low_next = {1'b0, first ? DATA_LOW_BITS'(0) : data_low[level]} + {1'b0, dat[DATA_LOW_BITS-1:0]};
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        data_low[level] <= data_low_next[DATA_LOW_BITS-1:0];
+        data_carry[level] <= data_low_next[DATA_LOW_BITS];
+        if (first) begin
+          data_high_sum <= DATA_HIGH_BITS'(dat[DAT_BITS-1:DATA_LOW_BITS]);
+        end else begin
+          data_high_sum <= data_high_sum + DATA_HIGH_BITS'(dat[DAT_BITS-1:DATA_LOW_BITS]) + DATA_HIGH_BITS'(data_carry[level]);
+        end
+      end
+    end
+
+    assign data_high[level] = 12'(data_high_sum);
   end
 
   // Hashed nodes ending here
@@ -209,6 +240,8 @@ module pdcch_scorer_walk
     if (|pending) begin
       node_energy <= '0;
       node_carry <= 1'b0;
+      node_data <= '0;
+      node_data_carry <= 1'b0;
       node_level <= '0;
       node_first <= node_cce;
       node_mask <= '0;
@@ -216,6 +249,8 @@ module pdcch_scorer_walk
         if (select[level]) begin
           node_energy <= {sum_high[level], sum_low[level]};
           node_carry <= sum_carry[level];
+          node_data <= data_high[level];
+          node_data_carry <= data_carry[level];
           node_level <= 3'(level);
           node_first <= node_cce & ~8'((1 << level) - 1);
           node_mask <= pending_mask[level];
