@@ -278,18 +278,36 @@ module pdcch_addr_gen
 
   // Address register, broadcast to the front ends. The first half of a CCE
   // goes out in the cycle after stage 3 loads, the second half one later.
+  // The bank decode uses constant indices only, because a loop of
+  // non-blocking writes to a variable part-select keeps just the last write
+  // in Yosys.
+  logic [NUM_BANKS-1:0]   enable_next;
+  logic [NUM_BANKS*8-1:0] addr_next;
+  logic [NUM_LANES*2-1:0] lane_next;
+
+  always_comb begin
+    enable_next = '0;
+    addr_next = rd_addr;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int t = 0; t < NUM_LANES; t++) begin
+        if (bank3[3*phase+t] == 2'(b)) begin
+          enable_next[b] = 1'b1;
+          addr_next[8*b +: 8] = word3[3*phase+t];
+        end
+      end
+    end
+    for (int t = 0; t < NUM_LANES; t++) begin
+      lane_next[2*t +: 2] = bank3[3*phase+t];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_enable <= '0;
       addr_valid <= 1'b0;
     end else begin
       addr_valid <= valid3 && running;
-      rd_enable <= '0;
-      if (valid3 && running) begin
-        for (int t = 0; t < NUM_LANES; t++) begin
-          rd_enable[bank3[3*phase+t]] <= 1'b1;
-        end
-      end
+      rd_enable <= valid3 && running ? enable_next : '0;
     end
   end
 
@@ -298,10 +316,8 @@ module pdcch_addr_gen
       addr_half <= phase;
       addr_first <= first3;
       addr_last <= last3;
-      for (int t = 0; t < NUM_LANES; t++) begin
-        rd_lane[2*t +: 2] <= bank3[3*phase+t];
-        rd_addr[8*bank3[3*phase+t] +: 8] <= word3[3*phase+t];
-      end
+      rd_lane <= lane_next;
+      rd_addr <= addr_next;
     end
   end
 
