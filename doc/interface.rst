@@ -10,7 +10,7 @@ In each slot the block takes the resource element groups (REGs) of up to three
 CORESETs from four receive antennas, estimates the channel on the DMRS of every
 REG, combines the estimates per CCE over REG bundles and antennas, scores every
 hashed PDCCH candidate and forwards the best ``LIST_DEPTH`` candidates to the
-polar decoder. ``LIST_DEPTH`` is 16.
+polar decoder. ``LIST_DEPTH`` is 8.
 
 Clocks and resets
 -----------------

@@ -81,11 +81,15 @@ The units of each level, in the order of the data flow:
   CCE-tree walk for aggregation levels 1 to 16, search-space hashing,
   likelihood metric, ranked list and candidate port.
 
-The ranked list holds ``LIST_DEPTH`` entries, a package parameter. We plan 16,
-and the requirements accept 8 to 24. Every entry carries its own register,
+The ranked list holds ``LIST_DEPTH`` entries, a package parameter. We planned
+16, and the requirements accept 8 to 24. Every entry carries its own register,
 comparator and shift multiplexer, so the depth is the parameter that moves the
-size most. It is set after the first synthesis to bring the design
-nearest 116,000 placed cells. Every slot forwards exactly ``LIST_DEPTH``
+size most. It is set after the first synthesis to bring the design nearest
+116,000 placed cells. The first synthesis came out well above that at every
+depth (about 33,000 cells per front end, 20,000 for the scorer and 30,000 for
+the top's own logic, see the run record *First synthesis of every level*), so
+``LIST_DEPTH`` is 8, the smallest accepted depth, and the remaining excess is
+recorded there with its cause. Every slot forwards exactly ``LIST_DEPTH``
 descriptors.
 
 Clocks, resets and modes
@@ -350,7 +354,7 @@ first walk and adds nothing. The bound is then
 
 ``3 x 170 + 3 (12 + 26 + 8) + 160 + 18 + 12 = 838 cycles``
 
-with ``LIST_DEPTH = 16``, or 0.84 us. Each further entry of the list adds one
+with ``LIST_DEPTH = 16``, or 0.84 us (830 cycles at the chosen depth of 8). Each further entry of the list adds one
 cycle. In practice each walk runs behind the next pass, and the pause is
 shorter. For a short slot the hashing can outlast the intake and delay the
 first walk, which the last term counts.

@@ -1,7 +1,7 @@
 package pdcch_pkg;
 
   // Sizes
-  localparam int LIST_DEPTH = 16;
+  localparam int LIST_DEPTH = 8;
   localparam int NUM_ANTENNAS = 4;
   localparam int NUM_CORESETS = 3;
   localparam int NUM_SEARCH_SPACES = 4;
