@@ -174,7 +174,24 @@ def case_banks():
     antennas = random_antennas(rng, noise=(30, 30, 30, 30), gains=(1.2, 0.9, 1.0, 0.7))
     strong = [(1, 4, 1, 350), (1, 16, 0, 180), (2, 2, 0, 300), (3, 1, 3, 260)]
     transfers, nodes = noisy_slot(rng, config, antennas, strong)
-    return [Slot(config, transfers, strong=nodes)]
+    slots = [Slot(config, transfers, strong=nodes)]
+
+    # Three interleaved CORESETs with different C overlap in pairs and in threes, so the REGs of the
+    # L = 2 ones are written between REGs of the others in a pattern that changes along each symbol.
+    config = slot_config(20, {
+        0: coreset(0, 2, 0, 72, bundle=2, rows=6, shift=5, nid=5101, base=0),
+        1: coreset(0, 3, 30, 84, bundle=3, rows=6, shift=11, nid=5102, dmrs_rb=24, base=40),
+        2: coreset(0, 2, 54, 42, bundle=2, rows=6, shift=3, nid=5103, dmrs_rb=30, base=110),
+    }, {
+        0: common(0, (0, 0, 2, 1, 1)),
+        1: ue(1, 0x7B01, (6, 4, 2, 2, 1)),
+        2: ue(2, 0x7B02, (6, 4, 2, 1, 0)),
+        3: ue(0, 0x7B03, (6, 4, 2, 0, 0)),
+    })
+    strong = [(3, 2, 0, 320), (1, 4, 1, 300), (2, 2, 3, 340), (2, 1, 5, 260)]
+    transfers, nodes = noisy_slot(rng, config, antennas, strong)
+    slots.append(Slot(config, transfers, strong=nodes))
+    return slots
 
 
 def case_slots():
@@ -260,6 +277,23 @@ def case_empty():
     config = slot_config(4, {}, {})
     transfers, _ = noisy_slot(rng, config, antennas, [], extra=[(0, prb) for prb in range(12)])
     slots.append(Slot(config, transfers))
+
+    # M_L = 8 at every level, so nodes of all five levels are candidates at once and up to five end
+    # on one CCE (CCE 15 of both CORESETs, and 31), which backs up the walk's candidate queue. A flat
+    # channel under the two wide PDCCHs keeps nodes of every level and of both CORESETs in the list.
+    config = slot_config(6, {
+        0: coreset(0, 2, 0, 48, nid=44, base=0),
+        1: coreset(0, 2, 48, 96, bundle=2, rows=2, shift=21, nid=45, base=24),
+    }, {
+        0: common(0, (8, 8, 8, 8, 8)),
+        1: ue(0, 0x6E01, (8, 8, 8, 8, 8)),
+        2: ue(1, 0x6E01, (8, 8, 8, 8, 8)),
+        3: common(1, (8, 8, 8, 8, 8)),
+    })
+    flat = random_antennas(rng, noise=(30, 30, 30, 30), delays_ns=(0,), powers=(1.0,))
+    strong = [(0, 8, 4, 250), (2, 16, 2, 426)]
+    transfers, nodes = noisy_slot(rng, config, flat, strong)
+    slots.append(Slot(config, transfers, strong=nodes))
     return slots
 
 

@@ -28,10 +28,10 @@ obj_dir/Vpdcch_tb +test=workload +period_ns=1
 |---|---|---|
 | `+test=workload` | The workload case twice, REGs back to back on all antennas and `cand_ready` high, the second strobe sent during the first slot's passes. `PERF_LATENCY`, `PERF_PASS_CYCLES` and `PERF_PASS_CCES` are sampled over AXI4-Lite through the slot. Prints `FIGURE re_cycles_per_100_reg` (limit 100), `FIGURE gather_latency_cycles` (limit 11) and `FIGURE gather_cycles_per_100_cce` (limit 200). Its activity is the one for power. | R1, R2 |
 | `+test=combine` | The combine case in order, then again with REG gaps, backpressure and the second strobe during the first slot's passes. | R2 |
-| `+test=banks` | The banks case (120, 3 and 12 CCEs), the same two ways. | R7 |
+| `+test=banks` | The banks case (120, 3 and 12 CCEs), the same two ways. Its second slot has three interleaved CORESETs with different C overlapping in pairs and in threes, so that the REGs of its L = 2 CORESETs are written between those of the others. | R7 |
 | `+test=slots +seed=1` | The slots case twice over with REG gaps and backpressure. Every strobe is sent 32 cycles after the previous slot's last REG, during its passes, and the next configuration is written while it is pending. It includes the short slot, the double strobe and the slot without delivery gap, whose REGs are offered from the cycle after its strobe. | R1, R8, C1, C2, C4 |
 | `+test=slots +seed=2` | As above, with REGs back to back and each strobe sent in the cycle after the previous slot's last REG was accepted, which must flag nothing. | R1, R8, C1, C2, C4 |
-| `+test=empty` | Seven candidates and then a slot with no enabled CORESET, both ways. | R10 |
+| `+test=empty` | Seven candidates, a slot with no enabled CORESET, and a slot in which candidates of every level end on the same CCEs, so that the walk stalls repeatedly, all both ways. | R10 |
 | `+test=overlap` | Two overlapping CORESETs with different `N_ID` and a third one, both ways. | C3 |
 | `+test=axi` | `ID`, `PARAMS` and reset values, field masks of every RW register, byte strobes, address bits 1:0, writes to read-only and unmapped addresses, address and data offered apart, a read and a write of one register in one cycle (the read must return the new value), W1C, every `IRQ_ENABLE` value against `irq`, and a double strobe whose skipped slot has no REGs, so that the replacing slot's REGs arrive two tags ahead of the active slot and must be held. One more slot follows. | register map |
 | `+test=reset_core` | A core reset alone during REG intake, during a pass and while descriptors are held back, with AXI transfers in flight. An access in the first `axi_clk` cycle after it, every register at its reset value, then a slot. | resets |
