@@ -51,3 +51,13 @@ These choices are the bench's own where the specification leaves room.
 - A read and a write offered in the same `axi_clk` cycle are taken to reach the register file in the same `clk` cycle.
 - A write cut by a core reset may answer `OKAY` or `SLVERR`, since the reset clears the register either way. A cut read must return 0 with `SLVERR` or the old value with `OKAY`.
 - The pass counters are sampled as (`PERF_PASS_CCES`, `PERF_PASS_CYCLES`, `PERF_LATENCY`, `PERF_PASS_CCES`), and a sample counts only when both CCE readings agree.
+
+## Mutants
+
+`signoff run signoff/pdcch.toml --only mutants` passes both bars. Three mutants of the drawn 50 survive (run of 20:05 on the commit that added the banks and empty slots):
+
+| Mutant | Why it survives | What would catch it |
+|---|---|---|
+| `pdcch_fe_index.sv:160`, in `u_fe3` only: the 3C comparison reads the CORESET index of the REG four issues later | only REGs whose `b'` lies between the two CORESETs' 3C and that follow another interleaved CORESET within four issues go to a wrong bank, and on one antenna this did not move a listed metric | open: a slot with an L = 2, R = 6 CORESET whose listed candidates cover the REGs at such transitions on every antenna |
+| `pdcch_addr_gen.sv:113`: the phase starts at 1 instead of 0 | the valid stages advance only on the second phase, so the whole pass starts one cycle earlier with the same order; no port sees a different value, only a different cycle | none without a cycle-exact reference for the pass start; listed |
+| `pdcch_fe.sv:147`, in `u_fe0`: the CORESET base is loaded every cycle instead of at slot start | the top changes the front ends' configuration only while their intake is closed, so the base never differs while it is used | none at the top level, since the partition interface keeps the inputs stable for the whole slot; listed |
