@@ -1,0 +1,41 @@
+# Settings shared by every level
+
+export PLATFORM = asap7
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# Libraries and cells
+export MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+export MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export DONT_USE_PATTERNS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Floorplan
+export SITE = asap7sc7p5t
+export MACRO_HALO = 1.08
+
+# Taps
+export TAP_DISTANCE = 25
+
+# Placement and repair
+export PLACE_DENSITY = 0.62
+export SETUP_SLACK_MARGIN = 0
+export MIN_ROUTING_LAYER = M2
+export MIN_CLOCK_ROUTING_LAYER = M4
+export CELL_PAD = 1
+export DETAIL_MAX_DISPLACEMENT = 500 100
+
+# Constraints
+# The flow leaves scan_en free, so the shift paths are timed and repaired
+# alongside the functional ones.
+export SDC_FREE_SCAN_ENABLE = 1

@@ -1,0 +1,47 @@
+# Top level, with the partitions as macros from their abstracts
+
+export DESIGN_NAME = pdcch
+export DESIGN_NICKNAME = pdcch
+include $(FLOW_DIR)/common.mk
+
+# Partitions
+PARTITIONS := pdcch_fe pdcch_scorer
+export SYNTH_BLACKBOXES = $(PARTITIONS)
+export MACRO_LEFS += $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/$(block).lef)
+export MACRO_LIBS_SLOW = $(MACRO_LIBS) $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/$(block)_slow.lib)
+export MACRO_LIBS_FAST = $(MACRO_LIBS) $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/$(block)_fast.lib)
+FLOORPLAN_INPUTS = $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/$(block).lef)
+
+# Floorplan
+# The die is 172.8 um high, so that the southern strip of 5% (8.64 um) is a
+# whole number of rows and of M4 and M6 tracks. The width follows the
+# partitions and the channels between them.
+export DIE_HEIGHT = 172.8
+export SOUTH_STRIP = 8.64
+export EDGE_GAP = 2.016
+export COLUMN_CHANNEL = 5.184
+export ROW_CHANNEL = 2.016
+export KEEPOUT_SIZE = 30
+export KEEPOUT_CENTRE = 0.6
+export CORE_MARGIN = 0
+
+# Pins and layers
+export PIN_ORDER = $(FLOW_DIR)/pdcch/pins.txt
+export MAX_ROUTING_LAYER = M7
+export PDN_TOP_LAYER = M9
+
+# Flip-chip bumps on M9
+# VDD and VSS bumps in alternate columns 25 um apart, so each rail has a bump
+# every 50 um along a row. Rows are centred on revision B's outline, so no pad
+# reaches into the southern strip. The grid's M9 straps run under every column.
+export BUMP_PITCH = 50.0
+export BUMP_SIZE = 16.0
+export BUMP_VDD_X = 17.84
+export BUMP_VSS_X = 42.84
+export BUMP_COLUMNS = 11
+export BUMP_ROWS = 40.72 90.72 140.72
+
+# Placement
+# Cells that global placement leaves in the narrow channels between
+# partitions find their nearest rows only some rows away.
+export DETAIL_MAX_DISPLACEMENT = 1500 700

@@ -1,0 +1,75 @@
+# Partitions, the southern strip and the keep-out
+set db [ord::get_db]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set fe_width [expr {double([[$db findMaster pdcch_fe] getWidth]) / $dbu}]
+set fe_height [expr {double([[$db findMaster pdcch_fe] getHeight]) / $dbu}]
+set scorer_width [expr {double([[$db findMaster pdcch_scorer] getWidth]) / $dbu}]
+
+# Partition origins
+# x is kept on 0.144 um and y on 0.192 um, so that every pin of a partition
+# (M3 and M5 in x, M4 and M6 in y) lands on the top's own tracks.
+proc on_track {value pitch direction} {
+  expr {$direction eq "up" ? ceil($value / $pitch - 1e-9) * $pitch : floor($value / $pitch + 1e-9) * $pitch}
+}
+set strip $::env(SOUTH_STRIP)
+set west_x [on_track $::env(EDGE_GAP) 0.144 up]
+set east_x [on_track [expr {$west_x + $fe_width + $::env(COLUMN_CHANNEL)}] 0.144 up]
+set lower_y [on_track $strip 0.192 up]
+set upper_y [on_track [expr {$lower_y + $fe_height + $::env(ROW_CHANNEL)}] 0.192 up]
+set scorer_x [on_track [expr {$die_width - $::env(EDGE_GAP) - $scorer_width}] 0.144 down]
+
+foreach {name x y} [list u_fe0 $west_x $upper_y u_fe1 $east_x $upper_y \
+                      u_fe2 $west_x $lower_y u_fe3 $east_x $lower_y \
+                      u_scorer $scorer_x $lower_y] {
+  place_macro -macro_name $name -location [list $x $y] -orientation R0
+}
+
+# Southern strip
+# Revision B cedes it, so it holds no cell in revision A either.
+set strip_blockage [odb::dbBlockage_create $block 0 0 [$die xMax] [expr {round($strip * $dbu)}]]
+
+# Keep-out
+# No cells, and no signals below M5, over 30 x 30 um of the north edge.
+set size $::env(KEEPOUT_SIZE)
+set centre [expr {$::env(KEEPOUT_CENTRE) * $die_width}]
+set keepout [lmap value [list [expr {$centre - $size / 2}] [expr {$die_height - $size}] \
+                           [expr {$centre + $size / 2}] $die_height] {expr {round($value * $dbu)}}]
+odb::dbBlockage_create $block {*}$keepout
+foreach layer_name {M1 M2 M3 M4} {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$keepout
+}
+
+# Rows
+# Rows in the strip go, and rows across the keep-out are split at its edges,
+# so that no tap or rail lands where the rails cannot reach.
+set strip_top [expr {round($strip * $dbu)}]
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $strip_top} {
+    odb::dbRow_destroy $row
+    continue
+  }
+  if {[$box yMax] <= $keepout_y0 || [$box yMin] >= $keepout_y1} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($keepout_x0 - $x0) / $site_width}]
+  set east_start [expr {$x0 + int(ceil(double($keepout_x1 - $x0) / $site_width)) * $site_width}]
+  set east_sites [expr {($x1 - $east_start) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $site_width
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $site_width
+  }
+}

@@ -1,0 +1,56 @@
+# Top power grid, M1 to M9, reaching the partitions' M6 grids from M7
+set input 2_3_taps.odb
+source $::env(FLOW_DIR)/scripts/load.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps
+# M5 and M6 serve the top's own rows in the spine and the channels. M7 runs
+# over everything, M8 across it, and M9 lies under the bump columns.
+set bump_pitch $::env(BUMP_PITCH)
+set m9_width 1.6
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $m9_width -spacing 9.2 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width \
+  -spacing [expr {$::env(BUMP_VSS_X) - $::env(BUMP_VDD_X) - $m9_width}] \
+  -pitch $bump_pitch -offset [expr {$::env(BUMP_VDD_X) - $m9_width / 2}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Cut pitches above M6
+# pdngen's default via arrays there break the deck's via spacing (V6 and V8),
+# so the cuts are spread out.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Partitions
+# Their M6 grids are their supply pins, taken up by the top's M7.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {pdcch_fe pdcch_scorer} \
+  -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Bumps
+foreach net {VDD VSS} {
+  set columns [expr {$net eq "VDD" ? $::env(BUMP_COLUMNS) : $::env(BUMP_COLUMNS) - 1}]
+  for {set column 0} {$column < $columns} {incr column} {
+    foreach y $::env(BUMP_ROWS) {
+      puts [format "Bump %s M9 %.2f %.2f" $net [expr {$::env(BUMP_${net}_X) + $column * $bump_pitch}] $y]
+    }
+  }
+}
+
+write_stage 2_4_pdn

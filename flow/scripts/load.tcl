@@ -1,0 +1,65 @@
+# Libraries, the stage's input and the settings every stage shares
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+set vt_tags [lmap vt $::env(ASAP7_USE_VT) {string map {VT ""} $vt}]
+set out $::env(OUT)
+
+# Liberty, slow and fast
+# The file names are the platform's own. Its FF SIMPLE files differ from the
+# SS ones in a few XOR arcs, which STA-1111 reports for every such cell.
+suppress_message STA 1111
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+define_corners {*}$corners
+set cell_libraries {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+  OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib}
+foreach corner $corners {
+  set tag [dict get {slow SS fast FF} $corner]
+  foreach vt $::env(ASAP7_USE_VT) {
+    foreach pattern $cell_libraries {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $pattern $vt $tag]
+    }
+  }
+}
+foreach corner $corners {
+  foreach lib $::env(MACRO_LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Netlist or database
+if {[file extension $input] eq ".v"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_tags {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $out/$input
+  link_design $::env(DESIGN_NAME)
+} else {
+  read_db $out/$input
+}
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# Cells, wires and layers
+set_dont_use $::env(DONT_USE_PATTERNS)
+source $platform/setRC.tcl
+if {[$block getTrackGrids] ne {}} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Scan twin of a plain flop master, or an empty string
+proc scan_twin {master_name} {
+  if {![regexp {^DFF([HL])QNx([123])_(ASAP7_75t_.*)$} $master_name -> edge size suffix]} {
+    return ""
+  }
+  return SDF${edge}x${size}_$suffix
+}
+
+proc write_stage {name} {
+  write_db $::env(OUT)/$name.odb
+}
