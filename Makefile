@@ -33,13 +33,10 @@ $(addsuffix -early,$(LEVELS)):
 	signoff run signoff/$(@:-early=).toml --early $(EARLY_INPUT_$(@:-early=)) --out build/signoff/$(@:-early=).early
 
 # Landing check
-# Function and bench of every level, the front end through global placement
-# with its floorplan check, and the early sign-off of every level.
+# The model, the function and early sign-off of every level, and the front
+# end through global placement with its floorplan check.
 ci:
-	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.ci || exit 1; done
-	$(MAKE) --no-print-directory pdcch_fe-global
-	$(LEVEL_MAKE) LEVEL=pdcch_fe check CHECK_DB=$(CURDIR)/build/pdcch_fe/3_2_global.odb
-	$(MAKE) --no-print-directory $(addsuffix -early,$(LEVELS))
+	bash scripts/ci.sh
 
 # Pictures of the placed levels
 images:
