@@ -51,7 +51,7 @@ run yet.
      - The spine runs along the whole north edge, above the scorer, and the
        strobe pin sits on the east edge within it.
      - Floorplan check script in CI (pin sides and regions). The top's
-       global-route congestion map, not run yet.
+       global-route congestion map: run top-4 overflowed, still open.
    * - R4
      - The locked cell limit of each level is twice its estimate, which reads
        as a relaxed target.
@@ -59,8 +59,10 @@ run yet.
      - No change. The requirements call every count an estimate, the size is
        brought to 116,000 through ``LIST_DEPTH``, and the locked figure only
        stops a netlist that synthesis settings have inflated.
-     - Cell counts of every level in ``runs/`` at the first synthesis, not
-       run yet.
+     - Cell counts of every level in ``runs/`` at the first synthesis (run
+       record *First synthesis of every level*): 33,737, 22,045 and 28,877
+       against 21,000, 19,000 and 13,000, so ``LIST_DEPTH`` is 8. The top's
+       count exceeds its locked ceiling of 26,000, which stays open.
    * - R5
      - ``fakeram_256x64`` is 16.72 x 42 um with every pin on one long side.
        Turned to face north, four need 168 um of the front end's 142 um edge,
@@ -142,7 +144,9 @@ run yet.
      - 142 x 64 um and 48 x 132 um (54.0% and 52.1%), recomputed after the
        trial synthesis.
      - Floorplan check script in CI (utilization). Cell counts in ``runs/``
-       at the first synthesis, not run yet.
+       at the first synthesis (run record *First synthesis of every level*),
+       which made the front end 224.9 x 64.8 um and the scorer
+       71.5 x 131.8 um at the same utilizations.
    * - R15
      - ``irq``, the test ports and every port in ``shift`` mode get delays in
        the constraints but lie outside the locked interfaces, so sign-off
@@ -157,7 +161,8 @@ run yet.
      - Every north pin of the front end lies in its western 40 um, so all
        four front ends meet the spine west of the keep-out and no gather bus
        crosses it. Only the scorer's 281 signals and the strobe do.
-     - The top's global-route congestion map, not run yet.
+     - The top's global-route congestion map: run top-4 overflowed, still
+       open.
    * - C1
      - REGs offered in the first cycles after a strobe were taken under the
        previous slot's configuration, because the strobe needs a few cycles

@@ -89,16 +89,20 @@ enabled CORESET is accepted and dropped.
 The slot tag selects what happens to a transfer. With ``A`` the tag of the
 active slot and ``d = (reN_slot - A) mod 4``:
 
-====  ==============================================================
-``d``  Outcome
-====  ==============================================================
-0     the REG belongs to the active slot and is processed; once the
-      slot's intake is closed (every CORESET complete, or closed by
-      the next strobe) it is accepted and dropped
-1, 2  the REG belongs to a later slot; it is held with ready low
-      until a slot with its tag starts
-3     the REG belongs to an older slot; it is accepted and dropped
-====  ==============================================================
+======  ==============================================================
+``d``   Outcome
+======  ==============================================================
+0       the REG belongs to the active slot and is processed; once the
+        slot's intake is closed (every CORESET complete, or closed by
+        the next strobe) it is accepted and dropped
+1, 2    the REG belongs to a later slot; it is held with ready low
+        until a slot with its tag starts
+3       the REG belongs to an older slot; it is accepted and dropped
+======  ==============================================================
+
+Because ``reN_ready`` is registered, a stream can take up to two REGs of a
+later slot into its input buffer before ready falls. They are held there, not
+processed, until their slot starts.
 
 A tag two ahead is held rather than dropped because a replaced strobe skips
 a slot, and the replacing slot's REGs can then arrive while the slot before
@@ -213,40 +217,40 @@ Every configuration register is a shadow register. Software writes the shadow
 set for the next slot at any time and then the strobe arrives. Reads of a
 configuration register return the shadow value.
 
-==========  ===================  ====  ============================================
-Address     Name                 Type  Fields
-==========  ===================  ====  ============================================
-0x000       ``ID``               RO    0x50444343
-0x004       ``PARAMS``           RO    [4:0] ``LIST_DEPTH``, [9:8] CORESETs - 1,
-                                       [13:12] search spaces - 1
-0x008       ``STATUS``           RO    [0] slot active, [1] strobe pending,
-                                       [2] ``INCOMPLETE`` (last closed slot),
-                                       [6:4] ``CORESET_MISSING`` (last closed slot),
-                                       [9:8] active slot tag
-0x00C       ``IRQ_STATUS``       W1C   [0] slot done (last descriptor accepted),
-                                       [1] overrun, [2] incomplete slot
-0x010       ``IRQ_ENABLE``       RW    [2:0] as ``IRQ_STATUS``
-0x014       ``SLOT``             RW    [6:0] slot number ``n_s`` (shadow)
-0x040+32c   ``CS_CFG``           RW    CORESET ``c`` (0 to 2): [0] enable,
-                                       [4:1] first symbol, [6:5] duration (1 to 3),
-                                       [7] interleaved, [9:8] bundle size code
-                                       (0: 2, 1: 3, 2: 6), [11:10] interleaver
-                                       rows code (0: 2, 1: 3, 2: 6)
-0x044+32c   ``CS_RB``            RW    [8:0] first PRB, [24:16] PRB count
-0x048+32c   ``CS_SHIFT``         RW    [8:0] ``n_shift``
-0x04C+32c   ``CS_DMRS``          RW    [15:0] scrambling identity ``N_ID``,
-                                       [24:16] DMRS reference PRB
-0x050+32c   ``CS_BASE``          RW    [7:0] first word in the banks
-0x100+16s   ``SS_CFG``           RW    search space ``s`` (0 to 3): [0] enable,
-                                       [2:1] CORESET, [3] UE-specific
-0x104+16s   ``SS_RNTI``          RW    [15:0] ``n_RNTI``
-0x108+16s   ``SS_CANDS``         RW    [3:0] ``M_1``, [7:4] ``M_2``, [11:8] ``M_4``,
-                                       [15:12] ``M_8``, [19:16] ``M_16`` (0 to 8)
-0x200       ``PERF_LATENCY``     RO    gather latency of the last pass, in cycles
-0x204       ``PERF_PASS_CYCLES`` RO    length of the last pass, in cycles
-0x208       ``PERF_PASS_CCES``   RO    CCEs of the last pass
-0x20C       ``PERF_SLOTS``       RO    slots completed since reset
-==========  ===================  ====  ============================================
+==========  ======================  ====  ============================================
+Address     Name                    Type  Fields
+==========  ======================  ====  ============================================
+0x000       ``ID``                  RO    0x50444343
+0x004       ``PARAMS``              RO    [4:0] ``LIST_DEPTH``, [9:8] CORESETs - 1,
+                                          [13:12] search spaces - 1
+0x008       ``STATUS``              RO    [0] slot active, [1] strobe pending,
+                                          [2] ``INCOMPLETE`` (last closed slot),
+                                          [6:4] ``CORESET_MISSING`` (last closed slot),
+                                          [9:8] active slot tag
+0x00C       ``IRQ_STATUS``          W1C   [0] slot done (last descriptor accepted),
+                                          [1] overrun, [2] incomplete slot
+0x010       ``IRQ_ENABLE``          RW    [2:0] as ``IRQ_STATUS``
+0x014       ``SLOT``                RW    [6:0] slot number ``n_s`` (shadow)
+0x040+32c   ``CS_CFG``              RW    CORESET ``c`` (0 to 2): [0] enable,
+                                          [4:1] first symbol, [6:5] duration (1 to 3),
+                                          [7] interleaved, [9:8] bundle size code
+                                          (0: 2, 1: 3, 2: 6), [11:10] interleaver
+                                          rows code (0: 2, 1: 3, 2: 6)
+0x044+32c   ``CS_RB``               RW    [8:0] first PRB, [24:16] PRB count
+0x048+32c   ``CS_SHIFT``            RW    [8:0] ``n_shift``
+0x04C+32c   ``CS_DMRS``             RW    [15:0] scrambling identity ``N_ID``,
+                                          [24:16] DMRS reference PRB
+0x050+32c   ``CS_BASE``             RW    [7:0] first word in the banks
+0x100+16s   ``SS_CFG``              RW    search space ``s`` (0 to 3): [0] enable,
+                                          [2:1] CORESET, [3] UE-specific
+0x104+16s   ``SS_RNTI``             RW    [15:0] ``n_RNTI``
+0x108+16s   ``SS_CANDS``            RW    [3:0] ``M_1``, [7:4] ``M_2``, [11:8] ``M_4``,
+                                          [15:12] ``M_8``, [19:16] ``M_16`` (0 to 8)
+0x200       ``PERF_LATENCY``        RO    gather latency of the last pass, in cycles
+0x204       ``PERF_PASS_CYCLES``    RO    length of the last pass, in cycles
+0x208       ``PERF_PASS_CCES``      RO    CCEs of the last pass
+0x20C       ``PERF_SLOTS``          RO    slots completed since reset
+==========  ======================  ====  ============================================
 
 Fields not listed read 0 and ignore writes. All registers reset to 0.
 
@@ -320,13 +324,13 @@ TS 38.211, section 7.3.2.2. It belongs to bundle ``b = n div L`` as REG
 ``b' = (b - n_shift) mod N``, with row ``b' div C`` and column ``b' mod C``.
 For a non-interleaved CORESET ``b' = b``.
 
-=====================  ===============================  ======================
-Bundle size            Bank                             Word
-=====================  ===============================  ======================
-6, non-interleaved     ``(6b' + i) mod 4``              ``base + (6b' + i) div 4``
-3                      ``(3b' + i) mod 4``              ``base + (3b' + i) div 4``
-2                      ``2 ((row + column) mod 2) + i`` ``base + b' div 2``
-=====================  ===============================  ======================
+======================  ================================  ===========================
+Bundle size             Bank                              Word
+======================  ================================  ===========================
+6, non-interleaved      ``(6b' + i) mod 4``               ``base + (6b' + i) div 4``
+3                       ``(3b' + i) mod 4``               ``base + (3b' + i) div 4``
+2                       ``2 ((row + column) mod 2) + i``  ``base + b' div 2``
+======================  ================================  ===========================
 
 CCE ``j`` consists of the bundles ``x = 6j / L + t``, ``t < 6 / L``, each at
 ``b' = (x mod R) C + x div R`` (``b' = j`` when non-interleaved). This is the

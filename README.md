@@ -1,0 +1,103 @@
+# coupeville-pdcch
+
+The PDCCH candidate pre-screener of a 5G handset modem, in ASAP7 at 1.0 GHz.
+In every slot it takes the REGs of up to three CORESETs from four receive
+antennas, estimates the channel on each REG's DMRS, combines the estimates per
+CCE over REG bundles and antennas, scores every hashed search-space candidate
+and forwards the best `LIST_DEPTH` (8) candidates to the polar decoder. It is
+one top level (`pdcch`) with two hardened partitions: the antenna front end
+`pdcch_fe`, placed four times, with four 256x64 SRAMs each, and the scorer
+`pdcch_scorer` with two.
+
+![Placed top level, run top-4: spine along the north edge with the keep-out, four front ends, scorer on the east](runs/pdcch_place.png)
+
+The design is not signed off. It is at the trial-netlist stage: every level
+is synthesized at full size and placed, and no level is routed yet.
+
+## Targets and results
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +6.2 ps, scorer +1.6 ps, top -555 ps (placement, ideal clocks) | runs fe-3, scorer-2, top-4 |
+| REG intake | 100 cycles per 100 REGs per antenna | 100 | bench `workload`, commit fadf315 |
+| Gather throughput | 200 cycles per 100 CCEs | 200 | bench `workload`, commit fadf315 |
+| Gather latency | at most 11 cycles | 11 | bench `workload`, commit fadf315 |
+| Ranked list | one compare and insert per cycle | single cycle, with RTL assertions | `rtl/pdcch_rank_list.sv` |
+| SLVT share | at most 32% of cells | 13.1%, 15.0%, 10.8% | runs fe-3, scorer-2, top-4 |
+| Starting utilization | front end 54%, scorer 52% | 54%, 52% at floorplan | runs fe-3, scorer-2 |
+| Channels between partitions | at most 12 um | 5.2 and 2.0 um | run top-4 |
+| Outline | about twice as wide as tall | 535.7 x 172.8 um, 3.1 to 1 | run top-4 (open) |
+| Cells | 21,000 / 19,000 / 13,000 (estimates) | 33,737 / 22,045 / 28,877 at synthesis | runs fe-3, scorer-2, top-4 |
+| Static IR drop | 3% per rail (2% top, 1% partitions) | not run | |
+| Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | set in the flow, not routed yet | |
+| Hold, fast corner | WNS >= 0 | -10.4, -9.9, -10.0 ps before any hold repair | runs fe-3, scorer-2, top-4 |
+
+The placed runs were made on the RTL before `LIST_DEPTH` went from 16 to 8 and
+before the address generator's fix (commits c1d2b78 and 09c9973), so their
+cell counts and slack are a first reading. The SRAM view is typical only, so
+every SRAM-bound figure is an estimate.
+
+## Status
+
+Closed:
+
+* the specification (`doc/interface.rst`, `doc/integration.rst`,
+  `doc/plan.rst`, `doc/timing.rst`) and the review table
+  (`doc/design_review.rst`), including the four cases of the second reading
+  (slot tags on the RE streams, a pending configuration set, overlapping
+  CORESETs, CORESETs scored only when complete);
+* the bit-exact reference model, its cases and the exhaustive bank-map check;
+* the RTL of every level at full size, and the self-checking testbench with
+  twelve runs that pass, with mutants passing both bars (three survivors,
+  listed in `tb/README.md`);
+* constraints by mode for every level, and early sign-off passing on the
+  front end's placed database and the scorer's netlist;
+* the flow of every level through placement, and the floorplan check.
+
+Open:
+
+* the top misses timing at placement (-555 ps in run top-4): most of it is
+  the free scan enable timed at 1 GHz in the flow, and the rest is the
+  register file's read path (-292 ps) and the combiner;
+* the top's global route overflowed in run top-4, and its flow check stops on
+  ten unconstrained `scan_out` ports until the chains are stitched;
+* every level is well above its size estimate, so the outline is about three
+  times as wide as tall;
+* clock trees, scan stitching, routing, GDS, IR drop and the full sign-off
+  run of every level; coverage is not measured yet;
+* early sign-off of the top needs the partitions' typical timing views, which
+  the flow does not write yet;
+* revision B.
+
+## Use
+
+The tools the project needs, as installed on the machine: `signoff` (the
+project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (with
+`read_slang`), Verilator, and Python 3. The test command is
+
+    make ci
+
+which `.ci/run` calls. It runs the model's tests and the exhaustive bank-map
+check, `signoff run --only lock,design,bench` on every level (and mutants on
+the top), the front end through global placement with
+`scripts/check_floorplan.tcl`, and `signoff run --early` on every level, and
+ends with a line `N passed, N failed`.
+
+Other targets: `make <level>-synth`, `<level>-floorplan`, `<level>-place`,
+`<level>-check` and `<level>-abstract` for `pdcch_fe`, `pdcch_scorer` and
+`pdcch`, and `make images`. Build results go to `build/`, which a stage
+reuses only while the hash of its inputs is unchanged. Test cases are
+regenerated with `python3 model/gen_cases.py`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `pdcch_fe_gold_pkg.sv` is generated by `scripts/gen_gold_pkg.py` |
+| `tb/` | the testbench, its test plan and the SRAM's simulation model |
+| `model/` | reference model, case generator and model checks |
+| `tests/cases/` | generated test inputs and expected outputs |
+| `flow/` | synthesis and stage scripts, settings per level, pin order, constraints |
+| `signoff/`, `designs/` | sign-off configurations and design descriptions |
+| `doc/` | specification, interfaces, timing, review table |
+| `runs/` | run table, run records and layout pictures |
