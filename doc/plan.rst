@@ -587,6 +587,14 @@ with a 5 um channel between them, a 5 um channel, the scorer (48 um) and a
 2 um margin, 346 um in all, twice the height. Every plain channel is well
 inside the 12 um that the requirements allow.
 
+The trial synthesis replaced these sizes (run records *First synthesis of
+every level* and *Top through placement*). At the same utilizations and
+heights the front end became 224.9 x 64.8 um and the scorer 71.5 x 131.76 um,
+so the die of run top-4 is 535.68 x 172.8 um with channels of 5.2 and 2.0 um.
+Its height, and with it the strip, stays on the grid above, but the outline is
+now about three times as wide as tall instead of twice. That miss is open. It
+follows from the cell counts, and the outline is settled once the sizes are.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
