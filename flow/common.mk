@@ -36,6 +36,8 @@ export CELL_PAD = 1
 export DETAIL_MAX_DISPLACEMENT = 500 100
 
 # Constraints
-# The flow leaves scan_en free, so the shift paths are timed and repaired
-# alongside the functional ones.
-export SDC_FREE_SCAN_ENABLE = 1
+# Placement holds scan_en at 0, as the functional mode does. Left free, it
+# was timed at 1 GHz from its pin across the die and set most of the top's
+# misses (run top-4). Shift paths get their hold repair in shift mode after
+# the clock tree.
+export SDC_FREE_SCAN_ENABLE = 0

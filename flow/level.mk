@@ -17,7 +17,16 @@ NUM_CORES := 6
 export NUM_CORES
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 VIEWS := $(MACRO_LEFS) $(sort $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
-RTL := $(PROJECT_DIR)/rtl/pdcch_pkg.sv $(filter-out %/pdcch_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+# Each partition reads only its own files, so that an edit elsewhere does
+# not resynthesize it.
+RTL_ALL := $(PROJECT_DIR)/rtl/pdcch_pkg.sv $(PROJECT_DIR)/rtl/pdcch_fe_gold_pkg.sv \
+  $(filter-out %/pdcch_pkg.sv %/pdcch_fe_gold_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+RTL_pdcch_fe := $(PROJECT_DIR)/rtl/pdcch_pkg.sv $(PROJECT_DIR)/rtl/pdcch_fe_gold_pkg.sv \
+  $(filter-out %/pdcch_fe_gold_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/pdcch_fe*.sv)) $(PROJECT_DIR)/rtl/pdcch_sram.sv
+RTL_pdcch_scorer := $(PROJECT_DIR)/rtl/pdcch_pkg.sv $(wildcard $(PROJECT_DIR)/rtl/pdcch_scorer*.sv) \
+  $(PROJECT_DIR)/rtl/pdcch_rank_list.sv $(PROJECT_DIR)/rtl/pdcch_sram.sv
+RTL_pdcch := $(RTL_ALL)
+RTL := $(RTL_$(LEVEL))
 SETTINGS := $(FLOW_DIR)/common.mk $(FLOW_DIR)/$(LEVEL)/config.mk \
   $(FLOW_DIR)/scripts/load.tcl
 

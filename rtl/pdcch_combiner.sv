@@ -1,10 +1,11 @@
 // Gather and combiner. The read words of all four antennas reach the gather
 // registers in cycle 4 (first half of a CCE) and 5 (second half), and the
 // bundle sums follow in cycle 6. One squarer per bundle takes S_I in cycle 6
-// and S_Q in cycle 7, the squares are summed per antenna and then over the
-// antennas, and the statistic register at the scorer's inputs holds the CCE
-// in cycle 11, counting from the cycle in which the address register holds
-// the CCE's first read.
+// and S_Q in cycle 7 and holds their sum of squares in cycle 9. The twelve
+// bundle energies are reduced to carry-save form in cycle 10, and the
+// statistic register at the scorer's inputs holds the CCE in cycle 11,
+// counting from the cycle in which the address register holds the CCE's
+// first read.
 module pdcch_combiner
   import pdcch_pkg::*;
 (
@@ -36,11 +37,21 @@ module pdcch_combiner
 
   logic [NUM_ANTENNAS*BUNDLES*14-1:0] bundle_i;
   logic [NUM_ANTENNAS*BUNDLES*14-1:0] bundle_q;
-  logic [NUM_ANTENNAS*18-1:0] res_half;
-  logic [NUM_ANTENNAS*18-1:0] dat_half;
-  logic [NUM_ANTENNAS*BUNDLES*27-1:0] square;
-  logic [28:0] antenna_energy [NUM_ANTENNAS];
-  logic [30:0] energy_i;
+  logic [NUM_ANTENNAS*16-1:0] res_save;
+  logic [NUM_ANTENNAS*16-1:0] res_carry;
+  logic [NUM_ANTENNAS*16-1:0] dat_save;
+  logic [NUM_ANTENNAS*16-1:0] dat_carry;
+  logic [17:0] res_half [NUM_ANTENNAS];
+  logic [17:0] dat_half [NUM_ANTENNAS];
+  logic [NUM_ANTENNAS*BUNDLES*28-1:0] bundle_energy;
+  logic [30:0] energy_save;
+  logic [30:0] energy_carry;
+  logic [30:0] energy_sum;
+  logic [30:0] energy_level0 [12];
+  logic [30:0] energy_level1 [8];
+  logic [30:0] energy_level2 [6];
+  logic [30:0] energy_level3 [4];
+  logic [30:0] energy_level4 [3];
   logic [19:0] res_all;
   logic [19:0] dat_all;
   logic [19:0] res_first;
@@ -49,7 +60,6 @@ module pdcch_combiner
   logic [20:0] dat_total;
   logic [17:0] res_stat;
   logic [17:0] dat_stat;
-  logic [31:0] coherent;
   logic [7:0] next_cce;
 
   logic capture;
@@ -57,7 +67,6 @@ module pdcch_combiner
   logic second_held;
   logic parts_load;
   logic square_load;
-  logic antenna_load;
   logic select_q;
 
   always_ff @(posedge clk) begin
@@ -80,7 +89,6 @@ module pdcch_combiner
   assign select_q = tag_second[5];
   assign parts_load = tag_second[4] || tag_second[5];
   assign square_load = tag_second[5] || tag_second[6];
-  assign antenna_load = tag_second[6] || tag_second[7];
 
   // gather and squares per antenna
   for (genvar a = 0; a < NUM_ANTENNAS; a++) begin : g_antenna
@@ -93,50 +101,78 @@ module pdcch_combiner
       .mode        (mode),
       .bundle_i    (bundle_i[BUNDLES*14*a +: BUNDLES*14]),
       .bundle_q    (bundle_q[BUNDLES*14*a +: BUNDLES*14]),
-      .res_sum     (res_half[18*a +: 18]),
-      .dat_sum     (dat_half[18*a +: 18])
+      .res_save    (res_save[16*a +: 16]),
+      .res_carry   (res_carry[16*a +: 16]),
+      .dat_save    (dat_save[16*a +: 16]),
+      .dat_carry   (dat_carry[16*a +: 16])
     );
+
+    always_ff @(posedge clk) begin
+      if (tag_valid[4]) begin
+        res_half[a] <= 18'(res_save[16*a +: 16]) + {1'b0, res_carry[16*a +: 16], 1'b0};
+        dat_half[a] <= 18'(dat_save[16*a +: 16]) + {1'b0, dat_carry[16*a +: 16], 1'b0};
+      end
+    end
 
     for (genvar b = 0; b < BUNDLES; b++) begin : g_bundle
       pdcch_squarer u_squarer (
         .clk         (clk),
         .load_parts  (parts_load),
         .load_square (square_load),
+        .accumulate  (tag_second[6]),
         .value       (select_q ? bundle_q[14*(BUNDLES*a+b) +: 14] : bundle_i[14*(BUNDLES*a+b) +: 14]),
-        .square      (square[27*(BUNDLES*a+b) +: 27])
+        .energy      (bundle_energy[28*(BUNDLES*a+b) +: 28])
       );
     end
-
-    always_ff @(posedge clk) begin
-      if (antenna_load) begin
-        antenna_energy[a] <= 29'(square[27*BUNDLES*a +: 27]) + 29'(square[27*(BUNDLES*a+1) +: 27])
-                             + 29'(square[27*(BUNDLES*a+2) +: 27]);
-      end
-    end
   end
 
-  // sum over antennas, I first
+  // Twelve bundle energies to carry-save form in five full-adder levels. The
+  // sum stays below 2^31, so the carries can drop bit 31.
+  function automatic logic [61:0] compress(input logic [30:0] x, input logic [30:0] y, input logic [30:0] z);
+    return {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+  endfunction
+
+  always_comb begin
+    for (int e = 0; e < 12; e++) begin
+      energy_level0[e] = 31'(bundle_energy[28*e +: 28]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      {energy_level1[2*k+1], energy_level1[2*k]} = compress(energy_level0[3*k], energy_level0[3*k+1],
+                                                            energy_level0[3*k+2]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      {energy_level2[2*k+1], energy_level2[2*k]} = compress(energy_level1[3*k], energy_level1[3*k+1],
+                                                            energy_level1[3*k+2]);
+    end
+    energy_level2[4] = energy_level1[6];
+    energy_level2[5] = energy_level1[7];
+    for (int k = 0; k < 2; k++) begin
+      {energy_level3[2*k+1], energy_level3[2*k]} = compress(energy_level2[3*k], energy_level2[3*k+1],
+                                                            energy_level2[3*k+2]);
+    end
+    {energy_level4[1], energy_level4[0]} = compress(energy_level3[0], energy_level3[1], energy_level3[2]);
+    energy_level4[2] = energy_level3[3];
+  end
+
   always_ff @(posedge clk) begin
     if (tag_second[7]) begin
-      energy_i <= 31'(antenna_energy[0]) + 31'(antenna_energy[1]) + 31'(antenna_energy[2])
-                  + 31'(antenna_energy[3]);
+      {energy_carry, energy_save} <= compress(energy_level4[0], energy_level4[1], energy_level4[2]);
     end
   end
 
-  assign coherent = 32'(energy_i) + 32'(antenna_energy[0]) + 32'(antenna_energy[1])
-                    + 32'(antenna_energy[2]) + 32'(antenna_energy[3]);
+  assign energy_sum = energy_save + energy_carry;
 
   // residual and data energy over the 24 words
   always_ff @(posedge clk) begin
-    if (tag_valid[4]) begin
-      res_all <= 20'(res_half[17:0]) + 20'(res_half[35:18]) + 20'(res_half[53:36]) + 20'(res_half[71:54]);
-      dat_all <= 20'(dat_half[17:0]) + 20'(dat_half[35:18]) + 20'(dat_half[53:36]) + 20'(dat_half[71:54]);
+    if (tag_valid[5]) begin
+      res_all <= 20'(res_half[0]) + 20'(res_half[1]) + 20'(res_half[2]) + 20'(res_half[3]);
+      dat_all <= 20'(dat_half[0]) + 20'(dat_half[1]) + 20'(dat_half[2]) + 20'(dat_half[3]);
     end
-    if (tag_valid[5] && !tag_half[5]) begin
+    if (tag_valid[6] && !tag_half[6]) begin
       res_first <= res_all;
       dat_first <= dat_all;
     end
-    if (tag_second[5]) begin
+    if (tag_second[6]) begin
       res_total <= {1'b0, res_all} + {1'b0, res_first};
       dat_total <= {1'b0, dat_all} + {1'b0, dat_first};
     end
@@ -166,7 +202,7 @@ module pdcch_combiner
   always_ff @(posedge clk) begin
     if (tag_second[8]) begin
       stat_cce <= next_cce;
-      stat_data <= {dat_stat, res_stat, coherent[31:28] != 0 ? 28'hfffffff : coherent[27:0]};
+      stat_data <= {dat_stat, res_stat, energy_sum[30:28] != 0 ? 28'hfffffff : energy_sum[27:0]};
     end
   end
 

@@ -13,16 +13,18 @@ module pdcch_gather
   input  logic [1:0]                 mode,
   output logic [3*14-1:0]            bundle_i,
   output logic [3*14-1:0]            bundle_q,
-  output logic [17:0]                res_sum,
-  output logic [17:0]                dat_sum
+  output logic [15:0]                res_save,
+  output logic [15:0]                res_carry,
+  output logic [15:0]                dat_save,
+  output logic [15:0]                dat_carry
 );
 
   localparam logic [1:0] MODE_L2 = 2'd0;
   localparam logic [1:0] MODE_L3 = 2'd1;
 
   logic [NUM_LANES*64-1:0] words;
-  logic signed [17:0] pair_i;
-  logic signed [17:0] pair_q;
+  logic signed [17:0] third_i;
+  logic signed [17:0] third_q;
   logic signed [17:0] head_i;
   logic signed [17:0] head_q;
   logic signed [15:0] tail_i;
@@ -46,23 +48,25 @@ module pdcch_gather
 
   // Bundle sums of one component. Bundle 0 is the whole CCE for L = 6 and
   // the first bundle otherwise, bundle 1 is the second bundle for L = 3 and
-  // the middle one for L = 2, and bundle 2 is the last one for L = 2.
+  // the middle one for L = 2, and bundle 2 is the last one for L = 2. The
+  // mode gates the operands, so each sum is one multi-operand addition with a
+  // single carry chain.
   function automatic logic [3*14-1:0] bundles(input logic [1:0] bundle_mode,
                                               input logic signed [17:0] head,
                                               input logic signed [15:0] tail,
                                               input logic signed [15:0] y0,
                                               input logic signed [15:0] y1,
                                               input logic signed [15:0] y2);
-    logic signed [18:0] last_two;
-    logic signed [18:0] all_three;
+    logic whole;
     logic signed [18:0] sum0;
     logic signed [18:0] sum1;
     logic signed [18:0] sum2;
-    last_two = 19'(y1) + 19'(y2);
-    all_three = 19'(y0) + 19'(y1) + 19'(y2);
-    sum0 = 19'(head) + (bundle_mode == MODE_L2 || bundle_mode == MODE_L3 ? 19'sd0 : all_three);
-    sum1 = bundle_mode == MODE_L3 ? all_three : bundle_mode == MODE_L2 ? 19'(tail) + 19'(y0) : 19'sd0;
-    sum2 = bundle_mode == MODE_L2 ? last_two : 19'sd0;
+    whole = bundle_mode != MODE_L2 && bundle_mode != MODE_L3;
+    sum0 = 19'(head) + (whole ? 19'(y0) : 19'sd0) + (whole ? 19'(y1) : 19'sd0) + (whole ? 19'(y2) : 19'sd0);
+    sum1 = (bundle_mode == MODE_L2 ? 19'(tail) : 19'sd0) + (bundle_mode == MODE_L3 ? 19'(y1) : 19'sd0)
+           + (bundle_mode == MODE_L3 ? 19'(y2) : 19'sd0)
+           + (bundle_mode == MODE_L2 || bundle_mode == MODE_L3 ? 19'(y0) : 19'sd0);
+    sum2 = bundle_mode == MODE_L2 ? 19'(y1) + 19'(y2) : 19'sd0;
     return {scale(sum2), scale(sum1), scale(sum0)};
   endfunction
 
@@ -74,20 +78,15 @@ module pdcch_gather
   end
 
   // first half held as partial bundle sums
-  assign pair_i = 18'(est_i(words, 0)) + 18'(est_i(words, 1));
-  assign pair_q = 18'(est_q(words, 0)) + 18'(est_q(words, 1));
+  assign third_i = mode == MODE_L2 ? 18'sd0 : 18'(est_i(words, 2));
+  assign third_q = mode == MODE_L2 ? 18'sd0 : 18'(est_q(words, 2));
 
   always_ff @(posedge clk) begin
     if (first_held) begin
-      if (mode == MODE_L2) begin
-        head_i <= pair_i;
-        head_q <= pair_q;
-        tail_i <= est_i(words, 2);
-        tail_q <= est_q(words, 2);
-      end else begin
-        head_i <= pair_i + 18'(est_i(words, 2));
-        head_q <= pair_q + 18'(est_q(words, 2));
-      end
+      head_i <= 18'(est_i(words, 0)) + 18'(est_i(words, 1)) + third_i;
+      head_q <= 18'(est_q(words, 0)) + 18'(est_q(words, 1)) + third_q;
+      tail_i <= est_i(words, 2);
+      tail_q <= est_q(words, 2);
     end
   end
 
@@ -99,11 +98,17 @@ module pdcch_gather
     end
   end
 
-  // residual and data energy of the half held
+  // Residual and data energy of the half held, in carry-save form. The
+  // carry has twice the weight of the save word. The words cross the spine,
+  // so only one full-adder level follows them here.
   always_ff @(posedge clk) begin
     if (first_held || second_held) begin
-      res_sum <= 18'(words[47:32]) + 18'(words[64+32 +: 16]) + 18'(words[128+32 +: 16]);
-      dat_sum <= 18'(words[63:48]) + 18'(words[64+48 +: 16]) + 18'(words[128+48 +: 16]);
+      res_save <= words[47:32] ^ words[64+32 +: 16] ^ words[128+32 +: 16];
+      res_carry <= (words[47:32] & words[64+32 +: 16]) | (words[47:32] & words[128+32 +: 16])
+                   | (words[64+32 +: 16] & words[128+32 +: 16]);
+      dat_save <= words[63:48] ^ words[64+48 +: 16] ^ words[128+48 +: 16];
+      dat_carry <= (words[63:48] & words[64+48 +: 16]) | (words[63:48] & words[128+48 +: 16])
+                   | (words[64+48 +: 16] & words[128+48 +: 16]);
     end
   end
 

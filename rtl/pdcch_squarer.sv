@@ -1,10 +1,11 @@
-// Square of a 14-bit signed value over two register stages
+// Squares of a 14-bit signed value over two register stages, I and Q summed
 module pdcch_squarer (
   input  logic        clk,
   input  logic        load_parts,
   input  logic        load_square,
+  input  logic        accumulate,
   input  logic [13:0] value,
-  output logic [26:0] square
+  output logic [27:0] energy
 );
 
   // The square is taken of the one's complement magnitude m, and a negative
@@ -41,10 +42,10 @@ module pdcch_squarer (
     end
   end
 
-  // square
+  // square, added to the one held when accumulating
   always_ff @(posedge clk) begin
     if (load_square) begin
-      square <= low_rows_q + high_rows_q;
+      energy <= 28'(low_rows_q) + 28'(high_rows_q) + (accumulate ? energy : 28'd0);
     end
   end
 
