@@ -25,6 +25,9 @@ top-1       pdcch         synthesis  n/a       n/a       n/a       n/a       not
 top-2       pdcch         floorplan  n/a       n/a       n/a       n/a       not run  n/a
 top-3       pdcch         placement  n/a       n/a       n/a       n/a       not run  n/a
 top-4       pdcch         placed     -555.2    -112,279  -10.0     see note  not run  4,953
+fe-4        pdcch_fe      placed     +1.4      0.0       -11.2     0         not run  7,863
+scorer-3    pdcch_scorer  placed     +130.0    0.0       -12.5     0         not run  4,435
+top-5       pdcch         repaired   -2.8      see note  n/a       see note  not run  n/a
 ==========  ============  =========  ========  ========  ========  ========  =======  ===========
 
 Records
@@ -36,6 +39,8 @@ Records
   feed-through paths and its floorplan check.
 * ``pdcch_scorer_placement.rst``: the scorer's size and placement.
 * ``pdcch_placement.rst``: the top from the partitions' abstracts.
+* ``scan_enable_and_top_rtl.rst``: scan_en held at 0 in placement, the top's
+  RTL paths, and runs fe-4, scorer-3 and top-5.
 
 Pictures
 --------

@@ -18,7 +18,7 @@ is synthesized at full size and placed, and no level is routed yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +6.2 ps, scorer +1.6 ps, top -555 ps (placement, ideal clocks) | runs fe-3, scorer-2, top-4 |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +1.4 ps, scorer +130 ps (placed), top -2.8 ps (repaired, before detailed placement); ideal clocks | runs fe-4, scorer-3, top-5 |
 | REG intake | 100 cycles per 100 REGs per antenna | 100 | bench `workload`, commit fadf315 |
 | Gather throughput | 200 cycles per 100 CCEs | 200 | bench `workload`, commit fadf315 |
 | Gather latency | at most 11 cycles | 11 | bench `workload`, commit fadf315 |
@@ -30,12 +30,12 @@ is synthesized at full size and placed, and no level is routed yet.
 | Cells | 21,000 / 19,000 / 13,000 (estimates) | 33,737 / 22,045 / 28,877 at synthesis | runs fe-3, scorer-2, top-4 |
 | Static IR drop | 3% per rail (2% top, 1% partitions) | not run | |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | set in the flow, not routed yet | |
-| Hold, fast corner | WNS >= 0 | -10.4, -9.9, -10.0 ps before any hold repair | runs fe-3, scorer-2, top-4 |
+| Hold, fast corner | WNS >= 0 | -11.2, -12.5 ps before any hold repair | runs fe-4, scorer-3 |
 
-The placed runs were made on the RTL before `LIST_DEPTH` went from 16 to 8 and
-before the address generator's fix (commits c1d2b78 and 09c9973), so their
-cell counts and slack are a first reading. The SRAM view is typical only, so
-every SRAM-bound figure is an estimate.
+Runs fe-4, scorer-3 and top-5 were made on the RTL of commit dc0edf9; the
+cell counts, SLVT shares and channel widths come from the earlier runs fe-3,
+scorer-2 and top-4. top-5 used an exploratory SDC (see its run record). The
+SRAM view is typical only, so every SRAM-bound figure is an estimate.
 
 ## Status
 
@@ -56,11 +56,12 @@ Closed:
 
 Open:
 
-* the top misses timing at placement (-555 ps in run top-4): most of it is
-  the free scan enable timed at 1 GHz in the flow, and the rest is the
-  register file's read path (-292 ps) and the combiner;
-* the top's global route overflowed in run top-4, and its flow check stops on
-  ten unconstrained `scan_out` ports until the chains are stitched;
+* the top's placed slack and congestion: run top-5 repaired to -2.8 ps before
+  detailed placement, but its global route overflowed (as did top-4's), and
+  it ran with an exploratory SDC because the flow's check stops on ten
+  unconstrained `scan_out` ports until the chains are stitched and on the two
+  reset synchronizers' first stages, which the constraints bound only by
+  `set_max_delay`;
 * every level is well above its size estimate, so the outline is about three
   times as wide as tall;
 * clock trees, scan stitching, routing, GDS, IR drop and the full sign-off
