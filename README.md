@@ -41,15 +41,15 @@ SRAM view is typical only, so every SRAM-bound figure is an estimate.
 
 Closed:
 
-* the specification (`doc/interface.rst`, `doc/integration.rst`,
-  `doc/plan.rst`, `doc/timing.rst`) and the review table
-  (`doc/design_review.rst`), including the four cases of the second reading
+* the specification (*PDCCH candidate pre-screener*, *PDCCH pre-screener
+  interface*, *Partition interfaces*, *PDCCH pre-screener timing*) and the
+  review table (*Design review*), including the four cases of the second reading
   (slot tags on the RE streams, a pending configuration set, overlapping
   CORESETs, CORESETs scored only when complete);
 * the bit-exact reference model, its cases and the exhaustive bank-map check;
 * the RTL of every level at full size, and the self-checking testbench with
   twelve runs that pass, with mutants passing both bars (three survivors,
-  listed in `tb/README.md`);
+  listed in the testbench's notes, section Mutants);
 * constraints by mode for every level, and early sign-off passing on the
   front end's placed database and the scorer's netlist;
 * the flow of every level through placement, and the floorplan check.
