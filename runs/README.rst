@@ -27,7 +27,7 @@ top-3       pdcch         placement  n/a       n/a       n/a       n/a       not
 top-4       pdcch         placed     -555.2    -112,279  -10.0     see note  not run  4,953
 fe-4        pdcch_fe      placed     +1.4      0.0       -11.2     0         not run  7,863
 scorer-3    pdcch_scorer  placed     +130.0    0.0       -12.5     0         not run  4,435
-top-5       pdcch         repaired   -2.8      see note  n/a       see note  not run  n/a
+top-5       pdcch         placed     -4.8      -11.2     -10.0     see note  not run  n/a
 ==========  ============  =========  ========  ========  ========  ========  =======  ===========
 
 Records

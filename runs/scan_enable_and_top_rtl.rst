@@ -36,7 +36,7 @@ fe-4          pdcch_fe      placed      +1.4      0.0       -11.2      0
 scorer-2      pdcch_scorer  placed      +1.6      0.0       -9.9       0
 scorer-3      pdcch_scorer  placed      +130.0    0.0       -12.5      0
 top-4         pdcch         placed      -555.2    -112,279  -10.0      yes
-top-5         pdcch         repaired    -2.8      -5.0      n/a        see below
+top-5         pdcch         placed      -4.8      -11.2     -10.0      see below
 ============  ============  ==========  ========  ========  =========  ===========
 
 fe-4 and scorer-3 were synthesized from the RTL with ``LIST_DEPTH`` 8 and the
@@ -54,8 +54,19 @@ are stitched. Its repair before detailed placement reported::
     final ...   -2.779   ...  u_combiner.stat_data\[22\]$_SDFFCE_PP1P_/D
     [WARNING RSZ-0062] Unable to repair all setup violations.
 
-so the top is within the 50 ps that the trial netlist allows, with two
-endpoints left in the combiner's statistic register (endpoint TNS -5.0 ps).
-Its detailed placement and the global-route congestion estimate after it were
-still running, in extra iterations that mean overflow, when this record was
-written, so top-5's placed slack and overflow are not known.
+with two endpoints left in the combiner's statistic register. After detailed
+placement the reports give::
+
+    worst slack max -4.8
+    tns max -11.2
+    worst slack min -10.0
+    Vt L   16644 cells  38.0%
+    Vt R   22324 cells  51.0%
+    Vt SL   4830 cells  11.0%
+
+so the top is within the 50 ps that the trial netlist allows. The global-route
+congestion estimate after it was still in its extra iterations (extra
+iteration 20 of 50 at 21:43), which means overflow, when this record was
+written, so top-5's overflow is not known. The same run warns
+``[WARNING GRT-0041] Net VSS has wires/vias outside die area``, which the
+power grid must answer before routing.

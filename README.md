@@ -18,19 +18,19 @@ is synthesized at full size and placed, and no level is routed yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +1.4 ps, scorer +130 ps (placed), top -2.8 ps (repaired, before detailed placement); ideal clocks | runs fe-4, scorer-3, top-5 |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +1.4 ps, scorer +130 ps, top -4.8 ps, at placement with ideal clocks | runs fe-4, scorer-3, top-5 |
 | REG intake | 100 cycles per 100 REGs per antenna | 100 | bench `workload`, commit fadf315 |
 | Gather throughput | 200 cycles per 100 CCEs | 200 | bench `workload`, commit fadf315 |
 | Gather latency | at most 11 cycles | 11 | bench `workload`, commit fadf315 |
 | Ranked list | one compare and insert per cycle | single cycle, with RTL assertions | `rtl/pdcch_rank_list.sv` |
-| SLVT share | at most 32% of cells | 13.1%, 15.0%, 10.8% | runs fe-3, scorer-2, top-4 |
+| SLVT share | at most 32% of cells | 13.1%, 15.0%, 11.0% | runs fe-3, scorer-2, top-5 |
 | Starting utilization | front end 54%, scorer 52% | 54%, 52% at floorplan | runs fe-3, scorer-2 |
 | Channels between partitions | at most 12 um | 5.2 and 2.0 um | run top-4 |
 | Outline | about twice as wide as tall | 535.7 x 172.8 um, 3.1 to 1 | run top-4 (open) |
 | Cells | 21,000 / 19,000 / 13,000 (estimates) | 33,737 / 22,045 / 28,877 at synthesis | runs fe-3, scorer-2, top-4 |
 | Static IR drop | 3% per rail (2% top, 1% partitions) | not run | |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | set in the flow, not routed yet | |
-| Hold, fast corner | WNS >= 0 | -11.2, -12.5 ps before any hold repair | runs fe-4, scorer-3 |
+| Hold, fast corner | WNS >= 0 | -11.2, -12.5, -10.0 ps before any hold repair | runs fe-4, scorer-3, top-5 |
 
 Runs fe-4, scorer-3 and top-5 were made on the RTL of commit dc0edf9; the
 cell counts, SLVT shares and channel widths come from the earlier runs fe-3,
@@ -56,9 +56,9 @@ Closed:
 
 Open:
 
-* the top's placed slack and congestion: run top-5 repaired to -2.8 ps before
-  detailed placement, but its global route overflowed (as did top-4's), and
-  it ran with an exploratory SDC because the flow's check stops on ten
+* the top's congestion: run top-5 placed at -4.8 ps, but its global route
+  was still removing overflow when this was written (as was top-4's), it
+  warns of VSS wires outside the die, and it ran with an exploratory SDC because the flow's check stops on ten
   unconstrained `scan_out` ports until the chains are stitched and on the two
   reset synchronizers' first stages, which the constraints bound only by
   `set_max_delay`;
