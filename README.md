@@ -27,7 +27,7 @@ is synthesized at full size and placed, and no level is routed yet.
 | Starting utilization | front end 54%, scorer 52% | 54%, 52% at floorplan | runs fe-3, scorer-2 |
 | Channels between partitions | at most 12 um | 5.2 and 2.0 um | run top-4 |
 | Outline | about twice as wide as tall | 535.7 x 172.8 um, 3.1 to 1 | run top-4 (open) |
-| Cells | 21,000 / 19,000 / 13,000 (estimates) | 33,737 / 22,045 / 28,877 at synthesis | runs fe-3, scorer-2, top-4 |
+| Cells | 21,000 / 19,000 / 13,000 (estimates) | 33,737 / 19,738 / 36,451 at synthesis | runs fe-4, scorer-3, top-5 |
 | Static IR drop | 3% per rail (2% top, 1% partitions) | not run | |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | set in the flow, not routed yet | |
 | Hold, fast corner | WNS >= 0 | -11.2, -12.5, -10.0 ps before any hold repair | runs fe-4, scorer-3, top-5 |
