@@ -65,9 +65,9 @@ placement the reports give::
     Vt SL   4830 cells  11.0%
 
 so the top is within the 50 ps that the trial netlist allows. The new RTL
-synthesized to 36,451 cells of the top's own (28,877 in top-4), mostly the
-register file's read pipeline and the carry-save registers, which puts the
-top further above its locked ceiling of 26,000. The global-route
+synthesized to 36,451 cells of the top's own (28,877 in top-4). Where the 7,574
+cells went was not broken down yet. It puts the top further above its locked
+ceiling of 26,000. The global-route
 congestion estimate after it was still in its extra iterations (extra
 iteration 20 of 50 at 21:43), which means overflow, when this record was
 written, so top-5's overflow is not known. The same run warns
