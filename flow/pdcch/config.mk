@@ -35,6 +35,10 @@ export CORE_MARGIN = 0
 # Pins and layers
 export PIN_ORDER = $(FLOW_DIR)/pdcch/pins.txt
 export MAX_ROUTING_LAYER = M7
+# The global router would take M7 as blocked over the partitions, whose
+# obstructions reach M6 (see the layers of global routing in the flow's
+# settings): it routes globally up to M8, which gets no capacity.
+export GLOBAL_ROUTE_CEILING = M8
 export PDN_TOP_LAYER = M9
 
 # Flip-chip bumps on M9

@@ -99,7 +99,7 @@ detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
 # Trial global route
 # From here on, balancing and repair read parasitics from global routing.
 # The routes serve this stage only, and the next routes afresh.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_routing_layers $::env(ROUTING_ADJUSTMENT)
 global_route -allow_congestion
 estimate_parasitics -global_routing
 

@@ -35,5 +35,5 @@ dict for {vt count} $vt_counts {
 }
 
 # Routing congestion estimate
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_routing_layers 0.25
 global_route -congestion_report_file $reports/place_congestion.rpt -allow_congestion -congestion_iterations 10 -verbose

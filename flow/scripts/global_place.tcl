@@ -29,7 +29,7 @@ if {$floating ne {}} {
 }
 
 # Placement
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_routing_layers 0.25
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 

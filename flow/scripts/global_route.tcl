@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
 # Routing
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+global_routing_layers $::env(ROUTING_ADJUSTMENT)
 set reports $out/reports
 pin_access
 if {[catch {global_route -congestion_report_file $reports/grt_congestion.rpt -verbose} message]} {

@@ -52,6 +52,26 @@ if {[$block getTrackGrids] ne {}} {
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# Layers of global routing
+# The global router takes its top layer as blocked over a macro whose
+# obstructions reach the layer below. At the top that is M7 over every
+# partition, whose obstructions reach M6: run top-11 put 2% of its demand on
+# M7 and routed the lower front ends' read buses on M3 and M5 across the upper
+# ones, into 95,000 of overflow; with the range raised to M8 and M8 given no
+# capacity, 103 of those nets took M7 with no overflow. A level that sets
+# GLOBAL_ROUTE_CEILING routes globally so; detailed routing, which follows
+# the guides, keeps MAX_ROUTING_LAYER.
+proc global_routing_layers {adjustment} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $adjustment
+  if {[info exists ::env(GLOBAL_ROUTE_CEILING)]} {
+    set ceiling $::env(GLOBAL_ROUTE_CEILING)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$ceiling -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$ceiling
+    set_global_routing_layer_adjustment $ceiling 1.0
+  }
+}
+
 # Scan twin of a plain flop master, or an empty string
 proc scan_twin {master_name} {
   if {![regexp {^DFF([HL])QNx([123])_(ASAP7_75t_.*)$} $master_name -> edge size suffix]} {
