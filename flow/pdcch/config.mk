@@ -20,8 +20,12 @@ FLOORPLAN_INPUTS = $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/$
 # partitions and the channels between them.
 export DIE_HEIGHT = 172.8
 export SOUTH_STRIP = 8.64
-export EDGE_GAP = 2.016
-export COLUMN_CHANNEL = 5.184
+# The west gap and the column channel carry the lower front ends' read buses
+# that find no M7 track over the upper row. With a 2 um west gap, the read
+# buses of u_fe2 left 10,000 of overflow over u_fe0, while those of u_fe3,
+# beside the 5.2 um channel, left almost none (run top-12).
+export EDGE_GAP = 6.048
+export COLUMN_CHANNEL = 7.776
 # The row channel carries the lower front ends' north pins up to M7 and
 # holds no cell. At 2.4 um the partitions' halos no longer met across it, and
 # pdngen could not fill the gap that opened at the west edge (PDN-0179). The
@@ -39,6 +43,11 @@ export MAX_ROUTING_LAYER = M7
 # obstructions reach M6 (see the layers of global routing in the flow's
 # settings): it routes globally up to M8, which gets no capacity.
 export GLOBAL_ROUTE_CEILING = M8
+# Over a partition the global router counts four M7 tracks in a 0.57 um
+# cell, half of the nine there are, so M7 takes no further derating. The lower
+# front ends' read buses rise on it across the upper ones, at about five wires
+# a cell over 69 um.
+export GLOBAL_ROUTE_ADJUSTMENTS = M7 0.0
 export PDN_TOP_LAYER = M9
 
 # Flip-chip bumps on M9

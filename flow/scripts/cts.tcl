@@ -98,9 +98,11 @@ detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
 
 # Trial global route
 # From here on, balancing and repair read parasitics from global routing.
-# The routes serve this stage only, and the next routes afresh.
+# The routes serve this stage only, and the next routes afresh. Its rip-up
+# is bounded as for the placement's estimate: the top's ran for 80 minutes
+# over the partitions (run top-11).
 global_routing_layers $::env(ROUTING_ADJUSTMENT)
-global_route -allow_congestion
+global_route -allow_congestion -congestion_iterations 10
 estimate_parasitics -global_routing
 
 # Leaf balancing

@@ -60,7 +60,8 @@ if {[$block getTrackGrids] ne {}} {
 # ones, into 95,000 of overflow; with the range raised to M8 and M8 given no
 # capacity, 103 of those nets took M7 with no overflow. A level that sets
 # GLOBAL_ROUTE_CEILING routes globally so; detailed routing, which follows
-# the guides, keeps MAX_ROUTING_LAYER.
+# the guides, keeps MAX_ROUTING_LAYER. GLOBAL_ROUTE_ADJUSTMENTS (pairs of
+# layer and adjustment) overrides the common adjustment on single layers.
 proc global_routing_layers {adjustment} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -69,6 +70,11 @@ proc global_routing_layers {adjustment} {
     set ceiling $::env(GLOBAL_ROUTE_CEILING)
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$ceiling -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$ceiling
     set_global_routing_layer_adjustment $ceiling 1.0
+  }
+  if {[info exists ::env(GLOBAL_ROUTE_ADJUSTMENTS)]} {
+    foreach {layer layer_adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $layer_adjustment
+    }
   }
 }
 

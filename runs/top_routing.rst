@@ -1,0 +1,58 @@
+Top through routing
+===================
+
+Runs top-12 on. Every top run uses the front end's views of run fe-13 and the
+scorer's of scorer-8, six threads, and the flow of the commit named with it.
+
+top-12: M7 over the partitions (commit 7c9f9d0)
+-----------------------------------------------
+
+top-11 had met setup at placement but its tree stage sat for 80 minutes in
+the trial global route. Its quick global route (top-10) had left 20,000 of
+its 23,000 overflow over the upper row of front ends, where the lower row's
+north pins must rise on M7. We routed top-11's placement again with
+``-verbose`` and read the layer table:
+
+::
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M3        866220   201143     23.22%        1 /  6 / 44576
+   M5        641730   107981     16.83%        2 /  6 / 50316
+   M7        460894     9961      2.16%        0 /  2 / 1665
+
+The lower front ends' read buses ran on M3 and M5 straight across the upper
+front ends, whose obstructions block both, and M7 carried 2% of the demand.
+A probe with only 103 of those nets kept routed them on M3 and M5 too, with
+9,266 overflow on an otherwise empty top. The global router takes its top
+routing layer as blocked over a macro whose obstructions reach the layer
+below it, which at the top is M7 over every partition. With the range raised
+to M8 and M8 given an adjustment of 1.0, so that it has no capacity, the
+same 103 nets took M7 and left no overflow, and M7's resources went from
+404,712 to 907,867. Detailed routing reads the guides and keeps M7 as its top
+layer (``-top_routing_layer``).
+
+top-12 placed with that setting: the placement's congestion estimate fell
+from about 100,000 to 13,076 overflow (10 iterations), with M7 at 12.9% use.
+Its setup was -22.2 ps (TNS -54.6 ps) with ideal clocks, since placement now
+sees the real congestion. The rest was not even over the two lower front
+ends:
+
+::
+
+   y \ x (um)   0    25    50   ...  225
+   130        970   523    34         94
+   100        827   551    43         34
+    70        475   588   164       1195
+
+The read buses of ``u_fe2`` (pins at x = 3 to 71 um) overflowed over
+``u_fe0``, while those of ``u_fe3`` rose in the 5.2 um column channel beside
+them. Over a partition the global router counts four M7 tracks in a 0.57 um
+cell, where there are nine, and those buses need about five a cell. The tree
+stage's trial route again ran for more than ten minutes, and we stopped the
+run.
+
+Fixes for top-13: M7 takes no derating in the global router (it still counts
+only half the tracks), the west gap grows from 2.0 to 6.0 um and the column
+channel from 5.2 to 7.8 um, so that ``u_fe2``'s buses have a channel as
+``u_fe3``'s do, and the trial route in the tree stage is held to 10
+iterations. The die grows to 539.6 x 172.8 um.
