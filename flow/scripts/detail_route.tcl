@@ -5,6 +5,5 @@ read_guides $out/route.guide
 
 set reports $out/reports
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $out/maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 write_stage 5_2_route
