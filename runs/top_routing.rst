@@ -56,3 +56,43 @@ only half the tracks), the west gap grows from 2.0 to 6.0 um and the column
 channel from 5.2 to 7.8 um, so that ``u_fe2``'s buses have a channel as
 ``u_fe3``'s do, and the trial route in the tree stage is held to 10
 iterations. The die grows to 539.6 x 172.8 um.
+
+top-13: the clock tree (commit fd56791)
+---------------------------------------
+
+With the wider gap and channel, the placement's estimate fell to 4,138
+overflow (M6 3,322), all of it where the lower front ends' buses turn into the
+west gap and the column channel. Setup at placement was -27.8 ps (TNS
+-184.1 ps). The tree stage then reported:
+
+::
+
+   Before balancing: 5203 registers, latency 246.4 to 1427.3 ps, 5% at 732.3,
+   median 802.4, 95% at 1294.5
+
+and its first balancing round had not ended after 20 minutes, so we stopped
+the run and traced the latest and a median register's clock path on the
+tree stage's database before balancing (placement parasitics):
+
+::
+
+     1   2.0   11.3   24.2  178.7 ^ delaybuf_108_clk/Y (BUFx12_ASAP7_75t_L)
+   ...
+     2  24.2   35.6   35.2  455.3 ^ delaybuf_10_clk/Y (BUFx12_ASAP7_75t_L)
+     1  40.1  253.4  109.2  564.4 ^ _66118_/GCLK (ICGx2_ASAP7_75t_L)
+     2  41.4   48.6  166.9  731.3 ^ clkbuf_0__34608_/Y (BUFx12_ASAP7_75t_L)
+
+Three things add up. The tree builder treats the 36 clock gates and the five
+partitions as macro sinks and clustered them up to 445 um wide, so a leaf
+buffer drove 245 um of wire on average. Each gate sat where placement left
+it, near its enable logic and up to 200 um from its registers, and drove that
+wire to its subtree's root buffer itself (40 fF, 253 ps of slew, 276 ps from
+gate input to buffer output). The builder then matched the free registers
+to the late gated ones and to the partitions' own insertion delay (276 to
+412 ps in the front end's slow view) with chains of up to 21 delay buffers.
+The partitions' clock pins were reached at 267 ps (``u_fe0``) to 580 ps
+(``u_scorer``).
+
+Fixes for top-14: before the tree is built, every clock gate moves to the
+centre of the registers it gates and becomes an ICGx4, and macro sinks are
+clustered at most 60 um wide in groups of four.

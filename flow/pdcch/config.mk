@@ -74,3 +74,14 @@ export DETAIL_MAX_DISPLACEMENT = 1500 700
 # take chain 15, as the constraints time it.
 export ASYNC_INPUTS = rst_n axi_rst_n
 export SCAN_CHAINS_BY_CLOCK = axi_clk 15
+
+# Clock tree
+# Clock gates move to their registers and drive their subtrees with twice
+# the strength; the gates and partitions are clustered at most 60 um wide.
+export CTS_GATE_MASTER = ICGx4_ASAP7_75t_L
+export CTS_MACRO_CLUSTER_SIZE = 4
+export CTS_MACRO_CLUSTER_DIAMETER = 60
+# Gated and free branches kept to a similar depth, and axi_clk's tree, built
+# alone, brought to clk's latency at its root.
+export CTS_BALANCE_LEVELS = 1
+export CTS_ALIGNED_CLOCKS = clk axi_clk

@@ -16,12 +16,59 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates beside their registers
+# Placement leaves a clock gate near its enable logic. At the top that was up
+# to 200 um from the registers it gates, and the gate drove that wire itself
+# to the root buffer of its subtree: 40 fF, 253 ps of slew and 270 ps from
+# the gate to the buffer (run top-13). Where CTS_GATE_MASTER is set, each
+# gate moves to the centre of its registers and takes that master, and the
+# tree builder reaches it there.
+if {[info exists ::env(CTS_GATE_MASTER)]} {
+  set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_MASTER)]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    $inst swapMaster $gate_master
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+  detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
+  puts "Clock gates moved to their registers: $moved"
+}
+
 # Tree
 # Clock wires are estimated on M5 and buffered with strong LVT buffers.
+# Clock gates and partitions are the builder's macro sinks. Left to itself
+# it clustered them 445 um wide at the top, and a leaf buffer drove 245 um of
+# wire on average (run top-13): CTS_MACRO_CLUSTER_DIAMETER bounds that.
+set macro_clustering {}
+if {[info exists ::env(CTS_MACRO_CLUSTER_DIAMETER)]} {
+  set macro_clustering [list -macro_clustering_size $::env(CTS_MACRO_CLUSTER_SIZE) \
+    -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER)]
+}
+set balance_levels [expr {[info exists ::env(CTS_BALANCE_LEVELS)] ? {-balance_levels} : {}}]
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$macro_clustering {*}$balance_levels -repair_clock_nets
 
 # SRAM clock pins on the nearest leaf of their own clock net
 # A leaf's root is the net reached upwards through clock buffers alone.
@@ -83,6 +130,44 @@ foreach entry $sram_clocks {
     -buffer_name clksram -net_name clksram
   puts [format "SRAM %s clock from %s beside leaf %s, %.1f um from its nearest flop" $sram \
     $root [[$best getNet] getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Synchronous clocks aligned
+# Each clock gets a tree of its own. At the top, axi_clk (15 registers,
+# divided from clk outside and timed with it) came out at 215 ps against
+# 780 ps for clk, which failed hold by 540 ps between the two (run top-15's
+# probe). Where CTS_ALIGNED_CLOCKS names a main clock and others, buffers go
+# in at each other clock's root until its median latency is within a buffer's
+# delay of the main clock's.
+proc median_latencies {} {
+  set medians [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set values {}
+    dict for {pin corners} $pins {
+      lappend values [expr {[dict get $corners slow] * 1e12}]
+    }
+    set values [lsort -real $values]
+    dict set medians $clock [lindex $values [expr {[llength $values] / 2}]]
+  }
+  return $medians
+}
+if {[info exists ::env(CTS_ALIGNED_CLOCKS)]} {
+  set main_clock [lindex $::env(CTS_ALIGNED_CLOCKS) 0]
+  estimate_parasitics -placement
+  foreach clock [lrange $::env(CTS_ALIGNED_CLOCKS) 1 end] {
+    set root [get_nets [[[$block findBTerm $clock] getNet] getName]]
+    for {set count 0} {$count < 40} {incr count} {
+      set medians [median_latencies]
+      set gap [expr {[dict get $medians $main_clock] - [dict get $medians $clock]}]
+      if {$gap < 30.0} {
+        break
+      }
+      insert_buffer -net $root -buffer_cell $::env(CTS_BALANCE_BUFFER) -buffer_name ${clock}_align_$count \
+        -net_name ${clock}_align_$count
+      estimate_parasitics -placement
+    }
+    puts [format "Clock %s aligned to %s: %d buffers, %.1f ps apart" $clock $main_clock $count $gap]
+  }
 }
 
 # Wide leaves split
