@@ -1,6 +1,6 @@
 # Build of the PDCCH pre-screener: every level through placement, the checks
 # that CI runs, and the run pictures
-LEVELS := pdcch_fe pdcch_scorer pdcch
+LEVELS := pdcch_fe pdcch_scorer pdcch pdcch_revb
 STAGES := synth floorplan global place cts grt route final gds
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
 
@@ -15,10 +15,13 @@ $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES))):
 $(LEVELS): %: %-gds
 
 # The top is placed from the partitions' views, and its layout holds theirs.
+# Revision B takes revision A's netlist.
 $(addprefix pdcch-,$(filter-out synth,$(STAGES))): pdcch_fe-abstract pdcch_scorer-abstract
-pdcch-gds: pdcch_fe-gds pdcch_scorer-gds
+$(addprefix pdcch_revb-,$(filter-out synth,$(STAGES))): pdcch_fe-abstract pdcch_scorer-abstract
+pdcch_revb-synth: pdcch-synth
+pdcch-gds pdcch_revb-gds: pdcch_fe-gds pdcch_scorer-gds
 
-pdcch_fe-abstract pdcch_scorer-abstract pdcch_fe-check pdcch_scorer-check pdcch-check:
+pdcch_fe-abstract pdcch_scorer-abstract pdcch_fe-check pdcch_scorer-check pdcch-check pdcch_revb-check:
 	$(LEVEL_MAKE) LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
 
 # Early sign-off
@@ -26,10 +29,12 @@ pdcch_fe-abstract pdcch_scorer-abstract pdcch_fe-check pdcch_scorer-check pdcch-
 EARLY_INPUT_pdcch_fe ?= build/pdcch_fe/3_2_global.odb
 EARLY_INPUT_pdcch_scorer ?= build/pdcch_scorer/1_synth.v
 EARLY_INPUT_pdcch ?= build/pdcch/1_synth.v
+EARLY_INPUT_pdcch_revb ?= build/pdcch_revb/1_synth.v
 .PHONY: $(addsuffix -early,$(LEVELS))
 pdcch_fe-early: pdcch_fe-global
 pdcch_scorer-early: pdcch_scorer-synth
 pdcch-early: pdcch-synth
+pdcch_revb-early: pdcch_revb-synth
 $(addsuffix -early,$(LEVELS)):
 	signoff run signoff/$(@:-early=).toml --early $(EARLY_INPUT_$(@:-early=)) --out build/signoff/$(@:-early=).early
 
@@ -65,13 +70,15 @@ SIGNOFF_OUT := build/signoff
 signoff: $(addprefix signoff-,$(LEVELS)) own-checks
 $(addprefix signoff-,$(LEVELS)): signoff-%: %-gds
 	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
-signoff-pdcch: signoff-pdcch_fe signoff-pdcch_scorer
+signoff-pdcch signoff-pdcch_revb: signoff-pdcch_fe signoff-pdcch_scorer
 own-checks: $(addsuffix -gds,$(LEVELS))
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(LEVEL_MAKE) LEVEL=$$level check CHECK_DB=build/$$level/6_final.odb || status=1; \
-	  bash scripts/scan_shift.sh $$level || status=1; \
-	  bash scripts/xcheck.sh $$level || status=1; \
+	  gatesim="$$level"; \
+	  if [ $$level = pdcch_revb ]; then gatesim="pdcch build/pdcch_revb/6_final.v"; fi; \
+	  bash scripts/scan_shift.sh $$gatesim || status=1; \
+	  bash scripts/xcheck.sh $$gatesim || status=1; \
 	done; \
 	$(MAKE) --no-print-directory flat || status=1; \
 	bash scripts/coverage.sh || status=1; \

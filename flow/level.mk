@@ -31,6 +31,11 @@ RTL_pdcch := $(RTL_ALL)
 RTL := $(RTL_$(LEVEL))
 SETTINGS := $(FLOW_DIR)/common.mk $(FLOW_DIR)/$(LEVEL)/config.mk \
   $(FLOW_DIR)/scripts/load.tcl
+# A revision runs the scripts of the level it derives from.
+ifdef SYNTH_FROM
+SETTINGS += $(FLOW_DIR)/$(SYNTH_FROM)/config.mk $(wildcard $(FLOW_DIR)/$(SYNTH_FROM)/*.tcl) \
+  $(FLOW_DIR)/$(SYNTH_FROM)/pins.txt
+endif
 
 .PHONY: synth floorplan global place cts grt route final gds check FORCE
 .DELETE_ON_ERROR:
@@ -76,12 +81,19 @@ ORFS_SYNTH := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SYNTH_SETTINGS := $(DESIGN_NAME) $(PLATFORM) $(CORNER) $(ASAP7_USE_VT) $(SYNTH_HDL_FRONTEND) $(SYNTH_ARGS) \
   adder=$(ADDER_MAP_FILE) $(ABC_CLOCK_PERIOD_IN_PS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_FLOPS) \
   $(DONT_USE_PATTERNS) $(SYNTH_BLACKBOXES) $(MACRO_LEFS) $(MACRO_LIBS)
+ifdef SYNTH_FROM
+# A revision of another level takes that level's netlist as it is.
+$(eval $(call stamp,1_synth,$(PROJECT_DIR)/build/$(SYNTH_FROM)/1_synth.v,$(SYNTH_FROM)))
+$(OUT)/1_synth.v: $(OUT)/.1_synth.hash
+	cp $(PROJECT_DIR)/build/$(SYNTH_FROM)/1_synth.v $@
+else
 $(eval $(call stamp,1_synth,$(RTL) $(FLOW_DIR)/synth.tcl $(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
 $(OUT)/1_synth.v: $(OUT)/.1_synth.hash
 	rm -rf $(SYNTH_DIR)
 	$(ORFS_SYNTH) $(SYNTH_DIR)/1_2_yosys.v > $(OUT)/logs/1_synth.log 2>&1 || { tail -30 $(OUT)/logs/1_synth.log; exit 1; }
 	cp $(SYNTH_DIR)/1_2_yosys.v $@
 	cp $(SYNTH_DIR)/synth_stat.txt $(OUT)/reports/synth_stat.txt
+endif
 
 # Floorplan and placement
 LEVEL_SCRIPT = $(firstword $(wildcard $(FLOW_DIR)/$(LEVEL)/$(1).tcl) $(FLOW_DIR)/scripts/$(1).tcl)

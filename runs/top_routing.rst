@@ -96,3 +96,35 @@ The partitions' clock pins were reached at 267 ps (``u_fe0``) to 580 ps
 Fixes for top-14: before the tree is built, every clock gate moves to the
 centre of the registers it gates and becomes an ICGx4, and macro sinks are
 clustered at most 60 um wide in groups of four.
+
+top-14 and probes: where the top's registers should sit (commit 445e801)
+------------------------------------------------------------------------
+
+top-14 moved the gates and bounded the macro clusters, and still reported
+``latency 244.8 to 1215.3 ps, 5% at 778.5, median 815.3, 95% at 1088.3``
+before balancing, with the builder's own delay chains (133 buffers) in place.
+We stopped it and built the tree three ways on the same placement, each read
+with placement parasitics:
+
+=====================================  =================  ==========  =========  ========
+Tree builder options                   Latency (ps)       5% to 95%   Setup      Hold
+=====================================  =================  ==========  =========  ========
+default (partitions' insertion delay)  see top-14         778 to 1088 n/a        n/a
+``-no_insertion_delay``                141 to 767         320 to 751  -272.4     -425.8
+``-balance_levels``                    229 to 962         729 to 820  -247.8     -541.1
+=====================================  =================  ==========  =========  ========
+
+Without the insertion delays the builder builds a single tree and matches
+nothing: gated registers sit up to 300 ps behind free ones. With them and
+``-balance_levels`` it puts 90% of the registers within 91 ps, near the
+front ends' own registers (their clock pins are reached about 412 ps early,
+the slow view's longest insertion delay). The outliers were the 15 axi_clk
+registers at 215 ps, whose tree the builder makes alone, and their crossings
+to clk failed hold by 540 ps (``u_regfile.read_index`` and others) and setup
+by 11 ps. The worst setup paths were the front ends' feed-through
+(``re3_data[285]`` into ``u_fe3``, -222.8 ps, the front end's own miss) and the
+read buses into the gather (-129.6 ps).
+
+top-15 keeps the insertion delays, adds ``-balance_levels``, and buffers
+axi_clk at its root until its median is within 30 ps of clk's (24 buffers in
+the probe, 20 ps apart).

@@ -44,8 +44,9 @@ switch $level {
     set signal_layer M7
     set supply_layer M9
     set strip [expr {0.05 * $die_height}]
-    set keepout [list [expr {0.6 * $die_width - 15}] [expr {$die_height - 30}] \
-      [expr {0.6 * $die_width + 15}] $die_height]
+    set die_top [um [$die yMax]]
+    set keepout [list [expr {0.6 * $die_width - 15}] [expr {$die_top - 30}] \
+      [expr {0.6 * $die_width + 15}] $die_top]
   }
   default {
     error "no floorplan targets for $level"

@@ -19,6 +19,7 @@ FLOORPLAN_INPUTS = $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/$
 # whole number of rows and of M4 and M6 tracks. The width follows the
 # partitions and the channels between them.
 export DIE_HEIGHT = 172.8
+export REVISION ?= A
 export SOUTH_STRIP = 8.64
 # The west gap and the column channel carry the lower front ends' read buses
 # that find no M7 track over the upper row. With a 2 um west gap, the read

@@ -30,9 +30,12 @@ if {$spine < $::env(KEEPOUT_SIZE) + 2.0} {
 }
 puts [format "Die %.3f x %.3f um, spine %.2f um high" $die_width $die_height $spine]
 
+# Revision B cedes the strip: its die starts at the strip's top edge, and
+# every coordinate above it stays as in revision A.
+set die_bottom [expr {$::env(REVISION) eq "B" ? $strip : 0.0}]
 initialize_floorplan -site $::env(SITE) \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -die_area [list 0 $die_bottom $die_width $die_height] \
+  -core_area [list 0 $die_bottom $die_width $die_height]
 source $platform/openRoad/make_tracks.tcl
 
 write_stage 2_1_floorplan

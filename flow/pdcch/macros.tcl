@@ -28,7 +28,9 @@ foreach {name x y} [list u_fe0 $west_x $upper_y u_fe1 $east_x $upper_y \
 
 # Southern strip
 # Revision B cedes it, so it holds no cell in revision A either.
-set strip_blockage [odb::dbBlockage_create $block 0 0 [$die xMax] [expr {round($strip * $dbu)}]]
+if {[$die yMin] < round($strip * $dbu)} {
+  odb::dbBlockage_create $block 0 [$die yMin] [$die xMax] [expr {round($strip * $dbu)}]
+}
 
 # Keep-out
 # No cells, and no signals below M5, over 30 x 30 um of the north edge.

@@ -12,13 +12,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # over everything, M8 across it, and M9 lies under the bump columns.
 set bump_pitch $::env(BUMP_PITCH)
 set m9_width 1.6
+# Horizontal stripes count from the die's south edge. Revision B's edge is
+# 8.64 um higher, so its offsets are taken back by that much, and both
+# revisions have their stripes at the same heights.
+set die_bottom [expr {[[$block getDieArea] yMin] / double($dbu)}]
+proc from_die_bottom {offset pitch} {
+  global die_bottom
+  set shifted [expr {fmod($offset - $die_bottom, $pitch)}]
+  expr {$shifted < 0 ? $shifted + $pitch : $shifted}
+}
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset [from_die_bottom 0.513 5.4]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $m9_width -spacing 9.2 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width $m9_width -spacing 9.2 -pitch 21.6 -offset [from_die_bottom 3.0 21.6]
 add_pdn_stripe -grid core -layer M9 -width $m9_width \
   -spacing [expr {$::env(BUMP_VSS_X) - $::env(BUMP_VDD_X) - $m9_width}] \
   -pitch $bump_pitch -offset [expr {$::env(BUMP_VDD_X) - $m9_width / 2}]

@@ -1,0 +1,12 @@
+# Top level, revision B: revision A without the southern strip
+
+export REVISION = B
+include $(FLOW_DIR)/pdcch/config.mk
+
+# The same netlist, constraints and pins as revision A. The slot strobe is
+# placed by fractions of the east edge, which is shorter here, so its
+# fractions are those that give revision A's coordinates.
+export SYNTH_FROM = pdcch
+export FUNC_SDC = $(PROJECT_DIR)/flow/constraints/pdcch_func.sdc
+export SHIFT_SDC = $(PROJECT_DIR)/flow/constraints/pdcch_shift.sdc
+export PIN_ORDER = $(FLOW_DIR)/pdcch_revb/pins.txt
