@@ -608,6 +608,16 @@ Its height, and with it the strip, stays on the grid above, but the outline is
 now about three times as wide as tall instead of twice. That miss is open. It
 follows from the cell counts, and the outline is settled once the sizes are.
 
+The outline now placed (runs top-13 on) is 539.568 x 172.8 um. The front ends
+are 222.696 x 64.8 um and the scorer 66.258 x 131.76 um. Across, the west gap
+is 6.048 um, the column channel 7.848 um, the channel west of the scorer
+7.848 um and the east gap 6.174 um (origins on the 0.144 um grid of the
+partitions' pins). The gap and the column channel
+carry the lower front ends' read buses that do not fit on M7 over the upper
+ones (run record *Top through routing*, top-12). Upright, the row channel is
+2.016 um and the spine 32.4 um. Revision B's die is 539.568 x 164.16 um, from
+y = 8.64 um to the same north edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35

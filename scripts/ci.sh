@@ -31,7 +31,8 @@ mkdir -p build/ci
 # Flow jobs in the background while the benches run
 make --no-print-directory pdcch_fe-global > build/ci/fe_global.log 2>&1 &
 fe_job=$!
-{ make --no-print-directory pdcch_scorer-synth && make --no-print-directory pdcch-synth; } > build/ci/synth.log 2>&1 &
+{ make --no-print-directory pdcch_scorer-synth && make --no-print-directory pdcch-synth \
+    && make --no-print-directory pdcch_revb-synth; } > build/ci/synth.log 2>&1 &
 synth_job=$!
 
 # Reference model
@@ -57,6 +58,7 @@ tail -5 build/ci/synth.log
 step "pdcch_fe early sign-off" signoff run signoff/pdcch_fe.toml --early build/pdcch_fe/3_2_global.odb --out build/signoff/pdcch_fe.early
 step "pdcch_scorer early sign-off" signoff run signoff/pdcch_scorer.toml --early build/pdcch_scorer/1_synth.v --out build/signoff/pdcch_scorer.early
 step "pdcch early sign-off" signoff run signoff/pdcch.toml --early build/pdcch/1_synth.v --out build/signoff/pdcch.early
+step "pdcch revision B early sign-off" signoff run signoff/pdcch_revb.toml --early build/pdcch_revb/1_synth.v --out build/signoff/pdcch_revb.early
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

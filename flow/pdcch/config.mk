@@ -49,6 +49,12 @@ export GLOBAL_ROUTE_CEILING = M8
 # front ends' read buses rise on it across the upper ones, at about five wires
 # a cell over 69 um.
 export GLOBAL_ROUTE_ADJUSTMENTS = M7 0.0
+# Repairs read placement parasitics between global routes: with the
+# remaining overflow, an incremental route took more than 20 minutes
+# (run top-15). The global route stops after 20 rip-up iterations and keeps
+# what overflow is left, which detailed routing then shows as violations.
+export INCREMENTAL_GLOBAL_ROUTE = 0
+export GLOBAL_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 20
 export PDN_TOP_LAYER = M9
 
 # Flip-chip bumps on M9

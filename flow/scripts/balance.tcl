@@ -3,7 +3,15 @@
 # Parasitics from global routing, after an edit of the placed netlist
 # The clock tree's latencies at global routing came out up to 100 ps off the
 # placement estimate (run fe-10), so balancing and repair read routed wires.
+# Where INCREMENTAL_GLOBAL_ROUTE is 0 the edits are legalized and read with
+# placement parasitics instead: at the top, with its routing still
+# congested, one incremental route ran for more than 20 minutes (run top-15).
 proc refresh_parasitics {} {
+  if {[info exists ::env(INCREMENTAL_GLOBAL_ROUTE)] && !$::env(INCREMENTAL_GLOBAL_ROUTE)} {
+    detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
+    estimate_parasitics -placement
+    return
+  }
   global_route -start_incremental
   detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
   global_route -end_incremental

@@ -182,13 +182,19 @@ set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
 
 # Trial global route
-# From here on, balancing and repair read parasitics from global routing.
-# The routes serve this stage only, and the next routes afresh. Its rip-up
+# From here on, balancing and repair read parasitics from global routing,
+# unless a level reads placement parasitics (INCREMENTAL_GLOBAL_ROUTE, see
+# refresh_parasitics). The routes serve this stage only, and the next routes
+# afresh. Its rip-up
 # is bounded as for the placement's estimate: the top's ran for 80 minutes
 # over the partitions (run top-11).
-global_routing_layers $::env(ROUTING_ADJUSTMENT)
-global_route -allow_congestion -congestion_iterations 10
-estimate_parasitics -global_routing
+if {[info exists ::env(INCREMENTAL_GLOBAL_ROUTE)] && !$::env(INCREMENTAL_GLOBAL_ROUTE)} {
+  estimate_parasitics -placement
+} else {
+  global_routing_layers $::env(ROUTING_ADJUSTMENT)
+  global_route -allow_congestion -congestion_iterations 10
+  estimate_parasitics -global_routing
+}
 
 # Leaf balancing
 # The tree builder balances the gated branches against the free ones only

@@ -8,7 +8,8 @@ read_sdc $::env(FUNC_SDC)
 global_routing_layers $::env(ROUTING_ADJUSTMENT)
 set reports $out/reports
 pin_access
-if {[catch {global_route -congestion_report_file $reports/grt_congestion.rpt -verbose} message]} {
+set route_options [expr {[info exists ::env(GLOBAL_ROUTE_OPTIONS)] ? $::env(GLOBAL_ROUTE_OPTIONS) : {}}]
+if {[catch {global_route -congestion_report_file $reports/grt_congestion.rpt -verbose {*}$route_options} message]} {
   write_stage 5_1_grt_failed
   error "global route: $message"
 }
@@ -44,6 +45,11 @@ read_sdc $::env(FUNC_SDC)
 refresh_parasitics
 
 check_placement -verbose
+# Without incremental routes, the repaired netlist is routed again for its
+# guides.
+if {[info exists ::env(INCREMENTAL_GLOBAL_ROUTE)] && !$::env(INCREMENTAL_GLOBAL_ROUTE)} {
+  global_route -congestion_report_file $reports/grt_congestion_final.rpt -verbose {*}$route_options
+}
 write_guides $out/route.guide
 write_stage 5_1_grt
 
