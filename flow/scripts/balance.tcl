@@ -6,6 +6,14 @@
 # Where INCREMENTAL_GLOBAL_ROUTE is 0 the edits are legalized and read with
 # placement parasitics instead: at the top, with its routing still
 # congested, one incremental route ran for more than 20 minutes (run top-15).
+proc estimate_stage_parasitics {} {
+  if {[info exists ::env(INCREMENTAL_GLOBAL_ROUTE)] && !$::env(INCREMENTAL_GLOBAL_ROUTE)} {
+    estimate_parasitics -placement
+  } else {
+    estimate_parasitics -global_routing
+  }
+}
+
 proc refresh_parasitics {} {
   if {[info exists ::env(INCREMENTAL_GLOBAL_ROUTE)] && !$::env(INCREMENTAL_GLOBAL_ROUTE)} {
     detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)

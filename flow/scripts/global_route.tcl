@@ -39,7 +39,7 @@ refresh_parasitics
 
 # Hold repair, shift mode
 read_sdc $::env(SHIFT_SDC)
-estimate_parasitics -global_routing
+estimate_stage_parasitics
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 read_sdc $::env(FUNC_SDC)
 refresh_parasitics
