@@ -844,3 +844,25 @@ they are. The top netlist is proven equivalent to revision A's, and only the
 top is placed and routed again in the smaller outline. The keep-out stays
 where it is, and every target holds in both revisions, the 12 um channel
 limit included.
+
+In the flow revision B is a level of its own (``flow/pdcch_revb``). It takes
+revision A's synthesized netlist as it is, so the two netlists are the same
+file before placement, and sign-off's ``equiv`` check holds each revision's
+final netlist to the RTL. It runs revision A's floorplan, macro and grid
+scripts with ``REVISION`` set to B: the die starts at y = 8.64 um, the
+horizontal supply stripes keep their heights, and the slot strobe takes the
+fractions of the shorter east edge that give revision A's coordinates.
+``scripts/compare_revisions.tcl`` holds revision B's pins, partitions,
+keep-out and outline to revision A's. With the outline of run top-13 on,
+revision B's die is 539.568 x 164.16 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 16c4adf, the last commit that changed ``rtl/``.
+From here on an RTL change needs a reason from a report, a review finding or
+a failing test, named in its commit. Two such reasons are open: the front
+end's ``u_slot.written`` count (-137.0 ps at sign-off of fe-13, an OR3 chain
+that synthesis built from the count's enable) and the top's own cell count
+(39,960 placed, above the specification's ceiling of 26,000). The die outline
+that the partitions' sizes give is the one above, 539.568 x 172.8 um.

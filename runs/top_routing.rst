@@ -128,3 +128,30 @@ read buses into the gather (-129.6 ps).
 top-15 keeps the insertion delays, adds ``-balance_levels``, and buffers
 axi_clk at its root until its median is within 30 ps of clk's (24 buffers in
 the probe, 20 ps apart).
+
+top-15: slow incremental routes (commit 445e801)
+------------------------------------------------
+
+With the builder's insertion delays, ``-balance_levels`` and axi_clk aligned
+(``Clock axi_clk aligned to clk: 24 buffers, 20.0 ps apart``), the trial
+global route of the tree stage gave:
+
+::
+
+   Before balancing: 5203 registers, latency 345.1 to 1131.9 ps, 5% at 779.5,
+   median 826.5, 95% at 1074.3
+
+The first balancing round's incremental global route had not ended after
+20 minutes, and a probe on top-13's tree (a full route of 10 iterations in
+441 s, then one ``repair_design`` and an incremental route) ran past 30
+minutes. With overflow left in the design, the incremental route does not
+stay incremental. We stopped the run.
+
+top-16 and revision B's first run therefore read placement parasitics
+between full global routes (``INCREMENTAL_GLOBAL_ROUTE = 0``): the tree
+stage balances and repairs on them, the route stage routes once, repairs,
+and routes the repaired netlist again for its guides. The global route stops
+after 20 rip-up iterations and keeps its overflow (``-allow_congestion``),
+so that this first pass reaches detailed routing and shows its violations;
+that setting is a miss of the plan's rule of no overflow before detailed
+routing.
