@@ -54,7 +54,11 @@ export GLOBAL_ROUTE_ADJUSTMENTS = M7 0.0
 # (run top-15). The global route stops after 20 rip-up iterations and keeps
 # what overflow is left, which detailed routing then shows as violations.
 export INCREMENTAL_GLOBAL_ROUTE = 0
-export GLOBAL_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 20
+export GLOBAL_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 10
+# The first pass takes the tree stage's netlist to detailed routing without
+# repair (run top-16: 28 minutes for a route of 20 iterations, then repair
+# on 50,000 nets).
+export GLOBAL_ROUTE_REPAIR = 0
 export PDN_TOP_LAYER = M9
 
 # Flip-chip bumps on M9

@@ -16,6 +16,12 @@ if {[catch {global_route -congestion_report_file $reports/grt_congestion.rpt -ve
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 estimate_parasitics -global_routing
 
+# A level that sets GLOBAL_ROUTE_REPAIR to 0 takes its tree stage's netlist
+# to detailed routing as it is. The top's first pass does: its first route
+# took 28 minutes and its repair on placement parasitics another 15 before
+# its first setup pass (run top-16).
+set repair [expr {![info exists ::env(GLOBAL_ROUTE_REPAIR)] || $::env(GLOBAL_ROUTE_REPAIR)}]
+
 # Repair, functional mode
 # Repair estimates the wires of the buffers it adds or removes until they
 # are routed, and those routes read worse: run fe-10 went from -23 ps after
@@ -23,31 +29,33 @@ estimate_parasitics -global_routing
 # removed repeaters on the feed-through left -251 ps. Long wires therefore
 # get repeaters every 100 um, setup repair keeps every buffer, and it runs
 # again once its own changes are routed.
-source $::env(FLOW_DIR)/scripts/balance.tcl
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
-refresh_parasitics
-foreach pass {1 2} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
+if {$repair} {
+  source $::env(FLOW_DIR)/scripts/balance.tcl
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 100
   refresh_parasitics
-  report_worst_slack -max -digits 1
-}
-# The platform bars the HB delay cells with its *xp* pattern. Hold repair
-# may use them, since one replaces several buffers on a scan or port path.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-refresh_parasitics
+  foreach pass {1 2} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
+    refresh_parasitics
+    report_worst_slack -max -digits 1
+  }
+  # The platform bars the HB delay cells with its *xp* pattern. Hold repair
+  # may use them, since one replaces several buffers on a scan or port path.
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  refresh_parasitics
 
-# Hold repair, shift mode
-read_sdc $::env(SHIFT_SDC)
-estimate_stage_parasitics
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-read_sdc $::env(FUNC_SDC)
-refresh_parasitics
+  # Hold repair, shift mode
+  read_sdc $::env(SHIFT_SDC)
+  estimate_stage_parasitics
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  read_sdc $::env(FUNC_SDC)
+  refresh_parasitics
+}
 
 check_placement -verbose
 # Without incremental routes, the repaired netlist is routed again for its
 # guides.
-if {[info exists ::env(INCREMENTAL_GLOBAL_ROUTE)] && !$::env(INCREMENTAL_GLOBAL_ROUTE)} {
+if {$repair && [info exists ::env(INCREMENTAL_GLOBAL_ROUTE)] && !$::env(INCREMENTAL_GLOBAL_ROUTE)} {
   global_route -congestion_report_file $reports/grt_congestion_final.rpt -verbose {*}$route_options
 }
 write_guides $out/route.guide
