@@ -11,30 +11,31 @@ one top level (`pdcch`) with two hardened partitions: the antenna front end
 
 ![Routed antenna front end, run fe-13: four SRAMs (blue) in two pairs, flops orange, buffers green, other logic grey](runs/pdcch_fe_6_final.png)
 
-The design is not signed off as a whole. The scorer is: run scorer-8 ends
-`SIGNOFF PASS pdcch_scorer` (commit 56b5f43). The front end (run fe-13) is
-routed with no router violation, and its sign-off ends `SIGNOFF OPEN`: 24
-checks pass, among them `rtl`, `equiv`, `drc`, `lvs` and `ir`, and `slack`,
-`clocks` and `electrical` fail on their pending rows (see Status). The top meets setup after placement
-(run top-11, +2.1 ps) on a floorplan that keeps its logic west of the
-keep-out, and has not been routed.
+The design is not signed off as a whole. The scorer is: run scorer-9, built
+by the flow of commit 7581864, ends `SIGNOFF PASS pdcch_scorer` with the same
+figures as scorer-8 (commit 56b5f43). The front end (run fe-13) is routed with
+no router violation, and its sign-off ends `SIGNOFF OPEN`: 24 checks pass,
+among them `rtl`, `equiv`, `drc`, `lvs` and `ir`, and `slack`, `clocks` and
+`electrical` fail on their pending rows (see Status). The top (run top-16)
+and revision B (its first run) have their clock trees built, with setup
+missed by 410.7 and 347.1 ps, and are not yet routed in detail.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end -242.6 ps (feed-through), scorer +60.3 ps (sign-off, extracted); top +2.1 ps at placement, ideal clocks | sign-off of fe-13 and scorer-8, run top-11 |
-| Hold, both corners | WNS >= 0 | front end -19.3 ps at SS on RE inputs; scorer +16.7 ps | sign-off of fe-13 and scorer-8 |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end -242.6 ps (feed-through), scorer +60.5 ps (sign-off, extracted); top -410.7 ps after the tree (placement parasitics), revision B -347.1 ps | sign-off of fe-13 and scorer-9, runs top-16 and revision B's first |
+| Hold, both corners | WNS >= 0 | front end -19.3 ps at SS on RE inputs; scorer +16.6 ps; top -108.7 ps and revision B -3.7 ps after the tree | sign-off of fe-13 and scorer-9, tree stage reports |
 | REG intake | 100 cycles per 100 REGs per antenna | 100 | bench `workload`, sign-off of scorer-8 (commit 56b5f43) |
 | Gather throughput | 200 cycles per 100 CCEs | 200 | same |
 | Gather latency | at most 11 cycles | 11 | same |
 | Ranked list | one compare and insert per cycle | single cycle, with RTL assertions | `rtl/pdcch_rank_list.sv` |
 | Line and branch coverage | 90% at every level | front end 100% / 100%, scorer 100% / 100%, top 99.4% / 98.7% | `scripts/coverage.sh`, commit 395ef2e |
-| SLVT share | at most 32% of cells | front end 13.9% (fe-12 placed), scorer 10.7% (scorer-8 final), top 12.4% (top-11 placed) | `scripts/check_floorplan.tcl`, placement report |
+| SLVT share | at most 32% of cells | front end 13.9% (fe-12 placed), scorer 10.7% (scorer-8 final), top 12.8% (top-13 placed) | `scripts/check_floorplan.tcl`, placement report |
 | Utilization | front end 54%, scorer 52% at the start | 54.0% and 52.0% at floorplan; 60.0% and 57.9% routed, fill aside | runs fe-9, scorer-8 |
-| Channels between partitions | at most 12 um | 5.2 and 2.0 um | run top-11 |
-| Outline | about twice as wide as tall | 526.2 x 172.8 um, 3.0 to 1 | run top-11 (open) |
-| Cells | 21,000 / 19,000 / 13,000 (estimates) | 39,232 / 23,274 routed; top 39,960 placed, above the specification's ceiling of 26,000 | fe-9 and scorer-8 final, run top-11 |
+| Channels between partitions | at most 12 um | 7.8 um between columns and west of the scorer, 2.0 um between rows | runs top-13 on |
+| Outline | about twice as wide as tall | 539.6 x 172.8 um, 3.1 to 1; revision B 539.6 x 164.2 um | runs top-13 on (open) |
+| Cells | 21,000 / 19,000 / 13,000 (estimates) | 39,232 / 23,274 routed; top 40,410 placed, above the specification's ceiling of 26,000 | fe-9 and scorer-8 final, run top-13 |
 | Static IR drop | 3% per rail (1% in each partition) | partitions pass sign-off's `ir`; top not run | sign-off of fe-13 and scorer-8 |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | partitions routed within M6 (floorplan check) | fe-9, scorer-8 |
 
@@ -61,12 +62,22 @@ Closed:
   trees balanced after the builder, global and detailed routing, fill, GDS,
   and each partition's LEF, netlist, parasitics and Liberty for the slow,
   typical and fast corners, each written in a session of its own;
-* the scorer, signed off (SIGNOFF PASS, run scorer-8), and the front end
-  routed with no router violation and a full sign-off run (fe-13);
+* the scorer, signed off (SIGNOFF PASS, run scorer-8, and again as scorer-9
+  on the flow of commit 7581864), and the front end routed with no router
+  violation and a full sign-off run (fe-13);
 * the top's floorplan redesigned from its congestion maps: ports wired
   straight to a partition keep no buffer of their own, the front ends' north
   pins lie west of the keep-out, no row stands east of it, and the combiner
   sums per column of front ends; run top-11 meets setup after placement;
+* the top's global routing sees M7 over the partitions (the router took its
+  top layer as blocked over them), with a 6 um west gap and 7.8 um column
+  channel for the lower front ends' read buses (`runs/top_routing.rst`);
+* the top's clock tree: clock gates placed beside their registers, the
+  partitions' insertion delays honoured, axi_clk aligned to clk at its root;
+* revision B as a flow level of its own (`flow/pdcch_revb`) on revision A's
+  netlist, and `scripts/compare_revisions.tcl`, which holds its pins,
+  partitions, keep-out and outline to revision A's;
+* RTL freeze at commit 16c4adf (the plan, section *RTL freeze*);
 * the project's own checks that sign-off does not make, run by `make signoff`
   after the tool's own run of every level: the floorplan, scan chain, SLVT
   and layer check (`scripts/check_floorplan.tcl`), the four-state reset check
@@ -91,17 +102,22 @@ Open:
 * a hold and setup ECO stage on the routed database: a first attempt stopped
   in the incremental detailed route, so the last misses are repaired by a
   full run;
-* the top: run top-11 placed at +2.1 ps, and its tree, routing, GDS and
-  sign-off have not run. The quick global route of top-10 still found 20,109
-  overflow over the upper row of front ends, where the lower row's pins
-  climb to M7 from the 2 um row channel (`runs/floorplan_and_clock_rework.rst`).
-  Its own cells (39,960) exceed the specification's ceiling of 26,000, and
-  it has no IR or flat-timing result;
+* the top and revision B: their trees are built (top-16: -410.7 ps,
+  TNS -179.0 ns, hold -108.7 ps; revision B -347.1 ps, hold -3.7 ps, both on
+  placement parasitics), with the top's registers between 879 and 981 ps of
+  latency for 90% of them and a few outliers near 316 ps, whose hold repair
+  put delay cells on setup paths. Their global route keeps about 6,700
+  overflow where the lower front ends' buses turn into the gaps, and this
+  first pass takes the tree's netlist to detailed routing without repair.
+  Detailed routing, GDS, IR, sign-off and flat timing of the top have not
+  run to the end. Its own cells (40,410) exceed the specification's ceiling
+  of 26,000;
 * the outline is about three times as wide as tall, since every level is above
   its size estimate;
-* RTL freeze is not declared: the combiner was re-pipelined in this round and
-  the front end's slot tracker may need one more RTL change;
-* revision B.
+* the front end's slot tracker count (`u_slot.written`), the one RTL change
+  that a report asks for since the freeze; a trial counter met timing with
+  the bench, coverage and mutants passing, but its run was not completed
+  (`runs/front_end_closure.rst`).
 
 ## Use
 
@@ -120,7 +136,8 @@ ends with a line `N passed, N failed`.
 
 `make` builds every level to GDS, and `make signoff` runs the tool's full
 sign-off of every level and then the project's own checks. Stage targets are
-`make <level>-<stage>` for the levels `pdcch_fe`, `pdcch_scorer` and `pdcch`
+`make <level>-<stage>` for the levels `pdcch_fe`, `pdcch_scorer`, `pdcch` and
+`pdcch_revb` (revision B)
 and the stages `synth`, `floorplan`, `global`, `place`, `cts`, `grt`, `route`,
 `final` and `gds`, and `<level>-abstract` writes a partition's views. Build
 results go to `build/`, and a stage is redone only when the hash of its inputs
