@@ -48,6 +48,12 @@ top-8       pdcch         placed     -220.0    -4,275.6  n/a       not run   not
 top-9       pdcch         placed     -162.9    -4,239.5  -44.6     55,134    not run  n/a
 top-10      pdcch         placed     -800.6    -8,555.4  -42.8     23,177    not run  n/a
 top-11      pdcch         tree       +2.1      0.0       -40.4     see note  not run  6,828
+top-12      pdcch         placed     -22.2     -54.6     -32.0     13,076    not run  n/a
+top-13      pdcch         placed     -27.8     -184.1    -32.9     4,138     not run  n/a
+top-14      pdcch         tree       stopped   n/a       n/a       n/a       not run  n/a
+top-15      pdcch         tree       stopped   n/a       n/a       n/a       not run  n/a
+top-16      pdcch         tree       -410.7    -178,980  -108.7    6,677     not run  n/a
+revb-1      pdcch_revb    tree       -347.1    -63,692   -3.7      n/a       not run  n/a
 ==========  ============  =========  ========  ========  ========  ========  =======  ===========
 
 From fe-5 on, Stage names the last stage that ran; "tree" figures are the
@@ -68,6 +74,12 @@ detailed route died with the machine's session, and fe-11 was stopped in the
 tree stage after four attempts. top-11's figures are its placement's; its
 tree stage was stopped inside the trial global route, still congested after
 80 minutes.
+From top-12 on the records are in ``top_routing.rst``. The top's overflow
+there is the placement estimate's (10 iterations), except top-16's, which is
+its route stage's first global route of 20 iterations (later replaced by
+one of 10). top-14 and top-15 share top-13's placement; their trees were
+stopped. top-16's and revb-1's figures are the tree stage's report on
+placement parasitics. revb-1 is revision B's first run (``flow/pdcch_revb``).
 
 Records
 -------
@@ -87,6 +99,11 @@ Records
   sign-off's rtl check, repair on routed wires, leaf splitting and balancing
   on global-route parasitics, the front end's north pins, and the top's
   placements top-7 to top-11.
+* ``top_routing.rst``: M7 over the partitions in global routing, the west gap
+  and column channel, the top's clock tree (gates, insertion delays, axi_clk),
+  and the top's first pass through routing (top-12 to top-16, revb-1).
+* ``front_end_closure.rst``: trial runs fe-14 to fe-16 on the front end's
+  misses, on a working copy of the flow that was not taken.
 * ``pdcch_fe_signoff.txt`` and ``pdcch_scorer_signoff.txt``: the verdict
   lines of the full sign-off runs of fe-13 (SIGNOFF OPEN) and scorer-8
   (SIGNOFF PASS).

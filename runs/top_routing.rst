@@ -147,7 +147,7 @@ The first balancing round's incremental global route had not ended after
 minutes. With overflow left in the design, the incremental route does not
 stay incremental. We stopped the run.
 
-top-16 and revision B's first run therefore read placement parasitics
+top-16 and revb-1, revision B's first run, therefore read placement parasitics
 between full global routes (``INCREMENTAL_GLOBAL_ROUTE = 0``): the tree
 stage balances and repairs on them, the route stage routes once, repairs,
 and routes the repaired netlist again for its guides. The global route stops

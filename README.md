@@ -17,14 +17,14 @@ figures as scorer-8 (commit 56b5f43). The front end (run fe-13) is routed with
 no router violation, and its sign-off ends `SIGNOFF OPEN`: 24 checks pass,
 among them `rtl`, `equiv`, `drc`, `lvs` and `ir`, and `slack`, `clocks` and
 `electrical` fail on their pending rows (see Status). The top (run top-16)
-and revision B (its first run) have their clock trees built, with setup
+and revision B (run revb-1) have their clock trees built, with setup
 missed by 410.7 and 347.1 ps, and are not yet routed in detail.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end -242.6 ps (feed-through), scorer +60.5 ps (sign-off, extracted); top -410.7 ps after the tree (placement parasitics), revision B -347.1 ps | sign-off of fe-13 and scorer-9, runs top-16 and revision B's first |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end -242.6 ps (feed-through), scorer +60.5 ps (sign-off, extracted); top -410.7 ps after the tree (placement parasitics), revision B -347.1 ps | sign-off of fe-13 and scorer-9, runs top-16 and revb-1 |
 | Hold, both corners | WNS >= 0 | front end -19.3 ps at SS on RE inputs; scorer +16.6 ps; top -108.7 ps and revision B -3.7 ps after the tree | sign-off of fe-13 and scorer-9, tree stage reports |
 | REG intake | 100 cycles per 100 REGs per antenna | 100 | bench `workload`, sign-off of scorer-8 (commit 56b5f43) |
 | Gather throughput | 200 cycles per 100 CCEs | 200 | same |
