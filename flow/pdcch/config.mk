@@ -59,6 +59,9 @@ export GLOBAL_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 10
 # repair (run top-16: 28 minutes for a route of 20 iterations, then repair
 # on 50,000 nets).
 export GLOBAL_ROUTE_REPAIR = 0
+# and stops detailed routing after three iterations: top-16's first iteration
+# stood at 18,630 violations half way, after nine minutes.
+export DETAIL_ROUTE_ITERATIONS = 3
 export PDN_TOP_LAYER = M9
 
 # Flip-chip bumps on M9
