@@ -155,3 +155,53 @@ after 20 rip-up iterations and keeps its overflow (``-allow_congestion``),
 so that this first pass reaches detailed routing and shows its violations;
 that setting is a miss of the plan's rule of no overflow before detailed
 routing.
+
+top-16 and revb-1 through the route stage (commits 7581864 to 7fb3c45)
+----------------------------------------------------------------------
+
+Both trees were balanced on placement parasitics:
+
+::
+
+   top-16  After balancing: 5203 registers, latency 316.3 to 1021.8 ps,
+           5% at 879.0, median 901.1, 95% at 981.4
+   revb-1  After balancing: 5203 registers, latency 308.9 to 874.6 ps,
+           5% at 811.2, median 838.7, 95% at 849.3
+
+and the tree stage ended at -410.7 ps (TNS -178,980 ps, hold -108.7 ps) in
+top-16 and at -347.1 ps (TNS -63,692 ps, hold -3.7 ps) in revb-1. In top-16
+the worst paths end on the gather's head and bundle registers, and hold
+repair had put up to four HB4xp67 delay cells (110 to 140 ps each) on them,
+on nets shared with endpoints whose clocks arrive late against the few
+registers that balancing left near 316 ps. The next tree has to bring those
+outliers into the band before hold is repaired.
+
+The route stage's first global route of 20 iterations took 28 minutes and
+left 6,677 overflow, and its repair_design on 50,000 nets ran past 15
+minutes, so we stopped both runs. This first pass takes the tree's netlist
+to detailed routing without repair (``GLOBAL_ROUTE_REPAIR = 0``) after a
+global route of 10 iterations:
+
+::
+
+   M6       505550   195417   38.65%   5 /  1 / 4201
+   Total   4960364  1101391   22.20%  19 / 13 / 5475
+   worst slack max -492.5   tns max -165127.3   worst slack min -154.5
+
+The detailed router's first iteration stood at 18,630 violations half way
+after nine minutes, so it stops after three iterations
+(``DETAIL_ROUTE_ITERATIONS = 3``) and leaves its violations for sign-off to
+list. revb-1 was stopped in its route stage, so that top-16 can finish in
+this session. For the stamps of the earlier stages, which these settings do
+not reach, see the note at the end.
+
+Stamps
+------
+
+Several settings above changed after the stages that they do not reach had
+run (the tree stage's options, the route stage's, the detailed router's
+iterations) and a scorer abstract was rewritten in between (scorer-9's, the
+same layout as scorer-8's). Instead of placing again, the stamps of the
+earlier stages were recomputed with ``make <stamp file>`` and their
+databases kept: top-16's placement is top-13's, made with scorer-8's timing
+views. A clean build places from scratch and may differ in detail.
