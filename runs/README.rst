@@ -52,7 +52,7 @@ top-12      pdcch         placed     -22.2     -54.6     -32.0     13,076    not
 top-13      pdcch         placed     -27.8     -184.1    -32.9     4,138     not run  n/a
 top-14      pdcch         tree       stopped   n/a       n/a       n/a       not run  n/a
 top-15      pdcch         tree       stopped   n/a       n/a       n/a       not run  n/a
-top-16      pdcch         tree       -410.7    -178,980  -108.7    6,677     not run  n/a
+top-16      pdcch         final      -573.9    -197,406  -120.0    5,475     10,787   n/a
 revb-1      pdcch_revb    tree       -347.1    -63,692   -3.7      n/a       not run  n/a
 ==========  ============  =========  ========  ========  ========  ========  =======  ===========
 
@@ -76,8 +76,9 @@ tree stage was stopped inside the trial global route, still congested after
 80 minutes.
 From top-12 on the records are in ``top_routing.rst``. The top's overflow
 there is the placement estimate's (10 iterations), except top-16's, which is
-its route stage's first global route of 20 iterations (later replaced by
-one of 10). top-14 and top-15 share top-13's placement; their trees were
+its route stage's global route of 10 iterations, and its timing is the
+flow's final report on extracted parasitics after four detailed-route
+iterations. top-14 and top-15 share top-13's placement; their trees were
 stopped. top-16's and revb-1's figures are the tree stage's report on
 placement parasitics. revb-1 is revision B's first run (``flow/pdcch_revb``).
 

@@ -195,6 +195,22 @@ list. revb-1 was stopped in its route stage, so that top-16 can finish in
 this session. For the stamps of the earlier stages, which these settings do
 not reach, see the note at the end.
 
+top-16 routed
+-------------
+
+The detailed router ran four iterations (``-droute_end_iter 3`` counts from
+0) and left 10,787 violations::
+
+   [INFO DRT-0199]   Number of violations = 54378.
+   [INFO DRT-0199]   Number of violations = 22807.
+   [INFO DRT-0199]   Number of violations = 17672.
+   [INFO DRT-0199]   Number of violations = 10787.
+
+The final stage filled, extracted and reported ``worst slack max -573.9``,
+``tns max -197405.8`` and ``worst slack min -120.0``, and the GDS was written
+with both partitions' layouts (fe-13 and scorer-9). This is the top's first
+routed database. ``pdcch_6_final.png`` shows it.
+
 Stamps
 ------
 

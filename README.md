@@ -16,16 +16,19 @@ by the flow of commit 7581864, ends `SIGNOFF PASS pdcch_scorer` with the same
 figures as scorer-8 (commit 56b5f43). The front end (run fe-13) is routed with
 no router violation, and its sign-off ends `SIGNOFF OPEN`: 24 checks pass,
 among them `rtl`, `equiv`, `drc`, `lvs` and `ir`, and `slack`, `clocks` and
-`electrical` fail on their pending rows (see Status). The top (run top-16)
-and revision B (run revb-1) have their clock trees built, with setup
-missed by 410.7 and 347.1 ps, and are not yet routed in detail.
+`electrical` fail on their pending rows (see Status). The top is routed for
+the first time (run top-16, below), with 10,787 router violations left and
+setup missed by 573.9 ps after extraction; revision B (run revb-1) has its
+clock tree built and is not routed.
+
+![Routed top, run top-16: the four front ends and the scorer (blue), the top's own cells in the spine, the west gap and the column channel](runs/pdcch_6_final.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end -242.6 ps (feed-through), scorer +60.5 ps (sign-off, extracted); top -410.7 ps after the tree (placement parasitics), revision B -347.1 ps | sign-off of fe-13 and scorer-9, runs top-16 and revb-1 |
-| Hold, both corners | WNS >= 0 | front end -19.3 ps at SS on RE inputs; scorer +16.6 ps; top -108.7 ps and revision B -3.7 ps after the tree | sign-off of fe-13 and scorer-9, tree stage reports |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end -242.6 ps (feed-through), scorer +60.5 ps (sign-off, extracted); top -573.9 ps (flow's report, extracted), revision B -347.1 ps after the tree | sign-off of fe-13 and scorer-9, runs top-16 and revb-1 |
+| Hold, both corners | WNS >= 0 | front end -19.3 ps at SS on RE inputs; scorer +16.6 ps; top -120.0 ps (extracted), revision B -3.7 ps after the tree | sign-off of fe-13 and scorer-9, flow reports of top-16 and revb-1 |
 | REG intake | 100 cycles per 100 REGs per antenna | 100 | bench `workload`, sign-off of scorer-8 (commit 56b5f43) |
 | Gather throughput | 200 cycles per 100 CCEs | 200 | same |
 | Gather latency | at most 11 cycles | 11 | same |
@@ -108,9 +111,11 @@ Open:
   latency for 90% of them and a few outliers near 316 ps, whose hold repair
   put delay cells on setup paths. Their global route keeps about 6,700
   overflow where the lower front ends' buses turn into the gaps, and this
-  first pass takes the tree's netlist to detailed routing without repair.
-  Detailed routing, GDS, IR, sign-off and flat timing of the top have not
-  run to the end. Its own cells (40,410) exceed the specification's ceiling
+  first pass took the tree's netlist to detailed routing without repair:
+  four iterations left 10,787 violations, the extracted setup is -573.9 ps
+  (TNS -197.4 ns) and hold -120.0 ps, and the GDS is written. Its sign-off
+  run, IR and flat timing had not ended when this was written; revision B
+  stopped in its route stage. Its own cells (40,410) exceed the specification's ceiling
   of 26,000;
 * the outline is about three times as wide as tall, since every level is above
   its size estimate;
