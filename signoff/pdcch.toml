@@ -416,3 +416,19 @@ sources.VSS = [
   ["M9", 492.84, 143.72],
   ["M9", 492.84, 146.72],
 ]
+
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, whose low bits are both 0 (PDCCH pre-screener interface, section AXI4-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored (PDCCH pre-screener interface, section AXI4-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable register field lies above bit 24 (PDCCH pre-screener interface, section Register map)"
