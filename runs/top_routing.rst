@@ -211,6 +211,18 @@ The final stage filled, extracted and reported ``worst slack max -573.9``,
 with both partitions' layouts (fe-13 and scorer-9). This is the top's first
 routed database. ``pdcch_6_final.png`` shows it.
 
+revb-1 against top-16
+---------------------
+
+``scripts/compare_revisions.tcl`` on top-16's final database and revb-1's
+tree-stage database::
+
+   REVISIONS PASS: 1434 pins, 5 partitions and the keep-out as in revision A, outline 539.568 x 164.160 um
+
+On top-12's placement in place of revision B it failed with 222 differences
+(the partitions' origins and the keep-out moved with the wider gaps), which
+is the failing case that the script was first run on.
+
 Stamps
 ------
 
