@@ -9,7 +9,7 @@ one top level (`pdcch`) with two hardened partitions: the antenna front end
 `pdcch_fe`, placed four times, with four 256x64 SRAMs each, and the scorer
 `pdcch_scorer` with two.
 
-![Routed antenna front end, run fe-13: four SRAMs (blue) in two pairs, flops orange, buffers green, other logic grey](runs/pdcch_fe_6_final.png)
+![Routed top, run top-16: the four front ends and the scorer (blue), the top's own cells (flops orange, buffers green, other logic grey) in the spine, the west gap and the column channel](runs/pdcch_6_final.png)
 
 The design is not signed off as a whole. The scorer is: run scorer-9, built
 by the flow of commit 7581864, ends `SIGNOFF PASS pdcch_scorer` with the same
@@ -20,8 +20,6 @@ among them `rtl`, `equiv`, `drc`, `lvs` and `ir`, and `slack`, `clocks` and
 the first time (run top-16, below), with 10,787 router violations left and
 setup missed by 573.9 ps after extraction; revision B (run revb-1) has its
 clock tree built and is not routed.
-
-![Routed top, run top-16: the four front ends and the scorer (blue), the top's own cells in the spine, the west gap and the column channel](runs/pdcch_6_final.png)
 
 ## Targets and results
 
