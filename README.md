@@ -17,7 +17,7 @@ figures as scorer-8 (commit 56b5f43). The front end (run fe-13) is routed with
 no router violation, and its sign-off ends `SIGNOFF OPEN`: 24 checks pass,
 among them `rtl`, `equiv`, `drc`, `lvs` and `ir`, and `slack`, `clocks` and
 `electrical` fail on their pending rows (see Status). The top is routed for
-the first time (run top-16, below), with 10,787 router violations left and
+the first time (run top-16, pictured), with 10,787 router violations left and
 setup missed by 573.9 ps after extraction; revision B (run revb-1) has its
 clock tree built and is not routed.
 
