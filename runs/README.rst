@@ -105,6 +105,8 @@ Records
   and the top's first pass through routing (top-12 to top-16, revb-1).
 * ``front_end_closure.rst``: trial runs fe-14 to fe-16 on the front end's
   misses, on a working copy of the flow that was not taken.
+* ``pdcch_signoff_quick.txt``: the failing items of top-16's partial sign-off
+  run (slack, clocks and electrical).
 * ``pdcch_fe_signoff.txt`` and ``pdcch_scorer_signoff.txt``: the verdict
   lines of the full sign-off runs of fe-13 (SIGNOFF OPEN) and scorer-8
   (SIGNOFF PASS).

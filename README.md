@@ -111,9 +111,14 @@ Open:
   overflow where the lower front ends' buses turn into the gaps, and this
   first pass took the tree's netlist to detailed routing without repair:
   four iterations left 10,787 violations, the extracted setup is -573.9 ps
-  (TNS -197.4 ns) and hold -120.0 ps, and the GDS is written. Its sign-off
-  run, IR and flat timing had not ended when this was written; revision B
-  stopped in its route stage. Its own cells (40,410) exceed the specification's ceiling
+  (TNS -197.4 ns) and hold -120.0 ps, and the GDS is written. Sign-off of
+  its slack, clocks and electrical checks (a partial run,
+  `runs/pdcch_signoff_quick.txt`) finds only misses on their pending rows;
+  the full run passed placement, grid, size, macros, parasitics, equiv,
+  corners, gatesim, power, bench, coverage and mutants before this stop,
+  failed structure (AXI bits now listed with their reasons) and crossings
+  (pending), and had not reached its end. IR and flat timing of the top have
+  not run to the end; revision B stopped in its route stage. Its own cells (40,410) exceed the specification's ceiling
   of 26,000;
 * the outline is about three times as wide as tall, since every level is above
   its size estimate;
