@@ -107,6 +107,11 @@ Records
   misses, on a working copy of the flow that was not taken.
 * ``pdcch_signoff_quick.txt``: the failing items of top-16's partial sign-off
   run (slack, clocks and electrical).
+* ``pdcch_signoff.txt``: the verdict lines of top-16's full sign-off run
+  (SIGNOFF FAIL: 9 checks passed, the others failed on pending rows, on rows
+  of checks that now pass, or on structure and crossings), and its first
+  routing violations, which lie where the lower front ends' buses turn into
+  the column channel and the row channel.
 * ``pdcch_fe_signoff.txt`` and ``pdcch_scorer_signoff.txt``: the verdict
   lines of the full sign-off runs of fe-13 (SIGNOFF OPEN) and scorer-8
   (SIGNOFF PASS).
