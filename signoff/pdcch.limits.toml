@@ -62,3 +62,7 @@ max = 200
 [[goal]]
 figure = "bench_re_cycles_per_100_reg"     # one REG per cycle per antenna
 max = 100
+
+[[goal]]
+figure = "die_area_um2"                    # outline: partitions at 54% and 52% starting utilization, the top's spine, channels and the 5% strip
+max = 100000

@@ -23,12 +23,15 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/pdcch/arrays.tcl
 SYNTH_INPUTS = $(SYNTH_CANONICALIZE_TCL)
 
 # Floorplan
-# The die is 172.8 um high, so that the southern strip of 5% (8.64 um) is a
-# whole number of rows and of M4 and M6 tracks. The width follows the
-# partitions and the channels between them.
-export DIE_HEIGHT = 172.8
+# The die is 216 um high, so that the southern strip of 5% (10.8 um) is a
+# whole number of rows (40) and of M4 tracks; revision B sets its M6 tracks
+# from revision A's origin. The width follows the partitions and the
+# channels between them, and comes to about twice the height.
+export DIE_HEIGHT = 216
 export REVISION ?= A
-export SOUTH_STRIP = 8.64
+export SOUTH_STRIP = 10.8
+export ASPECT_RATIO_RANGE = 1.8 2.2
+export DIE_AREA_GOAL = 100000
 # The west gap and the column channel carry the lower front ends' read buses
 # that find no M7 track over the upper row. With a 2 um west gap, the read
 # buses of u_fe2 left 10,000 of overflow over u_fe0, while those of u_fe3,
@@ -93,8 +96,8 @@ export BUMP_PITCH = 50.0
 export BUMP_SIZE = 16.0
 export BUMP_VDD_X = 17.84
 export BUMP_VSS_X = 42.84
-export BUMP_COLUMNS = 11
-export BUMP_ROWS = 40.72 90.72 140.72
+export BUMP_COLUMNS = 9
+export BUMP_ROWS = 38.4 88.4 138.4 188.4
 
 # Placement
 # The top's own cells fill about a third of the spine. A low density spreads

@@ -30,12 +30,28 @@ if {$spine < $::env(KEEPOUT_SIZE) + 2.0} {
 }
 puts [format "Die %.3f x %.3f um, spine %.2f um high" $die_width $die_height $spine]
 
+# Outline targets
+# The outline is about twice as wide as tall and within the die-area goal.
+# Revision B keeps the width and loses the strip, which leaves it at about
+# 2.1 to 1.
+set outline_height [expr {$::env(REVISION) eq "B" ? $die_height - $strip : $die_height}]
+set ratio [expr {$die_width / $outline_height}]
+set area [expr {$die_width * $outline_height}]
+lassign $::env(ASPECT_RATIO_RANGE) ratio_low ratio_high
+puts [format "Aspect ratio %.3f, die area %.0f um2" $ratio $area]
+if {$ratio < $ratio_low || $ratio > $ratio_high} {
+  error [format "aspect ratio %.3f lies outside %s to %s" $ratio $ratio_low $ratio_high]
+}
+if {$area > $::env(DIE_AREA_GOAL)} {
+  error [format "die area %.0f um2 exceeds the goal of %s um2" $area $::env(DIE_AREA_GOAL)]
+}
+
 # Revision B cedes the strip: its die starts at the strip's top edge, and
 # every coordinate above it stays as in revision A.
 set die_bottom [expr {$::env(REVISION) eq "B" ? $strip : 0.0}]
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 $die_bottom $die_width $die_height] \
   -core_area [list 0 $die_bottom $die_width $die_height]
-source $platform/openRoad/make_tracks.tcl
+make_platform_tracks
 
 write_stage 2_1_floorplan

@@ -4,10 +4,13 @@ export DESIGN_NAME = pdcch_fe
 export DESIGN_NICKNAME = pdcch_fe
 include $(FLOW_DIR)/common.mk
 
-# Floorplan: the height is fixed so that two rows of front ends and the spine
-# fill the top's 172.8 um with whole cell rows; the width follows the area.
+# Floorplan
+# The height is fixed so that two rows of front ends, the spine and the
+# southern strip fill the top's 216 um with whole cell rows (302 rows of
+# 0.27 um); the width follows the area. At 64.8 um high the front end grew
+# only in width, and the die reached 3.2 to 1.
 export CORE_UTILIZATION = 0.54
-export DIE_HEIGHT = 64.8
+export DIE_HEIGHT = 81.54
 export CORE_MARGIN = 0.54
 export PIN_CHANNEL = 10.8
 export SRAM_PAIR_CENTRES = 0.30 0.70
@@ -20,11 +23,12 @@ export PDN_TOP_LAYER = M6
 # Feed-through
 # Each bit gets a fixed chain of five buffers: the port buffers at both
 # edges, one west of the first SRAM pair, one between the pairs and one east
-# of the second. No wire is then longer than about 71 um, and no repeater
-# stands beside an SRAM. The chain is SLVT because the flow's Vt swaps leave
+# of the second. No wire is then longer than about 62 um, and no repeater
+# stands beside an SRAM (the pairs span 17 to 43% and 57 to 83% of the
+# width). The chain is SLVT because the flow's Vt swaps leave
 # dont_touch cells alone.
 export FEED_THROUGH = thru_in_ thru_out_
-export FEED_THROUGH_COLUMNS = 0.005 0.18 0.50 0.82 0.995
+export FEED_THROUGH_COLUMNS = 0.005 0.15 0.50 0.85 0.995
 export FEED_THROUGH_BUFFER = BUFx6f_ASAP7_75t_SL
 
 # Over the SRAMs, which block M1 to M4, only M6 runs east and west. At the

@@ -4,9 +4,9 @@ export DESIGN_NAME = pdcch_scorer
 export DESIGN_NICKNAME = pdcch_scorer
 include $(FLOW_DIR)/common.mk
 
-# Floorplan: the height spans both rows of front ends, 488 cell rows
+# Floorplan: the height spans both rows of front ends, 612 cell rows
 export CORE_UTILIZATION = 0.52
-export DIE_HEIGHT = 131.76
+export DIE_HEIGHT = 165.24
 export CORE_MARGIN = 0.54
 
 # Pins and layers

@@ -108,7 +108,32 @@ proc set_tracks {layer pitch} {
     set option [expr {[$tech_layer getDirection] eq "VERTICAL" ? "-x_pitch" : "-y_pitch"}]
     regsub -- "$option \\S+" $arguments "$option $pitch" arguments
   }
-  make_tracks $layer {*}$arguments
+  make_tracks $layer {*}[tracks_from_origin $arguments]
+}
+
+# Track offsets from y = 0
+# make_tracks counts offsets from the die's corner. Revision B's die starts
+# 10.8 um up, which is no whole number of M6 and M7 pitches (0.064 um), so
+# its offsets are taken back by that much and every track keeps revision A's
+# position, under the partitions' pins too.
+proc tracks_from_origin {arguments} {
+  set die_bottom [[[ord::get_db_block] getDieArea] yMin]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set offset [expr {round([dict get $arguments -y_offset] * $dbu)}]
+  set pitch [expr {round([dict get $arguments -y_pitch] * $dbu)}]
+  set offset [expr {$offset - $die_bottom % $pitch}]
+  if {$offset <= 0} {
+    incr offset $pitch
+  }
+  dict set arguments -y_offset [expr {double($offset) / $dbu}]
+  return $arguments
+}
+
+proc make_platform_tracks {} {
+  set text [read [open $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl]]
+  foreach {-> layer arguments} [regexp -all -inline -line {^make_tracks (\S+) (.*)$} $text] {
+    make_tracks $layer {*}[tracks_from_origin $arguments]
+  }
 }
 
 # Scan twin of a plain flop master, or an empty string

@@ -1,0 +1,110 @@
+# Clock latency and skew of a level, against its budget
+# Usage: make -f flow/level.mk LEVEL=L run SCRIPT=$PWD/scripts/clock_report.tcl
+#   CLOCK_DB=stage (default 4_cts), CLOCK_SPEF=file (default: placement
+#   estimate, or global routing where the database holds guides)
+# The budget is CLOCK_BUDGET in the level's settings, one entry a clock:
+#   clock  latest_ps  spread_ps  partition_window_ps
+# where the spread runs from the 5th to the 95th percentile of the registers,
+# and a partition's registers (its clock pin plus its view's longest
+# insertion delay) must lie within the window of the registers' median.
+set input [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "4_cts"}].odb
+set ::env(CORNERS) slow
+source $::env(FLOW_DIR)/scripts/load.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Longest insertion delay of a partition's view
+proc view_insertion {master_name} {
+  foreach lib $::env(MACRO_LIBS_SLOW) {
+    if {[file tail $lib] eq "${master_name}_slow.lib"} {
+      set text [read [open $lib]]
+      if {[regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} $text -> value]} {
+        return $value
+      }
+    }
+  }
+  error "no insertion delay for $master_name in the slow views"
+}
+
+proc percentile {values share} {
+  lindex $values [expr {min([llength $values] - 1, int([llength $values] * $share))}]
+}
+
+set budget [dict create]
+if {[info exists ::env(CLOCK_BUDGET)]} {
+  foreach {clock latest spread window} $::env(CLOCK_BUDGET) {
+    dict set budget $clock [list $latest $spread $window]
+  }
+}
+
+set failures 0
+set latencies [::clock_arrival::latencies]
+dict for {clock pins} $latencies {
+  set registers {}
+  set partitions {}
+  dict for {pin corners} $pins {
+    set latency [expr {[dict get $corners slow] * 1e12}]
+    set inst [$block findInst [file dirname [get_full_name $pin]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
+      set insertion [view_insertion [[$inst getMaster] getName]]
+      lappend partitions [list [$inst getName] $latency [expr {$latency + $insertion}]]
+    } else {
+      lappend registers $latency
+    }
+  }
+  set registers [lsort -real $registers]
+  if {$registers eq {}} {
+    puts "FAIL  clock $clock has no register"
+    incr failures
+    continue
+  }
+  set low [percentile $registers 0.05]
+  set median [percentile $registers 0.5]
+  set high [percentile $registers 0.95]
+  set latest [lindex $registers end]
+  puts [format "clock %s: %d registers, %.1f to %.1f ps, 5%% %.1f, median %.1f, 95%% %.1f, spread %.1f ps" \
+    $clock [llength $registers] [lindex $registers 0] $latest $low $median $high [expr {$high - $low}]]
+  foreach entry $partitions {
+    lassign $entry name pin_latency register_latency
+    puts [format "  partition %s: clock pin %.1f ps, registers by %.1f ps, %+.1f ps from the median" \
+      $name $pin_latency $register_latency [expr {$register_latency - $median}]]
+  }
+  if {![dict exists $budget $clock]} {
+    puts "FAIL  clock $clock has no budget"
+    incr failures
+    continue
+  }
+  lassign [dict get $budget $clock] latest_budget spread_budget window
+  if {$latest > $latest_budget} {
+    puts [format "FAIL  clock %s: latest register at %.1f ps, budget %s ps" $clock $latest $latest_budget]
+    incr failures
+  }
+  if {$high - $low > $spread_budget} {
+    puts [format "FAIL  clock %s: 5%% to 95%% spread %.1f ps, budget %s ps" $clock [expr {$high - $low}] $spread_budget]
+    incr failures
+  }
+  foreach entry $partitions {
+    lassign $entry name pin_latency register_latency
+    if {abs($register_latency - $median) > $window} {
+      puts [format "FAIL  clock %s: partition %s's registers %+.1f ps from the median, window %s ps" \
+        $clock $name [expr {$register_latency - $median}] $window]
+      incr failures
+    }
+  }
+}
+foreach clock [dict keys $budget] {
+  if {![dict exists $latencies $clock]} {
+    puts "FAIL  clock $clock of the budget is not in the design"
+    incr failures
+  }
+}
+if {$failures} {
+  puts "clock budget: $failures failures"
+  exit 1
+}
+puts "clock budget: met"
