@@ -287,9 +287,9 @@ middle bundle for ``L = 2``, is read over both cycles, and squaring the halves
 separately would lose the cross term (for six estimates of 100 + 0j, 180,000
 instead of 360,000). The statistic arrives in cycle 11, the specification's
 limit, so no cycle is spare. The front ends' gather pins meet the spine in two
-groups 228 um apart, one for each column, so the sums are formed per column
-and the columns meet only in stages with little logic, where the wire between
-them fits the cycle.
+groups about 190 um apart, one for each column, so the sums are formed per
+column and the columns meet only in stages with little logic, where the wire
+between them fits the cycle.
 ``PERF_LATENCY`` reports the figure that the testbench checks.
 
 The gather reads one CCE every two cycles, so a pass over ``N_CCE`` CCEs holds
@@ -530,94 +530,85 @@ The outline is a rectangle about twice as wide as tall. A top-level spine runs
 along the whole north edge. Below it the four front ends form a 2 x 2 block on
 the west, all in R0, and the scorer stands against the east edge. A strip of
 5% of the height along the south edge holds no partition, pin or bump, so that
-revision B can cede it with everything else in place. In revision A we keep
-the top's cells out of the strip too, so that the top already closes in the
-space that revision B leaves.
+revision B can cede it with everything else in place. The top's own cells
+stand only in the spine, west of the keep-out and below it. The strip and the
+channels between the partitions hold no cell, so in revision A the top
+already closes in the space that revision B leaves.
 
 ::
 
    north: AXI4-Lite, irq, test, clocks       keep-out 30 x 30 um at 0.6 W
-     +-------------------------------------------[XXXX]--------------------+
-     | spine: AXI slave, registers, controller,  [XXXX]        scorer port | east:
-     |        address generator, gather, combiner              registers   | strobe
-     +-----------------------+---+-----------------------+---+-------------+
-     | u_fe0                 |   | u_fe1                 |   |             |
-   ->| streams 0, 1   thru ----->| stream 1              |   |  u_scorer   | east:
-     +-----------------------+   +-----------------------+   |             | candidates
-     | u_fe2                 |   | u_fe3                 |   |             |
-   ->| streams 2, 3   thru ----->| stream 3              |   |             |
-     +-----------------------+---+-----------------------+---+-------------+
-     | strip, 5% of the height, empty (revision A only)                    |
-     +---------------------------------------------------------------------+
+     +------------------------------------------[XXXXX]--------------------------+
+     | spine: AXI slave, registers, controller, [XXXXX]  no rows east of         | east:
+     |        address generator, gather,        [XXXXX]  the keep-out            | strobe
+     |        combiner                                                           |
+     +-----------------------------+--+----------------------------+--+----------+
+     | u_fe0                       |  | u_fe1                      |  |          |
+   ->| streams 0, 1   thru ---------->| stream 1                   |  | u_scorer | east:
+     |                             |  |                            |  |          | candidates
+     +-----------------------------+  +----------------------------+  |          |
+     | u_fe2                       |  | u_fe3                      |  |          |
+   ->| streams 2, 3   thru ---------->| stream 3                   |  |          |
+     |                             |  |                            |  |          |
+     +-----------------------------+--+----------------------------+--+----------+
+     | strip, 5% of the height, empty (revision A only)                          |
+     +---------------------------------------------------------------------------+
    south: no pins (PDSCH channel estimator)
 
 Sizes
 ~~~~~
 
-We size the partitions from the cell estimates at 0.1 um2 per ASAP7 cell and
-702 um2 per SRAM (16.72 x 42 um), with the SRAMs counted in the utilization.
+Each partition has a fixed height, and its width follows from its area at the
+starting utilization of the requirements. The cell areas are those of the
+synthesized netlists under run top-21, every flop counted as its scan
+version, and each SRAM counts with its own area of 16.72 x 42 um. The core
+sits 0.54 um inside each outline.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 18 14 16 16
+   :widths: 16 14 18 14 18 20
 
    * - Partition
-     - Cells and SRAMs
-     - Area used
+     - Cells
+     - SRAMs
      - Starting utilization
-     - Area
-     - Size (um)
+     - Core (um)
+     - Outline (um)
    * - front end
-     - 21,000 + 4 x 702 um2
-     - 2,100 + 2,808 = 4,908 um2
+     - 4,870 um2
+     - 4 x 702.24 = 2,809 um2
      - 54%
-     - 9,089 um2
-     - 142 x 64
+     - 176.80 x 80.46
+     - 177.876 x 81.54
    * - scorer
-     - 19,000 + 2 x 702 um2
-     - 1,900 + 1,404 = 3,304 um2
+     - 3,022 um2
+     - 2 x 702.24 = 1,404 um2
      - 52%
-     - 6,354 um2
-     - 48 x 132
+     - 51.89 x 164.16
+     - 52.974 x 165.24
 
-The chosen sizes give 54.0% and 52.1%. They are first estimates and are
-recomputed from the trial synthesis.
+The front end is 302 cell rows of 0.27 um high, and the scorer 612 rows, which
+span both rows of front ends and the channel between them.
 
-The die height is 172.8 um, picked so that revision B's strip of 5% is
-8.64 um, a whole number of rows and tracks:
+The die is 216 um high, so that revision B's strip of 5% is 10.8 um. That is
+40 rows and 225 M4 tracks (0.048 um), as well as 300 tracks on M1 to M3
+(0.036 um) and 135 on M8 and M9 (0.08 um), so the rows and those tracks do not
+move when the strip is cut off. A height whose 5% is a whole number of rows
+and of M4 tracks is a multiple of 21.6 um (194.4, 216 or 237.6 um), and 216 um
+gives an outline of about 2 to 1. The strip is not a whole number of M6 and M7
+tracks (0.064 um), which section Revision B deals with.
 
-* 32 rows of 0.27 um,
-* 180 M4 tracks of 0.048 um,
-* 135 M6 tracks of 0.064 um,
-* 240 tracks of 0.036 um on M1 to M3 and 108 of 0.08 um on M8 and M9.
-
-Vertically the die is the strip (8.64 um), the lower row of front ends (64),
-a channel (4.16), the upper row (64) and the spine (32), which adds up to
-172.8 um. The spine is 32 um because the keep-out (30 um) lies inside it. The
-scorer is 132 um tall and spans both rows and the channel between them.
-Across, the die is a 2 um margin for the west pins, two front ends of 142 um
-with a 5 um channel between them, a 5 um channel, the scorer (48 um) and a
-2 um margin, 346 um in all, twice the height. Every plain channel is well
-inside the 12 um that the requirements allow.
-
-The trial synthesis replaced these sizes (run records *First synthesis of
-every level* and *Top through placement*). At the same utilizations and
-heights the front end became 224.9 x 64.8 um and the scorer 71.5 x 131.76 um,
-so the die of run top-4 is 535.68 x 172.8 um with channels of 5.2 and 2.0 um.
-Its height, and with it the strip, stays on the grid above, but the outline is
-now about three times as wide as tall instead of twice. That miss is open. It
-follows from the cell counts, and the outline is settled once the sizes are.
-
-The outline now placed (runs top-17 on) is 547.344 x 172.8 um. The front ends
-are 222.696 x 64.8 um and the scorer 66.258 x 131.76 um. Across, the west gap
-is 6.048 um, the column channel 11.736 um, the channel west of the scorer
-11.736 um and the east gap 6.174 um (origins on the 0.144 um grid of the
-partitions' pins). The gap and the column channel
-carry the lower front ends' read buses where they turn towards the spine
-(run record *Top through routing*, top-12 and top-16). Upright, the row
-channel is 2.016 um and the spine 32.4 um. Runs top-13 to top-16 had 7.848 um
-channels and a die of 539.568 um. Revision B's die is 547.344 x 164.16 um,
-from y = 8.64 um to the same north edge.
+Upward, the die holds the strip, the lower row of front ends, a row channel of
+2.172 um, the upper row and the spine. The lower row starts at y = 10.944 um,
+the strip's top rounded up to the 0.192 um grid of the partitions' horizontal
+pins. Across, it holds a west gap of 6.048 um, the two columns of front ends
+with an 11.772 um channel between them, an 11.916 um channel, the scorer and
+an east gap of 6.066 um. The floorplan script adds up the partitions with
+channels of 11.664 um and rounds the width up to 0.432 um, a whole number of
+sites and pin tracks. Partition origins then go on the 0.144 um grid of the
+vertical pins, which widens the channels a little. Every plain channel stays
+under the 12 um that the requirements allow. The partitions stand at these
+coordinates in run top-21:
 
 .. list-table::
    :header-rows: 1
@@ -627,43 +618,81 @@ from y = 8.64 um to the same north edge.
      - x (um)
      - y (um, revision A)
    * - ``u_fe0``
-     - 2 to 144
-     - 76.8 to 140.8
+     - 6.048 to 183.924
+     - 94.656 to 176.196
    * - ``u_fe1``
-     - 149 to 291
-     - 76.8 to 140.8
+     - 195.696 to 373.572
+     - 94.656 to 176.196
    * - ``u_fe2``
-     - 2 to 144
-     - 8.64 to 72.64
+     - 6.048 to 183.924
+     - 10.944 to 92.484
    * - ``u_fe3``
-     - 149 to 291
-     - 8.64 to 72.64
+     - 195.696 to 373.572
+     - 10.944 to 92.484
    * - ``u_scorer``
-     - 296 to 344
-     - 8.64 to 140.64
+     - 385.488 to 438.462
+     - 10.944 to 176.184
    * - spine
-     - 0 to 346
-     - 140.8 to 172.8
+     - 0 to 444.528
+     - 176.196 to 216
    * - keep-out
-     - 192.6 to 222.6
-     - 142.8 to 172.8
+     - 251.717 to 281.717
+     - 186 to 216
    * - strip
-     - 0 to 346
-     - 0 to 8.64
+     - 0 to 444.528
+     - 0 to 10.8
 
-These coordinates follow from the first size estimates and move with them.
+The die is thus 444.528 x 216 um, 2.058 to 1 and 96,018 um2. The top's
+sign-off limits carry the die area as a goal of at most 100,000 um2. The
+floorplan script reports both figures and stops with an error when the aspect
+ratio falls outside 1.8 to 2.2 or the area exceeds the goal.
+
+Runs top-17 to top-20 placed an outline of 547.344 x 172.8 um (3.2 to 1),
+because the front end's height had been held at 64.8 um while its area grew.
+The outline was reshaped for run top-21.
+
+Spine and rows
+~~~~~~~~~~~~~~
+
+The spine is 39.8 um high, more than the 32 um that the keep-out alone needs.
+After synthesis and placement repair the top's own cells take about
+5,500 um2 (41,448 cells in run top-21). They have rows only in the spine west
+of the keep-out and in the 9.8 um of spine below it, about 10,300 um2 in all.
+A 32 um spine would give about 8,100 um2, two thirds full before the clock
+tree and repair add their cells. At 39.8 um the rows are near 53% full, and
+placement runs at a density of 0.62. The front ends pay for it, at 81.54 um
+instead of about 85 um high, and the outline stays near 2 to 1.
+
+East of the keep-out the spine has no rows. The register file, address
+generator, controller and gather all drive or read the front ends' north
+pins, which lie west of the keep-out. Left free, the placer put the register
+file and the address generator next to the scorer, and their buses crossed
+the keep-out (runs top-9 and top-10, run record *Top floorplan, front-end pins
+and clock leaves*).
+
+The west gap and the channels have no rows either, and carry only wires. The
+gap and the column channel are wide because the lower front ends' buses that find no M7
+track over the upper row turn through them (run record *Top through routing*,
+top-12 and top-16). In run top-21 they still had rows, and global placement
+pulled about 1,100 cells of the lower gathers down beside the lower front
+ends' read pins. Their buses then overflowed M6 in the channels by 1,474.
+Without those rows the lower front ends' north pins rise on M7 straight into
+the spine.
 
 SRAMs in the front end
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``fakeram_256x64`` is 16.72 um wide and 42 um tall, with every pin on its west
-edge (M4, which runs east and west). Turned so that its pins faced north,
-four of them would need 168 um of a 142 um edge, and the M4 pins would run
-across M4's direction. So the SRAMs are never rotated. Each front end places
-its four SRAMs along its north edge as two pairs, an MY macro to the west and
-an R0 macro to the east, so that the two face a shared pin channel. The
-channels hold the read-data registers and the lane select, and the read data
-leave on north-edge pins.
+edge (M4, which runs east and west). Turned so that its pins faced north, four
+of them would fill 168 um of the front end's 177.9 um north edge, and the M4
+pins would run across M4's direction. So the SRAMs are never rotated. Each
+front end places its four SRAMs along its north edge as two pairs, an MY macro
+to the west and an R0 macro to the east, so that the two face a shared pin
+channel of 10.8 um. The pairs are centred at 30% and 70% of the width and span
+about 17 to 43% and 57 to 83% of it. The channels hold the read-data registers
+and the lane select, and the read data leave on north-edge pins. Below the
+SRAMs the logic has about 38 um of rows across the whole width, against about
+22 um before the outline was reshaped.
 
 Feed-through
 ~~~~~~~~~~~~
@@ -677,12 +706,13 @@ M6 track (20.8 and 15.6 tracks per um) needs a channel of 8.4 um, and about
 height that the rows, the strip and the spine already fill, and the spine
 carries the gather and the configuration. So each front end carries a
 feed-through for the stream of its east neighbour, from west pins to east
-pins, and the stream crosses the 5 um channel between the columns straight
-from pin to pin. The feed-through is wire with a fixed chain of five buffers
-per bit (*PDCCH pre-screener timing*, section Feed-through), and it is
-unused in ``u_fe1`` and ``u_fe3``. For the same reason the
-spine reaches the east edge above the scorer, which carries ``slot_strobe`` to
-the controller.
+pins, and the stream crosses the column channel straight from pin to pin. The
+feed-through is wire with a fixed chain of five buffers per bit (*PDCCH
+pre-screener timing*, section Feed-through), and it is unused in ``u_fe1`` and
+``u_fe3``. The buffers stand in columns at 0.5, 15, 50, 85 and 99.5% of the
+front end's width, clear of both SRAM pairs, so no wire of the chain is longer
+than about 62 um. For the same reason the spine reaches the east edge above
+the scorer, which carries ``slot_strobe`` to the controller.
 
 Pins
 ~~~~
@@ -705,7 +735,7 @@ ready.
    * - ``pdcch``
      - north
      - AXI4-Lite (106), ``irq``, scan (33), clocks and resets (4)
-     - 144
+     - 144, between 10% and 54% of the width
    * - ``pdcch``
      - east
      - candidate port (67), ``slot_strobe``
@@ -726,7 +756,7 @@ ready.
      - north
      - gather reads (234), configuration (307), slot control (8), clock,
        reset and scan (7)
-     - 556, all on M5 in the western 31% of the edge
+     - 556, all on M5 in the western 30% of the edge
    * - ``pdcch_scorer``
      - east
      - candidate port
@@ -737,43 +767,47 @@ ready.
        reset and scan (7)
      - 281
 
-The 610 west pins of a front end fit on alternate M4 and M6 tracks of its
-64 um edge. The 556 north pins stand on M5 alone, in the western 31% of the
-edge (1.3 to 69 um of the 222.7 um front end), on the M5 tracks that the west
-SRAM of the first pair leaves free. M5 lets the top take the lower row's pins
-straight up to M7 in the 2 um channel between the rows. No pin sits in the
-southern 8.64 um of the west or east edge, nor under the keep-out.
+A front end's 610 west pins stand between 5% and 98% of its 81.54 um edge,
+305 on M4 and 305 on M6, on about one M4 track in five and one M6 track in
+four. The 556 north pins stand on M5 alone, from 0.9 to 53.4 um along the
+front end's edge, where the SRAMs leave M5 free. M5 lets the top take the
+lower row's pins straight up to M7 in the row channel. The top's north pins
+all lie west of the keep-out, with ``clk`` and ``axi_clk`` first, at about
+x = 45.6 um. The candidate port is level with the scorer's own pins, and
+``slot_strobe`` stands at about y = 200.9 um, within the spine's height. No
+pin sits in the southern 10.8 um of the west or east edge, nor under the
+keep-out. The lowest are the west pins level with ``u_fe2``, from about
+y = 15 um.
 
 Every top port that is wired straight to a partition pin, and to nothing
 else, has no port buffer of its own, because the partition buffers its pin.
 That covers the four RE streams, the candidate port and the scan ports
-(1,293 nets). With a buffer on each, about 1,200 buffers crowded the 2 um
-west margin and global routing of run top-6 failed there.
+(1,293 nets). With a buffer on each, about 1,200 buffers crowded the west
+margin, then 2 um wide, and global routing of run top-6 failed there.
 
 Keep-out
 ~~~~~~~~
 
 The keep-out (30 x 30 um, no cells and nothing below M5) is centred at 60% of
-the width, at x = 207.6 um, which puts it over the upper row's east front end,
-43.6 um in from its west edge. Over the keep-out only M6 runs east and west,
-about 468 tracks (30 um at 0.064 um), and the 2 um of spine below it add
-about a hundred on M2, M4 and M6. One column's gather buses are two front
-ends' read data and the shared read address, enables and lane selects,
-384 + 42 = 426 signals, which would fill 91% of those tracks and leave nothing
-for anything else. We keep the gather off the keep-out altogether. Every
-north pin of the front end lies in its western 31%, so ``u_fe1`` and
-``u_fe3`` meet the spine at x = 231 to 299 um, west of the keep-out (300.7 to
-330.7 um on the present die), as ``u_fe0`` and ``u_fe2`` do at x = 3 to
-71 um. Only the scorer's interface (281 signals, 60% of the M6 tracks) and the
-strobe need to cross it. An earlier pin order spread the north pins over the
-whole edge, and the quick global route of run top-7 found a quarter of its
-congested gcells at the keep-out, on the read data and configuration of
-``u_fe1``.
+the width. Its west edge lies above ``u_fe1``, 31.5% of the way across that
+front end, and 9.8 um of spine separate it from the upper row. Over the keep-out only M6
+runs east and west, about 468 tracks (30 um at 0.064 um), and the spine below
+it adds about 200 tracks on M4 and 150 on M6. One column's gather buses are
+two front ends' read data and the shared read address, enables and lane
+selects, 384 + 42 = 426 signals, which would fill 91% of the M6 tracks over
+the keep-out. We keep the gather off the keep-out altogether. Every north pin
+of the front end lies in its western 30%, so ``u_fe1`` and ``u_fe3`` meet the
+spine at x = 196.6 to 249.1 um, west of the keep-out, as ``u_fe0`` and
+``u_fe2`` do at x = 6.9 to 59.4 um. Only the scorer's interface (281 signals,
+60% of the M6 tracks over the keep-out) and the strobe need to cross it. An
+earlier pin order spread the north pins over the whole edge, and the quick
+global route of run top-7 found a quarter of its congested gcells at the
+keep-out, on the read data and configuration of ``u_fe1``.
 
 The lower row reaches the spine on M7 over the upper row. Its 556 north
-signals rising within 69 um take about 60% of the M7 tracks there (1,078 at
-0.064 um, less the grid's straps). This is the densest spot of the top, and
-the top's global-route congestion map decides it.
+signals rising within 52.5 um take about two thirds of the 820 M7 tracks there
+(0.064 um), before the grid's straps take their share. This is the densest
+spot of the top, and the top's global-route congestion map decides it.
 
 Power and IR drop
 -----------------
@@ -789,19 +823,22 @@ southern strip and the sites stay put when the strip is ceded:
 
    * - Rail
      - Columns (um east of the west edge)
-     - Rows (um north of the south edge)
+     - Rows (um north of revision A's south edge)
    * - ``VDD``
-     - 17.84, then every 50 um to 517.84 (11 columns)
-     - 40.72, 90.72, 140.72
+     - 17.84, then every 50 um to 417.84 (9 columns)
+     - 38.4, 88.4, 138.4, 188.4
    * - ``VSS``
-     - 42.84, then every 50 um to 492.84 (10 columns)
-     - 40.72, 90.72, 140.72
+     - 42.84, then every 50 um to 392.84 (8 columns)
+     - 38.4, 88.4, 138.4, 188.4
 
 Each rail thus has a site every 50 um along a row, and the two rails are
 staggered by 25 um. An M9 strap of 1.6 um runs under every column. The
 sign-off sources are five points of the rail's strap under each 16 um pad,
 3 um apart, because M9 is thin and a single point per bump would overstate
-the drop. The lowest row's pads end 24.08 um above revision B's south edge.
+the drop. The rows are centred between the strip and the north edge, so the
+pads of the lowest row end 19.6 um above the strip. Sign-off's bump sources
+are generated from the flow's bump settings (``scripts/bump_sources.py``), so
+that sign-off feeds the grid where the grid script puts the bumps.
 
 The requirements allow a static drop of 3% per rail. The drops of the levels
 add, because a partition's grid sits on the top's grid at its pins, so we
@@ -835,11 +872,14 @@ Revision B
 ----------
 
 Revision B gives the PDSCH channel estimator the southern strip. The die's
-south edge moves up by 8.64 um, so the die becomes 346 x 164.16 um and, in
-revision A's coordinates, runs from y = 8.64 to 172.8 um. The north edge, every
-partition's origin, every west, north and east pin and every bump keep their
-coordinates. Since the cut is 32 rows and a whole number of tracks on every
-layer, the rows and tracks under the pins do not move either.
+south edge moves up by 10.8 um, so the die becomes 444.528 x 205.2 um
+(2.17 to 1) and, in revision A's coordinates, runs from y = 10.8 to 216 um.
+The north edge, every partition's origin, every west, north and east pin and
+every bump keep their coordinates. The cut is a whole number of rows and of
+M4 tracks, but not of the 0.064 um tracks of M6 and M7. The flow therefore
+counts every layer's track offsets from y = 0 instead of from the die's south
+edge, so each track of revision B lies where revision A has it, under the
+partitions' pins too.
 
 Both partitions are frozen, and their netlists and abstracts are reused as
 they are. The top netlist is proven equivalent to revision A's, and only the
@@ -851,12 +891,13 @@ In the flow revision B is a level of its own (``flow/pdcch_revb``). It takes
 revision A's synthesized netlist as it is, so the two netlists are the same
 file before placement, and sign-off's ``equiv`` check holds each revision's
 final netlist to the RTL. It runs revision A's floorplan, macro and grid
-scripts with ``REVISION`` set to B: the die starts at y = 8.64 um, the
-horizontal supply stripes keep their heights, and the slot strobe takes the
-fractions of the shorter east edge that give revision A's coordinates.
-``scripts/compare_revisions.tcl`` holds revision B's pins, partitions,
-keep-out and outline to revision A's. With the outline of run top-17 on,
-revision B's die is 547.344 x 164.16 um.
+scripts with ``REVISION`` set to B. The die then starts at the strip's top,
+the horizontal supply stripes keep their heights, and the slot strobe takes
+the fractions of the shorter east edge that give revision A's coordinates.
+The floorplan script checks revision B's outline against the same aspect
+ratio range and area goal. ``scripts/compare_revisions.tcl`` holds revision
+B's pins, partitions, keep-out and outline to revision A's. Revision B's only
+run so far, revb-1, placed an earlier outline.
 
 RTL freeze
 ----------
@@ -869,6 +910,5 @@ it, through an OR3 chain that synthesis built from the count's enable. It
 now takes its clear and its count as one enable (run record *Front-end
 closure*, run fe-17). One reason is still open, the top's own cell count
 (39,960 placed, above the specification's ceiling of 26,000). The die outline
-that the partitions' sizes give is the one above, 547.344 x 172.8 um. The
-top's synthesis now maps register arrays one register per element (run
+follows from the partitions' sizes as section Sizes derives it. The top's synthesis now maps register arrays one register per element (run
 record *Top through routing*), which changes no RTL.

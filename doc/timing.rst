@@ -214,8 +214,9 @@ routed, because the routes of its upper bits went round the SRAMs (run
 fe-13). Each bit therefore has a fixed chain of five SLVT ``BUFx6f`` cells,
 placed before the rest of the logic: the two port buffers and one repeater
 west of the first SRAM pair, between the pairs and east of the second, each
-on the height of its pins. The longest wire is then about 71 um, about
-14 fF on M6, and a stage takes 22 to 35 ps at the slow corner. Over the
+on the height of its pins. On the 177.9 um front end the longest wire is
+then about 62 um, about 12 fF on M6 (71 um and 14 fF on the earlier
+222.7 um front end, where a stage took 22 to 35 ps at the slow corner). Over the
 SRAMs only M6 runs east and west, so the front end's global route takes M6
 at its full capacity.
 

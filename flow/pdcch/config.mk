@@ -100,11 +100,12 @@ export BUMP_COLUMNS = 9
 export BUMP_ROWS = 38.4 88.4 138.4 188.4
 
 # Placement
-# The top's own cells fill about a third of the spine. A low density spreads
-# them along it, away from where the read buses meet (run top-6).
-export PLACE_DENSITY = 0.45
-# Cells that global placement leaves in the narrow channels between
-# partitions find their nearest rows only some rows away.
+# Only the spine west of the keep-out has rows, about 10,300 um2, and the
+# top's own cells take 5,500 um2 of it after synthesis and repair (run
+# top-21), so the density is set a little above that share.
+export PLACE_DENSITY = 0.62
+# Cells that global placement leaves over the partitions find their nearest
+# rows only some rows away.
 export DETAIL_MAX_DISPLACEMENT = 1500 700
 
 # Scan and resets

@@ -44,8 +44,12 @@ foreach layer_name {M1 M2 M3 M4} {
 }
 
 # Rows
-# Rows in the strip go, and so do those in the row channel, which carries the
-# lower front ends' north pins up to M7 and holds no cell.
+# Only the spine keeps rows. The west gap and the column channels carry the
+# partitions' wires and hold no cell: with rows there, global placement
+# pulled 1,100 of the lower gathers' cells down beside the lower front ends'
+# read pins, and their buses overflowed M6 in the channels by 1,474 (run
+# top-21's placement). The lower front ends' pins now rise on M7 straight
+# into the spine. The row channel and the strip hold no cell either.
 #
 # East of the keep-out no row remains. The register file, address generator,
 # slot controller and the gather all drive or read the front ends' north
@@ -61,8 +65,7 @@ foreach layer_name {M1 M2 M3 M4} {
 # keeps every other cell out of its area. Rows across the keep-out end at its
 # west edge, so that no tap or rail lands where the rails cannot reach.
 set strip_top [expr {round($strip * $dbu)}]
-set channel_bottom [expr {round(($lower_y + $fe_height) * $dbu)}]
-set channel_top [expr {round($upper_y * $dbu)}]
+set spine_bottom [expr {round(($upper_y + $fe_height) * $dbu)}]
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -73,12 +76,12 @@ foreach row [$block getRows] {
   set y [$box yMin]
   set x0 [$box xMin]
   set west_end [expr {[$box yMax] <= $keepout_y0 ? $keepout_x1 : $keepout_x0}]
-  set strip_row [expr {[$box yMax] <= $strip_top}]
-  set channel_row [expr {[$box yMax] > $channel_bottom && [$box yMin] < $channel_top}]
+  set spine_row [expr {[$box yMin] >= $spine_bottom}]
   odb::dbRow_destroy $row
   set sites [expr {($west_end - $x0) / $site_width}]
-  if {!$strip_row && !$channel_row && $sites > 0} {
+  if {$spine_row && $sites > 0} {
     odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $sites $site_width
   }
 }
 odb::dbBlockage_create $block $keepout_x1 $strip_top [$die xMax] [$die yMax]
+odb::dbBlockage_create $block [$die xMin] $strip_top $keepout_x1 $spine_bottom

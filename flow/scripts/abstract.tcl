@@ -5,12 +5,14 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 set corner [lindex $corners 0]
 
 # Clocks are propagated once the tree is built, so the view's arcs carry the
-# partition's own insertion delay.
+# partition's own insertion delay. An early view from the tree stage on
+# reads placement parasitics.
 if {$::env(ABSTRACT_SOURCE) eq "6_final"} {
   set ::clock_tree_built 1
   read_sdc $::env(FUNC_SDC)
   read_spef $out/6_final.spef
 } else {
+  set ::clock_tree_built [expr {[string range $::env(ABSTRACT_SOURCE) 0 0] >= 4}]
   read_sdc $::env(FUNC_SDC)
   estimate_parasitics -placement
 }
