@@ -62,11 +62,13 @@ Gather reads
 
 The top drives ``rd_enable``, ``rd_addr`` (bank ``b`` in bits ``8b+7:8b``) and
 ``rd_lane`` (lane ``t`` selects the bank in bits ``2t+1:2t``) from its address
-register in cycle 0. The front end registers them (cycle 1), the SRAMs sample
-the address at the start of cycle 2, and the read data are registered with the
-lane select applied, so ``rd_data`` (lane ``t`` in bits ``64t+63:64t``) holds the
-words in cycle 3. Lanes whose bank was not enabled read 0. The top reads only
-while every front end shows ``intake_done``, so reads and writes never meet.
+register in cycle 0. Every front end has its own copy of that register, so
+the four see the same values from four registers. The front end registers
+them (cycle 1), the SRAMs sample the address at the start of cycle 2, and the
+read data are registered with the lane select applied, so ``rd_data`` (lane
+``t`` in bits ``64t+63:64t``) holds the words in cycle 3. Lanes whose bank was
+not enabled read 0. The top reads only while every front end shows
+``intake_done``, so reads and writes never meet.
 
 Scorer ``pdcch_scorer``
 -----------------------

@@ -153,8 +153,9 @@ chooses the bank of each REG when it writes it, from the bundle's interleaver
 coordinate ``b' = (b - n_shift) mod N``. The bank map itself is specified in
 *PDCCH pre-screener interface*, section REG index and bank map. Because the
 address generator works in the same ``b'`` coordinates, it never needs
-``n_shift``, and the read address is the same for all four antennas and is
-broadcast.
+``n_shift``, and the read address is the same for all four antennas. Each
+front end takes it from its own copy of the address register, which stands
+near that front end's pins.
 
 Bundles of 6 and 3
 ~~~~~~~~~~~~~~~~~~
@@ -756,19 +757,18 @@ Keep-out
 The keep-out (30 x 30 um, no cells and nothing below M5) is centred at 60% of
 the width, at x = 207.6 um, which puts it over the upper row's east front end,
 43.6 um in from its west edge. Over the keep-out only M6 runs east and west,
-about 468 tracks (30 um at 0.064 um), and the 2 um of spine below it add
-about a hundred on M2, M4 and M6. One column's gather buses are two front
-ends' read data and the shared read address, enables and lane selects,
-384 + 42 = 426 signals, which would fill 91% of those tracks and leave nothing
-for anything else. We keep the gather off the keep-out altogether. Every
-north pin of the front end lies in its western 31%, so ``u_fe1`` and
-``u_fe3`` meet the spine at x = 231 to 299 um, west of the keep-out (300.7 to
-330.7 um on the present die), as ``u_fe0`` and ``u_fe2`` do at x = 3 to
-71 um. Only the scorer's interface (281 signals, 60% of the M6 tracks) and the
-strobe need to cross it. An earlier pin order spread the north pins over the
-whole edge, and the quick global route of run top-7 found a quarter of its
-congested gcells at the keep-out, on the read data and configuration of
-``u_fe1``.
+about 468 tracks (30 um at 0.064 um), and the 2 um of spine below it add about
+a hundred on M2, M4 and M6. One column's gather buses are two front ends' read
+data and their read addresses, enables and lane selects, 2 x (192 + 42) = 468
+signals, which would fill every one of those tracks. We keep the gather off
+the keep-out altogether. Every north pin of the front end lies in its western
+31%, so ``u_fe1`` and ``u_fe3`` meet the spine at x = 231 to 299 um, west of
+the keep-out (300.7 to 330.7 um on the present die), as ``u_fe0`` and
+``u_fe2`` do at x = 3 to 71 um. Only the scorer's interface (281 signals, 60%
+of the M6 tracks) and the strobe need to cross it. An earlier pin order spread
+the north pins over the whole edge, and the quick global route of run top-7
+found a quarter of its congested gcells at the keep-out, on the read data and
+configuration of ``u_fe1``.
 
 The lower row reaches the spine on M7 over the upper row. Its 556 north
 signals rising within 69 um take about 60% of the M7 tracks there (1,078 at
@@ -872,3 +872,24 @@ closure*, run fe-17). One reason is still open, the top's own cell count
 that the partitions' sizes give is the one above, 547.344 x 172.8 um. The
 top's synthesis now maps register arrays one register per element (run
 record *Top through routing*), which changes no RTL.
+
+The top's RTL changed after the freeze to copy registers that drove the
+whole spine. At global route, run top-20's worst setup paths (-937.7 ps at
+the slow corner) ran from ``u_addr_gen.mode[1]`` into the bundle registers of
+every antenna's gather. That one register drove all four gathers, which stand
+beside their front ends' read pins along about 250 um of spine, and hold
+repair had put delay cells on the shared net. The read enables, addresses and
+lane selects drove the pins of all four front ends in the same way. Now each
+gather takes its own copy of the mode (``gather_mode``) and each front end its
+own copy of ``rd_enable``, ``rd_addr`` and ``rd_lane``. The combiner's tags of
+stages 2 to 6, which enable every gather and squarer register, also have a
+copy per antenna (``antenna_valid`` and ``antenna_half``). Every copy is
+loaded exactly as the register that it copies, so the function, the ports and
+the latency are unchanged. The address-valid controls (``addr_valid``,
+``addr_half``, ``addr_first`` and ``addr_last``) stay single, because each
+feeds only the head of the tag pipeline or the performance counters. The RTL
+marks every copy keep, and the top's synthesis keeps each register whose
+output is so marked, since synthesis would otherwise merge the copies again.
+In the synthesized netlist ``u_addr_gen.mode[1]`` drove 911 load pins
+through its buffers, and each gather's copy now drives about 205. The top's
+netlist grew from 36,759 to 37,468 cells, 170 of them the copies' flip-flops.

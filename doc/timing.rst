@@ -144,7 +144,9 @@ A control or configuration bit leaves a register in the spine, crosses up to
 150 um and is registered inside the partition. The part outside the partition
 is 65 + 40 + 95 = 200 ps. We budget it at 300 ps, so the partition keeps 670 ps
 for a pin buffer and a setup of about 65 ps, and the spine can afford a detour
-around the keep-out.
+around the keep-out. The read enables, addresses and lane selects come from a
+copy of the address generator's register for each front end, so each of them
+drives the pins of one partition only.
 
 The front end's read data and status leave from registers in the pin channels
 between its SRAM pairs and go to the gather registers of the spine. Outside the

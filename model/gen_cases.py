@@ -224,6 +224,24 @@ def case_banks():
     strong = [(0, 8, 0, 320), (0, 4, 2, 320), (1, 8, 1, 340), (1, 4, 1, 340)]
     transfers, nodes = noisy_slot(rng, config, antennas, strong)
     slots.append(Slot(config, transfers, strong=nodes))
+
+    # The same handovers, with CORESET 1 now interleaved with R = 3. The index pipeline also reads R
+    # for a REG's row parity when four more REGs have been issued, and at b' = 37 to 40 an R of 3
+    # taken from CORESET 1 gives the opposite parity to CORESET 0's R of 6, so the last four REGs
+    # before each handover would move to the other bank of their word.
+    config = slot_config(22, {
+        0: coreset(0, 2, 0, 72, bundle=2, rows=6, shift=103, nid=5301, base=0),
+        1: coreset(0, 2, 72, 48, bundle=2, rows=3, shift=7, nid=5302, dmrs_rb=60, base=40),
+        2: coreset(0, 2, 120, 48, bundle=2, rows=6, shift=163, nid=5303, dmrs_rb=96, base=70),
+    }, {
+        0: common(0, (0, 0, 6, 3, 0)),
+        1: ue(2, 0x7D02, (0, 0, 4, 2, 0)),
+        2: ue(1, 0x7D01, (2, 2, 1, 0, 0)),
+        3: common(2, (0, 0, 0, 0, 1)),
+    })
+    strong = [(0, 8, 0, 320), (0, 4, 2, 320), (1, 8, 1, 340), (1, 4, 1, 340)]
+    transfers, nodes = noisy_slot(rng, config, antennas, strong)
+    slots.append(Slot(config, transfers, strong=nodes))
     return slots
 
 

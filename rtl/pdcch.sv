@@ -152,11 +152,11 @@ module pdcch
   logic        bank_free;
   logic        slot_done;
 
-  // gather
-  logic [1:0]  mode;
-  logic [NUM_BANKS-1:0]   rd_enable;
-  logic [NUM_BANKS*8-1:0] rd_addr_bus;
-  logic [NUM_LANES*2-1:0] rd_lane;
+  // gather, with a copy of the mode and read registers for every antenna
+  logic [NUM_ANTENNAS*2-1:0]           gather_mode;
+  logic [NUM_ANTENNAS*NUM_BANKS-1:0]   rd_enable;
+  logic [NUM_ANTENNAS*NUM_BANKS*8-1:0] rd_addr_bus;
+  logic [NUM_ANTENNAS*NUM_LANES*2-1:0] rd_lane;
   logic        addr_valid;
   logic        addr_half;
   logic        addr_first;
@@ -347,7 +347,7 @@ module pdcch
     .columns     (cfg_columns[9*pass_coreset +: 9]),
     .base        (act_cs_base[8*pass_coreset +: 8]),
     .cces        (cfg_cces[8*pass_coreset +: 8]),
-    .mode        (mode),
+    .gather_mode (gather_mode),
     .rd_enable   (rd_enable),
     .rd_addr     (rd_addr_bus),
     .rd_lane     (rd_lane),
@@ -362,7 +362,7 @@ module pdcch
     .clk        (clk),
     .rst_n      (core_rst_n),
     .pass_start (pass_start),
-    .mode       (mode),
+    .mode       (gather_mode),
     .addr_valid (addr_valid),
     .addr_half  (addr_half),
     .addr_last  (addr_last),
@@ -435,9 +435,9 @@ module pdcch
     .cfg_nid          (cfg_nid),
     .cfg_dmrs_rb      (cfg_dmrs_rb),
     .cfg_base         (act_cs_base),
-    .rd_enable        (rd_enable),
-    .rd_addr          (rd_addr_bus),
-    .rd_lane          (rd_lane),
+    .rd_enable        (rd_enable[0 +: NUM_BANKS]),
+    .rd_addr          (rd_addr_bus[0 +: NUM_BANKS*8]),
+    .rd_lane          (rd_lane[0 +: NUM_LANES*2]),
     .rd_data          (gather_data[0 +: LANE_BITS])
   );
 
@@ -486,9 +486,9 @@ module pdcch
     .cfg_nid          (cfg_nid),
     .cfg_dmrs_rb      (cfg_dmrs_rb),
     .cfg_base         (act_cs_base),
-    .rd_enable        (rd_enable),
-    .rd_addr          (rd_addr_bus),
-    .rd_lane          (rd_lane),
+    .rd_enable        (rd_enable[NUM_BANKS +: NUM_BANKS]),
+    .rd_addr          (rd_addr_bus[NUM_BANKS*8 +: NUM_BANKS*8]),
+    .rd_lane          (rd_lane[NUM_LANES*2 +: NUM_LANES*2]),
     .rd_data          (gather_data[LANE_BITS +: LANE_BITS])
   );
 
@@ -537,9 +537,9 @@ module pdcch
     .cfg_nid          (cfg_nid),
     .cfg_dmrs_rb      (cfg_dmrs_rb),
     .cfg_base         (act_cs_base),
-    .rd_enable        (rd_enable),
-    .rd_addr          (rd_addr_bus),
-    .rd_lane          (rd_lane),
+    .rd_enable        (rd_enable[2*NUM_BANKS +: NUM_BANKS]),
+    .rd_addr          (rd_addr_bus[2*NUM_BANKS*8 +: NUM_BANKS*8]),
+    .rd_lane          (rd_lane[2*NUM_LANES*2 +: NUM_LANES*2]),
     .rd_data          (gather_data[2*LANE_BITS +: LANE_BITS])
   );
 
@@ -588,9 +588,9 @@ module pdcch
     .cfg_nid          (cfg_nid),
     .cfg_dmrs_rb      (cfg_dmrs_rb),
     .cfg_base         (act_cs_base),
-    .rd_enable        (rd_enable),
-    .rd_addr          (rd_addr_bus),
-    .rd_lane          (rd_lane),
+    .rd_enable        (rd_enable[3*NUM_BANKS +: NUM_BANKS]),
+    .rd_addr          (rd_addr_bus[3*NUM_BANKS*8 +: NUM_BANKS*8]),
+    .rd_lane          (rd_lane[3*NUM_LANES*2 +: NUM_LANES*2]),
     .rd_data          (gather_data[3*LANE_BITS +: LANE_BITS])
   );
 

@@ -1,30 +1,33 @@
 // CCE-to-REG address generator. Up to three bundle cursors walk the
 // interleaver in b' coordinates (row and column of bundle x), each stepping by
 // the number of bundles in a CCE, so n_shift is never needed. A CCE is read in
-// two cycles of three distinct banks each, and the bank addresses are
-// broadcast to all four front ends.
+// two cycles of three distinct banks each. All four front ends read the same
+// bank addresses, each from its own copy of the address register.
 module pdcch_addr_gen
   import pdcch_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      rst_n,
-  input  logic                      start,
-  input  logic                      interleaved,
-  input  logic [1:0]                bundle_code,
-  input  logic [1:0]                rows_code,
-  input  logic [8:0]                bundles,
-  input  logic [8:0]                columns,
-  input  logic [7:0]                base,
-  input  logic [7:0]                cces,
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   start,
+  input  logic                                   interleaved,
+  input  logic [1:0]                             bundle_code,
+  input  logic [1:0]                             rows_code,
+  input  logic [8:0]                             bundles,
+  input  logic [8:0]                             columns,
+  input  logic [7:0]                             base,
+  input  logic [7:0]                             cces,
 
-  output logic [1:0]                mode,
-  output logic [NUM_BANKS-1:0]      rd_enable,
-  output logic [NUM_BANKS*8-1:0]    rd_addr,
-  output logic [NUM_LANES*2-1:0]    rd_lane,
-  output logic                      addr_valid,
-  output logic                      addr_half,
-  output logic                      addr_first,
-  output logic                      addr_last
+  // One copy for every gather (mode) and every front end (reads), each
+  // beside its loads. The copies are equal, and keep stops synthesis from
+  // merging them into one register again.
+  (* keep *) output logic [NUM_ANTENNAS*2-1:0]           gather_mode,
+  (* keep *) output logic [NUM_ANTENNAS*NUM_BANKS-1:0]   rd_enable,
+  (* keep *) output logic [NUM_ANTENNAS*NUM_BANKS*8-1:0] rd_addr,
+  (* keep *) output logic [NUM_ANTENNAS*NUM_LANES*2-1:0] rd_lane,
+  output logic                                   addr_valid,
+  output logic                                   addr_half,
+  output logic                                   addr_first,
+  output logic                                   addr_last
 );
 
   localparam logic [1:0] MODE_L2 = 2'd0;
@@ -34,6 +37,9 @@ module pdcch_addr_gen
   localparam int READS = 2 * NUM_LANES;
 
   // pass constants
+  // This mode register serves stage 2 alone. It is kept, so that synthesis
+  // does not replace it with one of the gathers' copies.
+  (* keep *) logic [1:0] mode;
   logic [1:0] start_mode;
   logic [1:0] start_step;
   logic [2:0] start_rows;
@@ -110,12 +116,14 @@ module pdcch_addr_gen
       remaining <= '0;
       first_cce <= 1'b0;
       mode <= MODE_L6;
+      gather_mode <= {NUM_ANTENNAS{MODE_L6}};
     end else if (start) begin
       running <= 1'b1;
       phase <= 1'b0;
       remaining <= cces;
       first_cce <= 1'b1;
       mode <= start_mode;
+      gather_mode <= {NUM_ANTENNAS{start_mode}};
     end else if (running) begin
       phase <= !phase;
       if (advance) begin
@@ -276,18 +284,18 @@ module pdcch_addr_gen
     end
   end
 
-  // Address register, broadcast to the front ends. The first half of a CCE
-  // goes out in the cycle after stage 3 loads, the second half one later.
-  // The bank decode uses constant indices only, because a loop of
-  // non-blocking writes to a variable part-select keeps just the last write
-  // in Yosys.
+  // Address registers, one copy for every front end. The first half of a
+  // CCE goes out in the cycle after stage 3 loads, the second half one later.
+  // A bank that is not read keeps its address. The bank decode uses constant
+  // indices only, because a loop of non-blocking writes to a variable
+  // part-select keeps just the last write in Yosys.
   logic [NUM_BANKS-1:0]   enable_next;
   logic [NUM_BANKS*8-1:0] addr_next;
   logic [NUM_LANES*2-1:0] lane_next;
 
   always_comb begin
     enable_next = '0;
-    addr_next = rd_addr;
+    addr_next = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int t = 0; t < NUM_LANES; t++) begin
         if (bank3[3*phase+t] == 2'(b)) begin
@@ -307,7 +315,7 @@ module pdcch_addr_gen
       addr_valid <= 1'b0;
     end else begin
       addr_valid <= valid3 && running;
-      rd_enable <= valid3 && running ? enable_next : '0;
+      rd_enable <= valid3 && running ? {NUM_ANTENNAS{enable_next}} : '0;
     end
   end
 
@@ -316,12 +324,18 @@ module pdcch_addr_gen
       addr_half <= phase;
       addr_first <= first3;
       addr_last <= last3;
-      rd_lane <= lane_next;
-      rd_addr <= addr_next;
+      rd_lane <= {NUM_ANTENNAS{lane_next}};
+      for (int a = 0; a < NUM_ANTENNAS; a++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          if (enable_next[b]) begin
+            rd_addr[NUM_BANKS*8*a + 8*b +: 8] <= addr_next[8*b +: 8];
+          end
+        end
+      end
     end
   end
 
-  // no bank read twice in one cycle
+  // no bank read twice in one cycle, on the first front end's lanes
   // The check runs from the first reset on, since a simulation may start from
   // any state.
   bit checks_on = 1'b0;

@@ -14,7 +14,7 @@ module pdcch_combiner
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                pass_start,
-  input  logic [1:0]                          mode,
+  input  logic [NUM_ANTENNAS*2-1:0]           mode,
   input  logic                                addr_valid,
   input  logic                                addr_half,
   input  logic                                addr_last,
@@ -33,11 +33,13 @@ module pdcch_combiner
 
   // Tag of the half that each stage holds. Stage k holds in cycle k + 1
   // what the address register held in cycle 0, so a CCE's second half is
-  // in stage k in cycle k + 2.
-  logic [DEPTH-1:0] tag_valid;
-  logic [DEPTH-1:0] tag_half;
+  // in stage k in cycle k + 2. Every antenna has copies of stages 2 to 6,
+  // and these are kept, so that synthesis does not replace them with one
+  // antenna's copies.
+  (* keep *) logic [DEPTH-1:0] tag_valid;
+  (* keep *) logic [DEPTH-1:0] tag_half;
   logic [DEPTH-1:0] tag_last;
-  logic [DEPTH-1:3] tag_second;
+  logic [DEPTH-1:6] tag_second;
 
   logic [NUM_ANTENNAS*BUNDLES*14-1:0] bundle_i;
   logic [NUM_ANTENNAS*BUNDLES*14-1:0] bundle_q;
@@ -76,13 +78,6 @@ module pdcch_combiner
   logic [30:0] energy_sum;
   logic [7:0]  next_cce;
 
-  logic capture;
-  logic first_held;
-  logic second_held;
-  logic parts_load;
-  logic square_load;
-  logic select_q;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= '0;
@@ -96,13 +91,7 @@ module pdcch_combiner
     tag_last <= {tag_last[DEPTH-2:0], addr_last};
   end
 
-  assign tag_second = tag_valid[DEPTH-1:3] & tag_half[DEPTH-1:3];
-  assign capture = tag_valid[2];
-  assign first_held = tag_valid[3] && !tag_half[3];
-  assign second_held = tag_second[3];
-  assign select_q = tag_second[5];
-  assign parts_load = tag_second[4] || tag_second[5];
-  assign square_load = tag_second[5] || tag_second[6];
+  assign tag_second = tag_valid[DEPTH-1:6] & tag_half[DEPTH-1:6];
 
   // One full-adder level, {carry, save}. The carry is shifted up by one and
   // drops bit 31, which no sum here reaches.
@@ -131,13 +120,48 @@ module pdcch_combiner
 
   // gather and squares per antenna
   for (genvar a = 0; a < NUM_ANTENNAS; a++) begin : g_antenna
+    logic       capture;
+    logic       first_held;
+    logic       second_held;
+    logic [6:4] antenna_second;
+    logic       parts_load;
+    logic       square_load;
+    logic       select_q;
+
+    // Tags of stages 2 to 6, one copy per antenna
+    // Each antenna's gather and squarers stand beside its front end's pins,
+    // along the whole spine, so they take their controls from copies of the
+    // tag registers of their own. The copies equal tag_valid and tag_half.
+    (* keep *) logic [6:2] antenna_valid;
+    (* keep *) logic [6:3] antenna_half;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        antenna_valid <= '0;
+      end else begin
+        antenna_valid <= {antenna_valid[5:2], tag_valid[1]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      antenna_half <= {antenna_half[5:3], tag_half[2]};
+    end
+
+    assign antenna_second = antenna_valid[6:4] & antenna_half[6:4];
+    assign capture = antenna_valid[2];
+    assign first_held = antenna_valid[3] && !antenna_half[3];
+    assign second_held = antenna_valid[3] && antenna_half[3];
+    assign select_q = antenna_second[5];
+    assign parts_load = antenna_second[4] || antenna_second[5];
+    assign square_load = antenna_second[5] || antenna_second[6];
+
     pdcch_gather u_gather (
       .clk         (clk),
       .rd_data     (rd_data[NUM_LANES*64*a +: NUM_LANES*64]),
       .capture     (capture),
       .first_held  (first_held),
       .second_held (second_held),
-      .mode        (mode),
+      .mode        (mode[2*a +: 2]),
       .bundle_i    (bundle_i[BUNDLES*14*a +: BUNDLES*14]),
       .bundle_q    (bundle_q[BUNDLES*14*a +: BUNDLES*14]),
       .res_save    (res_save[16*a +: 16]),
@@ -151,7 +175,7 @@ module pdcch_combiner
         .clk         (clk),
         .load_parts  (parts_load),
         .load_square (square_load),
-        .accumulate  (tag_second[6]),
+        .accumulate  (antenna_second[6]),
         .value       (select_q ? bundle_q[14*(BUNDLES*a+b) +: 14] : bundle_i[14*(BUNDLES*a+b) +: 14]),
         .energy      (bundle_energy[28*(BUNDLES*a+b) +: 28])
       );

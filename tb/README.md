@@ -28,7 +28,7 @@ obj_dir/Vpdcch_tb +test=workload +period_ns=1
 |---|---|---|
 | `+test=workload` | The workload case twice, REGs back to back on all antennas and `cand_ready` high, the second strobe sent during the first slot's passes. `PERF_LATENCY`, `PERF_PASS_CYCLES` and `PERF_PASS_CCES` are sampled over AXI4-Lite through the slot. Prints `FIGURE re_cycles_per_100_reg` (limit 100), `FIGURE gather_latency_cycles` (limit 11) and `FIGURE gather_cycles_per_100_cce` (limit 200). Its activity is the one for power. | R1, R2 |
 | `+test=combine` | The combine case in order, then again with REG gaps, backpressure and the second strobe during the first slot's passes. Its third slot saturates every metric of one CORESET, so that the list must order equal metrics, and the residual sum of every CCE of the other. | R2 |
-| `+test=banks` | The banks case (120, 3 and 12 CCEs), the same two ways. Its second slot has three interleaved CORESETs with different C overlapping in pairs and in threes, so that the REGs of its L = 2 CORESETs are written between those of the others. In its third slot two L = 2, R = 6 CORESETs hand over to a CORESET of another C three times, the last four REGs before each handover lie between the two CORESETs' 3C, and every CCE that holds one of them is in the list. | R7 |
+| `+test=banks` | The banks case (120, 3 and 12 CCEs), the same two ways. Its second slot has three interleaved CORESETs with different C overlapping in pairs and in threes, so that the REGs of its L = 2 CORESETs are written between those of the others. In its third slot two L = 2, R = 6 CORESETs hand over to a CORESET of another C three times, the last four REGs before each handover lie between the two CORESETs' 3C, and every CCE that holds one of them is in the list. Its fourth slot repeats the third with the middle CORESET interleaved at R = 3, so that the same REGs would change their row parity if they took that CORESET's R. | R7 |
 | `+test=slots +seed=1` | The slots case twice over with REG gaps and backpressure. Every strobe is sent 32 cycles after the previous slot's last REG, during its passes, and the next configuration is written while it is pending. It includes the short slot, the double strobe and the slot without delivery gap, whose REGs are offered from the cycle after its strobe. | R1, R8, C1, C2, C4 |
 | `+test=slots +seed=2` | As above, with REGs back to back and each strobe sent in the cycle after the previous slot's last REG was accepted, which must flag nothing. | R1, R8, C1, C2, C4 |
 | `+test=empty` | Seven candidates, a slot with no enabled CORESET, and a slot in which candidates of every level end on the same CCEs, so that the walk stalls repeatedly, all both ways. | R10 |
@@ -80,13 +80,15 @@ Sign-off's own coverage check (`signoff run signoff/pdcch.toml --only coverage`)
 
 ## Mutants
 
-`signoff run signoff/pdcch.toml --only mutants` passes both bars with the default draw: 29 of 30 mutants over all modules are caught, and 19 of 20 in control logic (two more were proved equivalent and replaced).
+`signoff run signoff/pdcch.toml --only mutants` passes both bars with the default draw: 29 of 30 mutants over all modules are caught, and 19 of 20 in control logic (four more were proved equivalent and replaced).
 
 The mutant at `pdcch_fe_index.sv:160` in `u_fe3`, which takes 3C from the CORESET of the REG four issues later, survived earlier draws and is now caught by `+test=banks`. The banks case's third slot was added for it, from the structure of the index pipeline rather than from the specification. In a scratch copy of the RTL with the same change in one front end at a time (`u_fe0` to `u_fe3` in turn), `+test=banks` ends with `BENCH FAIL slot 2 descriptor 0`, and with `+keep_going=1` all eight descriptors of the third slot differ in both passes. The unchanged RTL passes.
+
+The mutant at `pdcch_fe_index.sv:183` in `u_fe3`, which takes R for the row parity from the CORESET of the REG four issues later, survived the draw after the copies of the address generator's registers were added. The banks case's fourth slot was added for it in the same way, and `+test=banks` now ends with `BENCH FAIL slot 3 descriptor 0` under that mutant.
 
 Two mutants survive:
 
 | Mutant | Why it survives | What would catch it |
 |---|---|---|
-| `pdcch_addr_gen.sv:113`: the phase starts at 1 instead of 0 | Every pass starts one cycle earlier in the same order, and the pass counters start with it. In a scratch copy the workload's slots forwarded the same descriptors at cycles 1622 and 2929 instead of 1625 and 2935, and every figure was unchanged. | A cycle-exact reference for the start of a pass, which the specification does not give. Listed. |
+| `pdcch_addr_gen.sv:120`: the phase starts at 1 instead of 0 | Every pass starts one cycle earlier in the same order, and the pass counters start with it. In a scratch copy the workload's slots forwarded the same descriptors at cycles 1622 and 2929 instead of 1625 and 2935, and every figure was unchanged. | A cycle-exact reference for the start of a pass, which the specification does not give. Listed. |
 | `pdcch_fe.sv:147`, in `u_fe0`: the configuration is loaded every cycle instead of at slot start | The top changes the front ends' configuration only at a slot start, so the loaded values never differ while they are used. | Nothing at the top level, since the partition interface keeps these inputs stable for the whole slot. Listed. |

@@ -49,7 +49,7 @@ A short slot holds only part of its REGs. The testbench sends the next slot's st
 |---|---|---|
 | `workload` | 1 | three CORESETs on symbols 0 to 2 (810 REGs per antenna), four search spaces, six strong candidates over noise, two blocker REGs that saturate `res` and `dat` |
 | `combine` | 3 | channel estimates of exactly 100 + 0j in every REG, an L = 6 CORESET and an L = 2 interleaved one (R = 2, then R = 6), residuals chosen so that a squared half-bundle changes every metric and reorders the list, then full-scale pilots that saturate every metric of one CORESET (so the list orders equal metrics) and the CCE residual sums of the other |
-| `banks` | 3 | CORESETs of 120, 3 and 12 CCEs, in that order, then three interleaved CORESETs (L = 2, 3 and 2 with C = 12, 14 and 7) that overlap in pairs and in threes on symbols 0 and 1, so that their REGs alternate irregularly, then two L = 2, R = 6 CORESETs (C = 12 and 8) on either side of a non-interleaved one, which hand over to a CORESET of another C three times with their last four REGs where the row parity depends on 3C, all in CCEs of listed candidates |
+| `banks` | 4 | CORESETs of 120, 3 and 12 CCEs, in that order, then three interleaved CORESETs (L = 2, 3 and 2 with C = 12, 14 and 7) that overlap in pairs and in threes on symbols 0 and 1, so that their REGs alternate irregularly, then two L = 2, R = 6 CORESETs (C = 12 and 8) on either side of a non-interleaved one, which hand over to a CORESET of another C three times with their last four REGs where the row parity depends on 3C, all in CCEs of listed candidates, and last the same with the middle CORESET interleaved (L = 2, R = 3), where those REGs' row parity also depends on R |
 | `slots` | 6 | back-to-back slots: a short slot, two slots that differ in every CORESET and search space, a slot without delivery gap and a skipped slot |
 | `empty` | 3 | exactly seven candidates, a slot with no enabled CORESET, then CORESETs of 16 and 32 CCEs with `M_L` = 8 at every level in common and UE-specific search spaces, so that up to five candidates end on one CCE |
 | `overlap` | 1 | two CORESETs that share PRBs 24 to 47 of symbol 0 with different `N_ID`, a third one elsewhere, and REGs outside every CORESET |
