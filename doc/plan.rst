@@ -153,8 +153,9 @@ chooses the bank of each REG when it writes it, from the bundle's interleaver
 coordinate ``b' = (b - n_shift) mod N``. The bank map itself is specified in
 *PDCCH pre-screener interface*, section REG index and bank map. Because the
 address generator works in the same ``b'`` coordinates, it never needs
-``n_shift``, and the read address is the same for all four antennas and is
-broadcast.
+``n_shift``, and the read address is the same for all four antennas. Each
+front end takes it from its own copy of the address register, which stands
+near that front end's pins.
 
 Bundles of 6 and 3
 ~~~~~~~~~~~~~~~~~~
@@ -793,9 +794,9 @@ the width. Its west edge lies above ``u_fe1``, 31.5% of the way across that
 front end, and 9.8 um of spine separate it from the upper row. Over the keep-out only M6
 runs east and west, about 468 tracks (30 um at 0.064 um), and the spine below
 it adds about 200 tracks on M4 and 150 on M6. One column's gather buses are
-two front ends' read data and the shared read address, enables and lane
-selects, 384 + 42 = 426 signals, which would fill 91% of the M6 tracks over
-the keep-out. We keep the gather off the keep-out altogether. Every north pin
+two front ends' read data and their own copies of the read address,
+enables and lane selects, 2 x (192 + 42) = 468 signals, which would fill
+every M6 track over the keep-out. We keep the gather off the keep-out altogether. Every north pin
 of the front end lies in its western 30%, so ``u_fe1`` and ``u_fe3`` meet the
 spine at x = 196.6 to 249.1 um, west of the keep-out, as ``u_fe0`` and
 ``u_fe2`` do at x = 6.9 to 59.4 um. Only the scorer's interface (281 signals,
@@ -912,3 +913,24 @@ closure*, run fe-17). One reason is still open, the top's own cell count
 (39,960 placed, above the specification's ceiling of 26,000). The die outline
 follows from the partitions' sizes as section Sizes derives it. The top's synthesis now maps register arrays one register per element (run
 record *Top through routing*), which changes no RTL.
+
+The top's RTL changed after the freeze to copy registers that drove the
+whole spine. At global route, run top-20's worst setup paths (-937.7 ps at
+the slow corner) ran from ``u_addr_gen.mode[1]`` into the bundle registers of
+every antenna's gather. That one register drove all four gathers, which stand
+beside their front ends' read pins along about 250 um of spine, and hold
+repair had put delay cells on the shared net. The read enables, addresses and
+lane selects drove the pins of all four front ends in the same way. Now each
+gather takes its own copy of the mode (``gather_mode``) and each front end its
+own copy of ``rd_enable``, ``rd_addr`` and ``rd_lane``. The combiner's tags of
+stages 2 to 6, which enable every gather and squarer register, also have a
+copy per antenna (``antenna_valid`` and ``antenna_half``). Every copy is
+loaded exactly as the register that it copies, so the function, the ports and
+the latency are unchanged. The address-valid controls (``addr_valid``,
+``addr_half``, ``addr_first`` and ``addr_last``) stay single, because each
+feeds only the head of the tag pipeline or the performance counters. The RTL
+marks every copy keep, and the top's synthesis keeps each register whose
+output is so marked, since synthesis would otherwise merge the copies again.
+In the synthesized netlist ``u_addr_gen.mode[1]`` drove 911 load pins
+through its buffers, and each gather's copy now drives about 205. The top's
+netlist grew from 36,759 to 37,468 cells, 170 of them the copies' flip-flops.
