@@ -53,6 +53,23 @@ switch $level {
   }
 }
 
+# Outline
+# About twice as wide as tall, and within the die-area goal of the limits
+if {$level eq "pdcch"} {
+  set ratio [expr {$die_width / $die_height}]
+  set area [expr {$die_width * $die_height}]
+  if {$ratio < 1.8 || $ratio > 2.2} {
+    fail [format "outline %.3f x %.3f um is %.3f to 1, outside 1.8 to 2.2" $die_width $die_height $ratio]
+  } else {
+    pass [format "outline %.3f x %.3f um, %.3f to 1" $die_width $die_height $ratio]
+  }
+  if {$area > 100000.0} {
+    fail [format "die area %.0f um2 exceeds the goal of 100,000 um2" $area]
+  } else {
+    pass [format "die area %.0f um2" $area]
+  }
+}
+
 # Flow settings
 foreach {name value} [list MAX_ROUTING_LAYER $signal_layer PDN_TOP_LAYER $supply_layer] {
   if {$::env($name) ne $value} {

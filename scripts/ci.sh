@@ -39,6 +39,9 @@ synth_job=$!
 step "model self-test" python3 model/test_model.py
 step "bank map, exhaustive" python3 model/check_bank_map.py
 step "bank map check fails on a broken map" expect_failure python3 model/check_bank_map.py --fault swap-middle
+step "bump sources of sign-off match the grid" python3 scripts/bump_sources.py --check
+sed 's/^export BUMP_ROWS = .*/export BUMP_ROWS = 40 90 140/' flow/pdcch/config.mk > build/ci/bumps_moved.mk
+step "bump check fails on moved bumps" expect_failure python3 scripts/bump_sources.py --check --config build/ci/bumps_moved.mk
 step "cases regenerate unchanged" bash -c 'python3 model/gen_cases.py > build/ci/gen_cases.log && git diff --quiet -- tests/cases'
 
 # Function
