@@ -5,8 +5,9 @@ Before design work began, the plan was reviewed by working concrete cases
 through it step by step: area and pin counts against the floorplan, latency
 and timing budgets across the boundaries, the clock and power plans, and the
 design's own hazards. Only faults that a case could show were kept. Rows R1 to
-R16 come from that review, and rows C1 to C4 from a later reading of the plan
-against the same cases. Every finding has a row, with its severity, the fix now
+R16 come from that review, rows C1 to C4 from a later reading of the plan
+against the same cases, and rows P1 to P9 from reading the first full pass of
+layout and sign-off (runs top-16 to top-20, fe-13 to fe-17, scorer-9). Every finding has a row, with its severity, the fix now
 in the plan or in *PDCCH pre-screener interface* (or the reason for none), and
 the test or run that covers it. A run that does not exist yet is marked as not
 run yet.
@@ -194,3 +195,79 @@ run yet.
        for a CORESET complete on all four antennas, and the others are
        reported in ``STATUS.CORESET_MISSING``.
      - Bench run ``slots`` (short slot).
+   * - P1
+     - The outline was 547.3 x 172.8 um, 3.2 to 1, against a rectangle about
+       twice as wide as tall. The front end's height had been held at
+       64.8 um while its area grew, so the width took all the growth.
+     - serious
+     - The front end is 81.54 um high (302 rows), the scorer 165.24 um, the
+       die 216 um with a 10.8 um strip and a 40 um spine: 444.5 x 216 um,
+       2.06 to 1, 96,018 um2 against the goal of 100,000 um2. The top's
+       floorplan script and the floorplan check fail outside 1.8 to 2.2 to 1
+       or above the goal. Revision B's track offsets count from y = 0.
+     - Runs top-21 and top-23 (floorplan and placement), fe-18 and
+       scorer-10. Both checks seen failing on a 444.5 x 259.2 um scratch
+       floorplan (1.715 to 1, 115,222 um2).
+   * - P2
+     - The top's setup fell from -27.8 ps at placement with ideal clocks
+       (top-13) to -573.9 ps routed (top-16) and -937.7 ps at global route
+       (top-20). One mode register of the address generator drove all four
+       gathers along the spine, with hold delay cells on the shared net.
+     - serious
+     - Each gather has its own copy of the mode and each front end its own
+       copy of the read enables, addresses and lanes, and each antenna its
+       own copy of the tag pipeline's valid and half bits (post-freeze RTL
+       change, kept apart in synthesis). The clock tree is held to a budget
+       measured by the project's own script (*PDCCH pre-screener timing*,
+       section Clock budget).
+     - Bench, coverage and mutants pass on the new RTL. Placed and routed
+       figures: see the top's row in *Runs*.
+   * - P3
+     - top-16 was routed in detail with 5,475 global-route overflow, and its
+       10,787 violations and 54 shorts follow from that.
+     - serious
+     - No level is routed in detail with global-route overflow, or with
+       setup more than about 50 ps short at global route.
+     - fe-18 and scorer-10 had no overflow and met setup at global route
+       before detailed routing. The top: see *Runs*.
+   * - P4
+     - Eleven items of top-16's full sign-off failed with no pending row and
+       no cause in the run records.
+     - serious
+     - Every failing item of a full sign-off run gets its first lines in the
+       run records, and is fixed or on a pending row with its figure and
+       cause.
+     - Run records of scorer-10 and fe-18 sign-off. The top: not run yet.
+   * - P5
+     - The top had 28,877 cells synthesized and 40,410 placed, against an
+       estimate of 13,000.
+     - moderate
+     - Placed cells are counted by kind (``scripts/cell_kinds.tcl``) for
+       every level, and the planned size is corrected with the reason.
+     - Cell counts by kind in *Runs*.
+   * - P6
+     - The front end was not signed off (fe-13 OPEN); fe-17 stopped at four
+       router violations, with the RE-input registers short of setup and
+       hold.
+     - serious
+     - The front end was closed again on the reshaped floorplan.
+     - fe-18 (global route: +0.1 ps setup, +0.1 ps hold, no overflow).
+   * - P7
+     - The scorer's sign-off came from an older flow.
+     - moderate
+     - The scorer was rebuilt by the committed flow on the reshaped outline.
+     - scorer-10, SIGNOFF PASS.
+   * - P8
+     - The top's IR drop had never been judged, and top-16's M9 straps had
+       VSS under the VDD bumps.
+     - serious
+     - The grid script starts the M9 straps with VDD under the VDD bumps,
+       and sign-off's bump sources are generated from the grid's settings.
+     - Not run yet on the reshaped top.
+   * - P9
+     - Port registers of axi_clk lay up to 158 ps from the mean clock
+       arrival and those of clk up to 75 ps; re0_ready missed output hold
+       by 57.0 ps at SS.
+     - moderate
+     - Fixed at the tree and the port registers, not by the budgets.
+     - Not run yet on the reshaped top.

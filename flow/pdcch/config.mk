@@ -43,11 +43,14 @@ export DIE_AREA_GOAL = 100000
 export EDGE_GAP = 6.048
 export COLUMN_CHANNEL = 11.664
 # The row channel carries the lower front ends' north pins up to M7 and
-# holds no cell. At 2.4 um the partitions' halos no longer met across it, and
-# pdngen could not fill the gap that opened at the west edge (PDN-0179). The
-# spine above keeps 2.5 um under the keep-out, where the pins of u_fe1 below
-# the keep-out are reached.
-export ROW_CHANNEL = 2.016
+# holds no cell. At 2.0 um their escapes found no room beside the pins and
+# ran inside the partitions to the west gap and the column channel, 430 of
+# the 567 overflow of the placement's global route (run top-23); at 5.0 um
+# that region had none and the total fell to 363 (a scratch run of the same
+# netlist). The PDN-0179 error that a 2.4 um channel once met, with rows
+# in the channels, did not recur there. The spine keeps 37 um, 7 um under
+# the keep-out.
+export ROW_CHANNEL = 5.04
 export KEEPOUT_SIZE = 30
 export KEEPOUT_CENTRE = 0.6
 export CORE_MARGIN = 0
@@ -142,3 +145,10 @@ export CTS_ALIGNED_CLOCKS = clk axi_clk
 # as target, top-16's tree moved from a median of 781 to 901 ps, 150 ps
 # behind the front ends' registers.
 export CTS_BALANCE_PERCENTILE = 50
+
+# Timing repair
+# Hold repair leaves paths with less than 60 ps of setup slack alone. In run
+# top-20 it put up to six delay cells (about 300 ps) on the mode register's
+# net after the tree stage, whose paths then failed setup by 938 ps at
+# global route.
+export HOLD_SETUP_RESERVE = 60

@@ -1,6 +1,7 @@
 # Clock tree, then setup and hold repair on the built tree
 set input 3_place.odb
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/report.tcl
 read_sdc $::env(FUNC_SDC)
 
 # SRAM clock pins off the tree
@@ -428,14 +429,17 @@ dict for {clock pins} [::clock_arrival::latencies] {
   }
 }
 
+write_db $out/4_1_tree.odb
+
 # Setup and hold repair, functional mode
 repair_design -slew_margin 20 -cap_margin 20
 refresh_parasitics
+hold_profile tree
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 # The platform bars the HB delay cells with its *xp* pattern. Hold repair
 # may use them, since one replaces several buffers on a scan or port path.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin [hold_setup_reserve]
 refresh_parasitics
 
 # Hold repair, shift mode
@@ -451,5 +455,4 @@ check_placement -verbose
 write_stage 4_cts
 
 # Reports
-source $::env(FLOW_DIR)/scripts/report.tcl
 report_stage cts

@@ -5,7 +5,7 @@
 # Only the shift mode times the scan paths.
 proc repair_hold {} {
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin [hold_setup_reserve]
   refresh_parasitics
   read_sdc $::env(SHIFT_SDC)
   estimate_stage_parasitics
@@ -16,6 +16,7 @@ proc repair_hold {} {
 
 set input 4_cts.odb
 source $::env(FLOW_DIR)/scripts/load.tcl
+source $::env(FLOW_DIR)/scripts/report.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
@@ -90,5 +91,4 @@ write_stage 5_1_grt
 
 # Reports
 estimate_parasitics -global_routing
-source $::env(FLOW_DIR)/scripts/report.tcl
 report_stage grt
