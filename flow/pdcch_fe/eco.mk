@@ -5,3 +5,6 @@ export ECO = 1
 # arrival, and read the RE inputs' hold 9 ps worse at SS than a session with
 # every corner loaded (fe-13), so hold paths are slowed to 20 ps.
 export ECO_HOLD_MARGIN = 20
+
+# The clock's root net, without the tree's double spacing at its pin
+export ECO_PLAIN_NETS = clk

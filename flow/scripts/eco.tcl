@@ -75,6 +75,20 @@ foreach inst [$block getInsts] {
 puts [format "Cells by flavour: %s, SLVT %.1f%%" $counts \
   [expr {100.0 * [dict get $counts SL] / ([dict get $counts SL] + [dict get $counts L] + [dict get $counts R])}]]
 
+# Port nets on the pin pitch
+# The tree builder gives the clock's root net double spacing, which its pin
+# cannot keep from neighbours on the minimum pitch: fe-18's route ended with
+# two M5 spacing violations at the clk pin after 60 iterations. The rule
+# doubles spacing only, and the net's wires already keep the default
+# spacing, so the nets named in ECO_PLAIN_NETS just lose the rule. Routing
+# the net again instead left 466,599 violations at 30% of the router's
+# first pass and was stopped.
+if {[info exists ::env(ECO_PLAIN_NETS)]} {
+  foreach name $::env(ECO_PLAIN_NETS) {
+    [$block findNet $name] setNonDefaultRule NULL
+  }
+}
+
 puts "After the ECO:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
