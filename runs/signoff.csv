@@ -17,15 +17,15 @@ pdcch_fe,wire_length_um,387310
 pdcch_scorer,bench_gather_cycles_per_100_cce,200
 pdcch_scorer,bench_gather_latency_cycles,11
 pdcch_scorer,bench_re_cycles_per_100_reg,100
-pdcch_scorer,cell_area_um2,3468.47
-pdcch_scorer,core_area_um2,8517.46
-pdcch_scorer,die_area_um2,8730.15
+pdcch_scorer,cell_area_um2,3489.43
+pdcch_scorer,core_area_um2,8518.92
+pdcch_scorer,die_area_um2,8753.42
 pdcch_scorer,excepted_endpoints,0
 pdcch_scorer,exceptions,2
-pdcch_scorer,hold_slack_ns,0.016587
+pdcch_scorer,hold_slack_ns,0.015049
 pdcch_scorer,period_ns,1
-pdcch_scorer,power_mw,7.82765
-pdcch_scorer,setup_slack_ns,0.06051
+pdcch_scorer,power_mw,7.87733
+pdcch_scorer,setup_slack_ns,0.042841
 pdcch_scorer,synth_cells,19592
 pdcch_scorer,timed_endpoints,15174
-pdcch_scorer,wire_length_um,94064.3
+pdcch_scorer,wire_length_um,101557

@@ -37,6 +37,34 @@ setup_swaps 4
 set margin $::env(ECO_HOLD_MARGIN)
 hold_swaps 3 $margin
 
+# Delay cells of the same footprint
+# A BUFx2 already at the slowest flavour becomes HB2xp67 of that flavour,
+# which has the same width and the same pin strips, so its wires stay. fe-18
+# left three RE inputs 2.0 ps short of hold at FF after its flavour swaps,
+# each through two RVT buffers. Only paths within 5 ps of failing are
+# touched, since a swap reads as if its nets had no wire until the
+# parasitics are read again.
+proc hold_delay_swaps {margin} {
+  set swapped 0
+  set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+  foreach inst [path_instances min $margin] {
+    set old [$inst getMaster]
+    if {[$inst isDoNotTouch] || ![regexp {^BUFx2_ASAP7_75t_(SL|L|R)$} [$old getName] -> vt]} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster HB2xp67_ASAP7_75t_$vt]
+    if {[sta::worst_slack_cmd max] < $setup_floor} {
+      $inst swapMaster $old
+    } else {
+      incr swapped
+    }
+  }
+  read_eco_parasitics
+  puts [format "Hold delay cells: %d buffers swapped, worst hold slack %.1f ps" $swapped \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+hold_delay_swaps 5.0
+
 # Hold in the shift mode
 # Only the shift mode times the scan paths, and the faster cells of the
 # setup rounds can break their hold. Their cells are slowed with the same

@@ -4,7 +4,22 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 
 filler_placement $::env(FILL_CELLS)
 check_placement
+
+# Supply pins
+# global_connect passes over dont_touch cells, which left the fixed
+# feed-through chain of fe-18 (3,050 supply pins) on no net, so those cells
+# are released around it.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 write_stage 6_final
 
 # Views

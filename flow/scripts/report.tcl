@@ -31,7 +31,7 @@ proc hold_profile {label} {
   set count 0
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                   -slack_max $margin -sort_by_slack] {
-    set start [get_full_name [lindex [[$path path] pins] 0]]
+    set start [get_full_name [[[$path path] start_path] pin]]
     set end [get_full_name [$path pin]]
     set key "[hold_unit $start] -> [hold_unit $end]"
     dict lappend groups $key [expr {[$path slack] * 1e12}]

@@ -1,0 +1,100 @@
+Outline at two to one
+=====================
+
+Runs fe-18, scorer-10 and top-21 on. Front end and scorer used eight and
+four threads, the top four to six. Figures are the flow's own reports at the
+slow corner (hold at the fast corner) unless a sign-off run is named.
+
+Why the outline moved
+---------------------
+
+The front end had been held at 64.8 um high while its area grew, so every
+extra square micrometre went into width and the die reached 547.3 x 172.8 um,
+3.2 to 1 against a requirement of about 2 to 1. We made the front end 302
+rows (81.54 um) high and the scorer 612 rows (165.24 um), and let the widths
+follow from the starting utilizations of 54% and 52%. The die is now
+444.528 x 216 um, 2.06 to 1 and 96,018 um2, under the goal of 100,000 um2.
+The height of 216 um keeps the strip (10.8 um) on whole rows and M4 tracks.
+It is not a whole number of M6 and M7 tracks, so every level now counts its
+track offsets from y = 0, which keeps revision B's tracks where revision A
+has them.
+
+The top's floorplan script prints the ratio and the area and stops outside
+1.8 to 2.2 or above the goal, and the floorplan check reports both on any
+database. Both were seen to fail on a scratch floorplan 259.2 um high::
+
+   Error: floorplan.tcl, 44 aspect ratio 1.715 lies outside 1.8 to 2.2
+   Error: floorplan.tcl, 47 die area 96018 um2 exceeds the goal of 90000 um2
+   FAIL  outline 444.528 x 259.200 um is 1.715 to 1, outside 1.8 to 2.2
+   FAIL  die area 115222 um2 exceeds the goal of 100,000 um2
+
+(The second line comes from a run with the goal lowered to 90,000 um2.)
+
+Partitions
+----------
+
+The taller front end has about 38 um of rows below its SRAMs instead of
+22 um, which is where fe-17's worst paths had crossed under the SRAMs. fe-18
+closed at global route with no overflow, against -71.4 ps for fe-17:
+
+==========  ==========  ==========  ==========  ========
+Stage       WNS (ps)    TNS (ps)    Hold (ps)   Overflow
+==========  ==========  ==========  ==========  ========
+placed      +1.3        0.0         -8.2        0
+tree        -48.1       -1,213.5    -24.7       n/a
+grt         +0.1        0.0         +0.1        0
+final       +1.6        0.0         -3.1        n/a
+==========  ==========  ==========  ==========  ========
+
+Detailed routing took 60 iterations and left two M5 spacing violations at the
+``clk`` pin, whose neighbours ``rst_n`` and ``rd_data[191]`` stand on the
+minimum pitch while the tree builder had given the clock's root net a rule
+of double spacing (CTS_NDR_0 doubles the spacing on M2 to M6 and keeps the
+widths). The ECO stage now takes that rule off the root net, whose wires
+already keep the default spacing. A first attempt routed the net again in
+the ECO and stood at 466,599 violations at 30% of the first pass; it was
+stopped. The front end's LEF and Liberty came out byte-identical after the
+change.
+
+scorer-10 went through on the new height with no trouble: +24.0 ps and
++20.0 ps hold at global route, no overflow, no router violation, +42.8 ps
+and +15.0 ps at the final stage. Its full sign-off run ended SIGNOFF PASS
+(with ``--record``, since the wire length had moved 8% from the recorded
+figure, which the first run failed as ``record``).
+
+Top
+---
+
+top-21 placed the old netlist on the new outline, with rows still in the
+west gap and the column channels. The placer pulled 1,100 of the lower
+gathers' cells into those rows, beside the lower front ends' read pins, and
+the quick global route overflowed M6 there by 1,474. Only the spine keeps
+rows now, and a blockage keeps global placement out of the channels.
+
+top-22 was stopped in global placement when the RTL with a copy of the
+address generator's registers for each antenna landed (see *PDCCH
+pre-screener plan*, section RTL freeze). top-23 placed that netlist. With
+ideal clocks it met setup by 60.6 ps after placement repair, where top-21's
+had -81.8 ps on the same paths from ``u_addr_gen.mode[1]`` to the gathers.
+Its quick global route still had 567 overflow, 430 of it where the lower
+front ends' pin escapes ran inside the partitions on M2 to M6 (capacity 0)
+to reach the west gap and the column channel, because the 2.2 um row channel
+had no room beside the pins. A scratch placement with a 5.04 um row channel
+had none there and 363 in all, which is now the setting (top-24). What is
+left lies at the top of the column channel, where ``u_fe1``'s first north
+pins meet it.
+
+top-23's tree stage reached -24.5 ps (TNS -168.8 ps) with hold at -27.3 ps,
+against -278.1 ps for top-19. The register tree sat at 635 to 670 ps (5% to
+95%) at SS and 376 to 404 ps at FF. Hold repair still took 4,002 buffers.
+Before repair 4,197 endpoints were below the 20 ps margin, most of them
+scan links between neighbouring flops, where no logic lies between Q and SI
+and any positive skew needs a buffer. At FF the partitions' clock pins
+spread from 158 to 203 ps, while they were within 4 ps at SS, because the
+delay cells in front of the nearer pins speed up more at FF than the long
+wire to the farthest one. Hold repair now leaves paths with less than 60 ps
+of setup slack alone, so that global routing cannot turn its delay cells
+into setup misses as in top-20.
+
+Not done yet: the top's global and detailed routes on the new outline, its
+sign-off, revision B.
