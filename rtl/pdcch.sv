@@ -78,7 +78,7 @@ module pdcch
   // resets
   logic core_sync_n;
   logic axi_sync_n;
-  logic core_rst_n;
+  (* keep *) logic core_rst_n;
 
   // AXI4-Lite requests
   logic        wr_req;
@@ -195,8 +195,20 @@ module pdcch
     .rst_out_n (axi_sync_n)
   );
 
+  // The top's own logic and each partition take their own copy of the core
+  // reset, registered beside its loads, since one register could not reach
+  // all five partitions' pins along the spine in a cycle. keep, and a
+  // process for each copy, stop synthesis from merging the equal copies.
+  (* keep *) logic [NUM_ANTENNAS:0] partition_rst_n;
+
   always_ff @(posedge clk) begin
     core_rst_n <= core_sync_n;
+  end
+
+  for (genvar p = 0; p <= NUM_ANTENNAS; p++) begin : g_partition_reset
+    always_ff @(posedge clk) begin
+      partition_rst_n[p] <= core_sync_n;
+    end
   end
 
   // AXI4-Lite slave and register file
@@ -392,7 +404,7 @@ module pdcch
   // front ends
   pdcch_fe u_fe0 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (partition_rst_n[0]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[1:0]),
     .scan_out         (scan_out[1:0]),
@@ -443,7 +455,7 @@ module pdcch
 
   pdcch_fe u_fe1 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (partition_rst_n[1]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[3:2]),
     .scan_out         (scan_out[3:2]),
@@ -494,7 +506,7 @@ module pdcch
 
   pdcch_fe u_fe2 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (partition_rst_n[2]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[5:4]),
     .scan_out         (scan_out[5:4]),
@@ -545,7 +557,7 @@ module pdcch
 
   pdcch_fe u_fe3 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (partition_rst_n[3]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[7:6]),
     .scan_out         (scan_out[7:6]),
@@ -597,7 +609,7 @@ module pdcch
   // scorer
   pdcch_scorer u_scorer (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (partition_rst_n[NUM_ANTENNAS]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[9:8]),
     .scan_out        (scan_out[9:8]),
