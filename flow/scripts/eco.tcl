@@ -6,9 +6,17 @@ read_sdc $::env(FUNC_SDC)
 set reports $out/reports
 
 # Parasitics as sign-off extracts them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_3_eco.spef
+# They are extracted in a session of their own, because extraction drops the
+# router's patches from the block, and a database written after it kept
+# eight M2 shapes that its DEF, and so the GDS, lacked (fe-18's sign-off).
+set extract [open $out/5_3_extract.tcl w]
+puts $extract "read_db $out/5_2_route.odb"
+puts $extract "define_process_corner -ext_model_index 0 X"
+puts $extract "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+puts $extract "write_spef $out/5_3_eco.spef"
+close $extract
+exec openroad -no_init -no_splash -exit $out/5_3_extract.tcl > $out/logs/5_3_extract.log 2>@1
+file delete $out/5_3_extract.tcl
 proc read_eco_parasitics {} {
   foreach corner $::corners {
     read_spef -corner $corner $::out/5_3_eco.spef
@@ -37,33 +45,49 @@ setup_swaps 4
 set margin $::env(ECO_HOLD_MARGIN)
 hold_swaps 3 $margin
 
-# Delay cells of the same footprint
-# A BUFx2 already at the slowest flavour becomes HB2xp67 of that flavour,
-# which has the same width and the same pin strips, so its wires stay. fe-18
-# left three RE inputs 2.0 ps short of hold at FF after its flavour swaps,
-# each through two RVT buffers. Only paths within 5 ps of failing are
-# touched, since a swap reads as if its nets had no wire until the
-# parasitics are read again.
-proc hold_delay_swaps {margin} {
-  set swapped 0
-  set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
-  foreach inst [path_instances min $margin] {
-    set old [$inst getMaster]
-    if {[$inst isDoNotTouch] || ![regexp {^BUFx2_ASAP7_75t_(SL|L|R)$} [$old getName] -> vt]} {
+# Earlier capture clocks
+# Where hold still fails after the flavour swaps, the buffer that drives the
+# capturing register's clock pin takes the next faster flavour, which keeps
+# its layout, and the swap stays unless hold or setup gets worse.
+# fe-18 left three RE inputs 2.0 ps short of hold at FF, each through two
+# RVT buffers that no flavour makes slower. Swapping those buffers for the
+# delay cell of the same width (HB2xp67) cured hold but broke ten of their
+# wires, since that cell's output pin is shorter.
+proc hold_clock_swaps {} {
+  set drivers {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set inst [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
       continue
     }
-    $inst swapMaster [[ord::get_db] findMaster HB2xp67_ASAP7_75t_$vt]
-    if {[sta::worst_slack_cmd max] < $setup_floor} {
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+  set swapped 0
+  foreach inst [lsort -unique $drivers] {
+    set old [$inst getMaster]
+    set master [flavour_of $inst $::vt_faster]
+    if {$master eq "NULL"} {
+      continue
+    }
+    set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+    set hold_before [sta::worst_slack_cmd min]
+    $inst swapMaster $master
+    if {[sta::worst_slack_cmd max] < $setup_floor || [sta::worst_slack_cmd min] < $hold_before} {
       $inst swapMaster $old
     } else {
       incr swapped
     }
   }
   read_eco_parasitics
-  puts [format "Hold delay cells: %d buffers swapped, worst hold slack %.1f ps" $swapped \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts [format "Capture clocks: %d buffers faster, worst hold slack %.1f ps, worst setup slack %.1f ps" $swapped \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
-hold_delay_swaps 5.0
+hold_clock_swaps
 
 # Hold in the shift mode
 # Only the shift mode times the scan paths, and the faster cells of the
