@@ -89,6 +89,76 @@ proc hold_clock_swaps {} {
 }
 hold_clock_swaps
 
+# Port registers' clocks
+# Sign-off holds the registers on port paths within 5% of the period of
+# their mean clock arrival at every corner. fe-18 had six up to 51.9 ps after
+# the mean at SS (enable_q[0]). The buffer that clocks each register later
+# than the guard takes the next faster flavour, kept unless setup or hold
+# gets worse.
+proc port_skew_swaps {guard} {
+  set registers {}
+  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    if {![catch {$pin instance} inst] && $inst ne "NULL"} {
+      lappend registers [get_full_name $inst]
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![catch {$pin instance} inst] && $inst ne "NULL"} {
+      lappend registers [get_full_name $inst]
+    }
+  }
+  set registers [lsort -unique $registers]
+  set latency [dict create]
+  set clock_pins [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set name [file dirname [get_full_name $pin]]
+      if {[lsearch -sorted $registers $name] >= 0} {
+        dict set latency $name [expr {[dict get $corners slow] * 1e12}]
+        dict set clock_pins $name $pin
+      }
+    }
+  }
+  set values [dict values $latency]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set drivers {}
+  dict for {name value} $latency {
+    if {$value - $mean <= $guard} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [[dict get $clock_pins $name] instance]]
+    set clock_pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm CLK]}]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+  set swapped 0
+  foreach inst [lsort -unique $drivers] {
+    set old [$inst getMaster]
+    set master [flavour_of $inst $::vt_faster]
+    if {$master eq "NULL"} {
+      continue
+    }
+    set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+    set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
+    $inst swapMaster $master
+    if {[sta::worst_slack_cmd max] < $setup_floor || [sta::worst_slack_cmd min] < $hold_floor} {
+      $inst swapMaster $old
+    } else {
+      incr swapped
+    }
+  }
+  read_eco_parasitics
+  puts [format "Port registers: %d, mean clock arrival %.1f ps, %d clock buffers of those over %.0f ps after it, %d made faster" \
+    [dict size $latency] $mean [llength [lsort -unique $drivers]] $guard $swapped]
+}
+port_skew_swaps 40.0
+
 # Hold in the shift mode
 # Only the shift mode times the scan paths, and the faster cells of the
 # setup rounds can break their hold. Their cells are slowed with the same
