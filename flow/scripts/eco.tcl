@@ -50,12 +50,15 @@ hold_swaps 3 $margin
 # capturing register's clock pin takes the next faster flavour, which keeps
 # its layout, and the swap stays unless hold or setup gets worse.
 # fe-18 left three RE inputs 2.0 ps short of hold at FF, each through two
-# RVT buffers that no flavour makes slower. Swapping those buffers for the
+# RVT buffers that no flavour makes slower. Sign-off reads such hold about
+# 1 ps worse than this session, so paths within 2 ps are taken. It runs
+# after the port registers' swaps below, which move some of the same clocks.
+# Swapping those buffers for the
 # delay cell of the same width (HB2xp67) cured hold but broke ten of their
 # wires, since that cell's output pin is shorter.
-proc hold_clock_swaps {} {
+proc hold_clock_swaps {margin} {
   set drivers {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
     set inst [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
@@ -87,8 +90,6 @@ proc hold_clock_swaps {} {
   puts [format "Capture clocks: %d buffers faster, worst hold slack %.1f ps, worst setup slack %.1f ps" $swapped \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
-hold_clock_swaps
-
 # Port registers' clocks
 # Sign-off holds the registers on port paths within 5% of the period of
 # their mean clock arrival at every corner. fe-18 had six up to 51.9 ps after
@@ -158,6 +159,7 @@ proc port_skew_swaps {guard} {
     [dict size $latency] $mean [llength [lsort -unique $drivers]] $guard $swapped]
 }
 port_skew_swaps 40.0
+hold_clock_swaps 2.0
 
 # Hold in the shift mode
 # Only the shift mode times the scan paths, and the faster cells of the
