@@ -110,6 +110,8 @@ export PLACE_DENSITY = 0.62
 # Cells that global placement leaves over the partitions find their nearest
 # rows only some rows away.
 export DETAIL_MAX_DISPLACEMENT = 1500 700
+# Placement repair splits nets of more than 20 loads.
+export MAX_FANOUT = 20
 
 # Scan and resets
 # The reset pins are asynchronous and enter synchronizers. The axi_clk flops

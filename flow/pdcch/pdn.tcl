@@ -52,7 +52,45 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {pdcch_fe p
   -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
+# M7 over the upper front ends' pin columns
+# The lower front ends' north pins rise on M7 straight across the upper
+# ones, about 556 signals within the 52.5 um of their pin columns, and the
+# straps took about 15% of those tracks. With the straps there, run top-27
+# left 466 global-route overflow where those buses turned into the column
+# channel. M7 straps stop at the columns, whose partitions keep M7 straps
+# over the rest of their width. The obstructions guide pdngen only.
+set pin_low ""
+set pin_high ""
+set front_end [[ord::get_db] findMaster pdcch_fe]
+foreach mterm [$front_end getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box yMax] == [$front_end getHeight]} {
+        set pin_low [expr {$pin_low eq "" ? [$box xMin] : min($pin_low, [$box xMin])}]
+        set pin_high [expr {$pin_high eq "" ? [$box xMax] : max($pin_high, [$box xMax])}]
+      }
+    }
+  }
+}
+set column_margin [expr {round(1.0 * $dbu)}]
+set lowest_row [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "pdcch_fe" ? [[$inst getBBox] yMin] : 1e12}
+}]]
+set pin_columns {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] ne "pdcch_fe" || [$box yMin] == $lowest_row} {
+    continue
+  }
+  lappend pin_columns [odb::dbObstruction_create $block [$tech findLayer M7] \
+    [expr {[$box xMin] + $pin_low - $column_margin}] [$box yMin] \
+    [expr {[$box xMin] + $pin_high + $column_margin}] [$box yMax]]
+}
+
 pdngen
+foreach obstruction $pin_columns {
+  odb::dbObstruction_destroy $obstruction
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -59,7 +59,9 @@ hold_swaps 3 $margin
 proc hold_clock_swaps {margin} {
   set drivers {}
   foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
-    set inst [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
+    if {[catch {sta::sta_to_db_inst [[get_property $path endpoint] instance]} inst] || $inst eq "NULL"} {
+      continue
+    }
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
       continue
@@ -87,7 +89,35 @@ proc hold_clock_swaps {margin} {
     }
   }
   read_eco_parasitics
-  puts [format "Capture clocks: %d buffers faster, worst hold slack %.1f ps, worst setup slack %.1f ps" $swapped \
+
+  # The capturing registers themselves, one flavour either way, where the
+  # hold time of the other flavour is shorter
+  set registers {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    if {![catch {sta::sta_to_db_inst [[get_property $path endpoint] instance]} inst] && $inst ne "NULL"} {
+      lappend registers $inst
+    }
+  }
+  foreach inst [lsort -unique $registers] {
+    set old [$inst getMaster]
+    foreach step [list $::vt_faster $::vt_slower] {
+      set master [flavour_of $inst $step]
+      if {$master eq "NULL"} {
+        continue
+      }
+      set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+      set hold_before [sta::worst_slack_cmd min]
+      $inst swapMaster $master
+      if {[sta::worst_slack_cmd max] < $setup_floor || [sta::worst_slack_cmd min] <= $hold_before} {
+        $inst swapMaster $old
+      } else {
+        incr swapped
+        break
+      }
+    }
+  }
+  read_eco_parasitics
+  puts [format "Capture clocks: %d buffers and registers swapped, worst hold slack %.1f ps, worst setup slack %.1f ps" $swapped \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }
 # Port registers' clocks

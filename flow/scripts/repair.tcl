@@ -14,7 +14,7 @@ read_sdc $::env(FUNC_SDC)
 # keeps no cell of its own, because the partition buffers its own pin. Port
 # buffers on the top's RE streams (about 1,200) crowded the 2 um west margin
 # and failed global routing (run top-6).
-set direct 0
+set direct {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
@@ -33,11 +33,26 @@ foreach bterm [$block getBTerms] {
   }
   if {$partition} {
     $net setDoNotTouch 1
-    incr direct
+    lappend direct $net
   }
 }
-puts "Ports wired straight to a partition: $direct"
+puts "Ports wired straight to a partition: [llength $direct]"
 buffer_ports -inputs -outputs
+
+# They stay open to hold repair, which must slow a few of them: cand_ready
+# missed hold by 96.6 ps at FF into the scorer, whose pin wants 83 ps of
+# hold time there (run top-27).
+foreach net $direct {
+  $net setDoNotTouch 0
+}
+
+# Fanout
+# A level may bound it for repair. One of the gathers' mode copies drove
+# 55 loads through a single buffer, 54 fF, and its first gate read 212 ps at
+# global route (run top-27).
+if {[info exists ::env(MAX_FANOUT)]} {
+  set_max_fanout $::env(MAX_FANOUT) [current_design]
+}
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
