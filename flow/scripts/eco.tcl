@@ -66,14 +66,24 @@ proc hold_clock_swaps {margin} {
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
       continue
     }
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        lappend drivers [$iterm getInst]
+    # The clock buffers above the register, up to three, nearest first
+    set net [$clock_pin getNet]
+    for {set level 0} {$level < 3 && $net ne "NULL"} {incr level} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+          set driver [$iterm getInst]
+        }
       }
+      if {$driver eq ""} {
+        break
+      }
+      lappend drivers $driver
+      set net [[$driver findITerm A] getNet]
     }
   }
   set swapped 0
-  foreach inst [lsort -unique $drivers] {
+  foreach inst $drivers {
     set old [$inst getMaster]
     set master [flavour_of $inst $::vt_faster]
     if {$master eq "NULL"} {
