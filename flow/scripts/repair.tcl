@@ -39,12 +39,6 @@ foreach bterm [$block getBTerms] {
 puts "Ports wired straight to a partition: [llength $direct]"
 buffer_ports -inputs -outputs
 
-# They stay open to hold repair, which must slow a few of them: cand_ready
-# missed hold by 96.6 ps at FF into the scorer, whose pin wants 83 ps of
-# hold time there (run top-27).
-foreach net $direct {
-  $net setDoNotTouch 0
-}
 
 # Fanout
 # A level may bound it for repair. One of the gathers' mode copies drove
