@@ -2,18 +2,18 @@ name,figure,value
 pdcch_fe,bench_gather_cycles_per_100_cce,200
 pdcch_fe,bench_gather_latency_cycles,11
 pdcch_fe,bench_re_cycles_per_100_reg,100
-pdcch_fe,cell_area_um2,6130.99
-pdcch_fe,core_area_um2,14121.4
-pdcch_fe,die_area_um2,14430.7
+pdcch_fe,cell_area_um2,5823.56
+pdcch_fe,core_area_um2,14225
+pdcch_fe,die_area_um2,14504
 pdcch_fe,excepted_endpoints,0
 pdcch_fe,exceptions,2
-pdcch_fe,hold_slack_ns,-0.019326
+pdcch_fe,hold_slack_ns,0.001164
 pdcch_fe,period_ns,1
-pdcch_fe,power_mw,29.1164
-pdcch_fe,setup_slack_ns,-0.242604
-pdcch_fe,synth_cells,33138
-pdcch_fe,timed_endpoints,21432
-pdcch_fe,wire_length_um,387310
+pdcch_fe,power_mw,26.9786
+pdcch_fe,setup_slack_ns,0.000501
+pdcch_fe,synth_cells,33664
+pdcch_fe,timed_endpoints,21438
+pdcch_fe,wire_length_um,284990
 pdcch_scorer,bench_gather_cycles_per_100_cce,200
 pdcch_scorer,bench_gather_latency_cycles,11
 pdcch_scorer,bench_re_cycles_per_100_reg,100
