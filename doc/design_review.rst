@@ -205,7 +205,7 @@ run yet.
        2.06 to 1, 96,018 um2 against the goal of 100,000 um2. The top's
        floorplan script and the floorplan check fail outside 1.8 to 2.2 to 1
        or above the goal. Revision B's track offsets count from y = 0.
-     - Runs top-21 and top-23 (floorplan and placement), fe-18 and
+     - Runs top-21 to top-29 (floorplan and placement), fe-18 and
        scorer-10. Both checks seen failing on a 444.5 x 259.2 um scratch
        floorplan (1.715 to 1, 115,222 um2).
    * - P2
@@ -220,8 +220,12 @@ run yet.
        change, kept apart in synthesis). The clock tree is held to a budget
        measured by the project's own script (*PDCCH pre-screener timing*,
        section Clock budget).
-     - Bench, coverage and mutants pass on the new RTL. Placed and routed
-       figures: see the top's row in *Runs*.
+     - Bench, coverage and mutants pass on the new RTL. With ideal clocks
+       the placed top met setup by 60.6 ps (top-23) where top-21 missed by
+       81.8 ps; the tree stage came to -2.1 ps (top-27, -278.1 ps in top-19).
+       At global route top-27 still missed by 84.0 ps on a gather's mode
+       copy, which drove 55 loads through one buffer; a fanout bound of 20
+       is set for the next run. Open.
    * - P3
      - top-16 was routed in detail with 5,475 global-route overflow, and its
        10,787 violations and 54 shorts follow from that.
@@ -229,7 +233,9 @@ run yet.
      - No level is routed in detail with global-route overflow, or with
        setup more than about 50 ps short at global route.
      - fe-18 and scorer-10 had no overflow and met setup at global route
-       before detailed routing. The top: see *Runs*.
+       before detailed routing. The top was not routed in detail: top-27's
+       global route left 723 overflow at the north-west corner of ``u_fe1``
+       and -84.0 ps.
    * - P4
      - Eleven items of top-16's full sign-off failed with no pending row and
        no cause in the run records.
@@ -237,21 +243,29 @@ run yet.
      - Every failing item of a full sign-off run gets its first lines in the
        run records, and is fixed or on a pending row with its figure and
        cause.
-     - Run records of scorer-10 and fe-18 sign-off. The top: not run yet.
+     - The failing items of every full run of scorer-10 and fe-18 are in
+       their sign-off excerpts in runs/, with the fix that followed. The
+       top's pending rows state what is known on the new outline; it has
+       had no full run on it.
    * - P5
      - The top had 28,877 cells synthesized and 40,410 placed, against an
        estimate of 13,000.
      - moderate
      - Placed cells are counted by kind (``scripts/cell_kinds.tcl``) for
-       every level, and the planned size is corrected with the reason.
-     - Cell counts by kind in *Runs*.
+       every level, and the plan's estimate for the top is corrected to
+       about 38,000 synthesized cells with the reason (*PDCCH pre-screener
+       plan*, section on the list depth).
+     - Run record *Cell counts by kind*. The top's 37,677 synthesized cells
+       still exceed the locked ceiling of 26,000 (pending row).
    * - P6
      - The front end was not signed off (fe-13 OPEN); fe-17 stopped at four
        router violations, with the RE-input registers short of setup and
        hold.
      - serious
      - The front end was closed again on the reshaped floorplan.
-     - fe-18 (global route: +0.1 ps setup, +0.1 ps hold, no overflow).
+     - fe-18, SIGNOFF PASS (28 checks), after the ECO stage's fixes for the
+       feed-through's supply pins, the router's patches, the RE inputs'
+       hold and the port registers' skew.
    * - P7
      - The scorer's sign-off came from an older flow.
      - moderate
@@ -263,11 +277,16 @@ run yet.
      - serious
      - The grid script starts the M9 straps with VDD under the VDD bumps,
        and sign-off's bump sources are generated from the grid's settings.
-     - Not run yet on the reshaped top.
+     - Not run yet on the reshaped top (pending row).
    * - P9
      - Port registers of axi_clk lay up to 158 ps from the mean clock
        arrival and those of clk up to 75 ps; re0_ready missed output hold
        by 57.0 ps at SS.
      - moderate
-     - Fixed at the tree and the port registers, not by the budgets.
-     - Not run yet on the reshaped top.
+     - Fixed at the tree and the port registers, not by the budgets. In the
+       front end the ECO gives the clock buffers of late port registers a
+       faster flavour; the top's partitions are balanced at their pins.
+     - The front end's port registers pass sign-off (fe-18). The top:
+       ``cand_ready`` misses hold by 96.6 ps at FF into the scorer
+       (top-27); a delay cell on its net could stand only in the spine
+       and broke setup by 1,060 ps (top-28). Open.

@@ -92,6 +92,15 @@ the top's own logic, see the run record *First synthesis of every level*), so
 recorded there with its cause. Every slot forwards exactly ``LIST_DEPTH``
 descriptors.
 
+The top's own estimate of 13,000 cells counted only the four gathers and the
+twelve squarers. Synthesis gives 37,677 cells (commit c3ead04): the register
+file and the AXI slave hold about 1,500 registers with their decoders, the
+address generator, slot controller and performance counters come on top,
+and the squarers' and gathers' adders are larger than estimated. A corrected
+estimate for the top is about 38,000 synthesized cells. The sign-off limits
+keep their ceiling of 26,000 cells (twice the old estimate), which the top
+misses, and the counts by kind are in the run record *Cell counts by kind*.
+
 Clocks, resets and modes
 ------------------------
 
@@ -600,7 +609,7 @@ gives an outline of about 2 to 1. The strip is not a whole number of M6 and M7
 tracks (0.064 um), which section Revision B deals with.
 
 Upward, the die holds the strip, the lower row of front ends, a row channel of
-2.172 um, the upper row and the spine. The lower row starts at y = 10.944 um,
+5.052 um, the upper row and the spine. The lower row starts at y = 10.944 um,
 the strip's top rounded up to the 0.192 um grid of the partitions' horizontal
 pins. Across, it holds a west gap of 6.048 um, the two columns of front ends
 with an 11.772 um channel between them, an 11.916 um channel, the scorer and
@@ -609,7 +618,8 @@ channels of 11.664 um and rounds the width up to 0.432 um, a whole number of
 sites and pin tracks. Partition origins then go on the 0.144 um grid of the
 vertical pins, which widens the channels a little. Every plain channel stays
 under the 12 um that the requirements allow. The partitions stand at these
-coordinates in run top-21:
+coordinates from run top-24 on (top-21 to top-23 had a row channel of
+2.172 um, and the upper row 2.88 um lower):
 
 .. list-table::
    :header-rows: 1
@@ -620,10 +630,10 @@ coordinates in run top-21:
      - y (um, revision A)
    * - ``u_fe0``
      - 6.048 to 183.924
-     - 94.656 to 176.196
+     - 97.536 to 179.076
    * - ``u_fe1``
      - 195.696 to 373.572
-     - 94.656 to 176.196
+     - 97.536 to 179.076
    * - ``u_fe2``
      - 6.048 to 183.924
      - 10.944 to 92.484
@@ -635,7 +645,7 @@ coordinates in run top-21:
      - 10.944 to 176.184
    * - spine
      - 0 to 444.528
-     - 176.196 to 216
+     - 179.076 to 216
    * - keep-out
      - 251.717 to 281.717
      - 186 to 216
@@ -655,13 +665,16 @@ The outline was reshaped for run top-21.
 Spine and rows
 ~~~~~~~~~~~~~~
 
-The spine is 39.8 um high, more than the 32 um that the keep-out alone needs.
+The spine is 36.9 um high, more than the 32 um that the keep-out alone needs.
 After synthesis and placement repair the top's own cells take about
 5,500 um2 (41,448 cells in run top-21). They have rows only in the spine west
-of the keep-out and in the 9.8 um of spine below it, about 10,300 um2 in all.
+of the keep-out and in the 6.9 um of spine below it, about 9,500 um2 in all.
 A 32 um spine would give about 8,100 um2, two thirds full before the clock
-tree and repair add their cells. At 39.8 um the rows are near 53% full, and
-placement runs at a density of 0.62. The front ends pay for it, at 81.54 um
+tree and repair add their cells. At 36.9 um the rows are near 58% full, and
+placement runs at a density of 0.62. The spine was 39.8 um high until the
+row channel widened from 2.2 to 5.1 um (run top-24): at 2.2 um the lower
+front ends' pin escapes found no room beside their pins and ran inside the
+partitions to the west gap and the column channel. The front ends pay for it, at 81.54 um
 instead of about 85 um high, and the outline stays near 2 to 1.
 
 East of the keep-out the spine has no rows. The register file, address
@@ -791,7 +804,7 @@ Keep-out
 
 The keep-out (30 x 30 um, no cells and nothing below M5) is centred at 60% of
 the width. Its west edge lies above ``u_fe1``, 31.5% of the way across that
-front end, and 9.8 um of spine separate it from the upper row. Over the keep-out only M6
+front end, and 6.9 um of spine separate it from the upper row. Over the keep-out only M6
 runs east and west, about 468 tracks (30 um at 0.064 um), and the spine below
 it adds about 200 tracks on M4 and 150 on M6. One column's gather buses are
 two front ends' read data and their own copies of the read address,

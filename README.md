@@ -11,22 +11,22 @@ one top level (`pdcch`) with two hardened partitions: the antenna front end
 
 ![Scorer, run scorer-10: its two SRAMs (blue) against the west edge, flops orange, buffers green, other logic grey](runs/pdcch_scorer_6_final.png)
 
-Figures below come from commit FIGCOMMIT unless a row names another run.
+Figures below come from the runs they name; the partitions' sign-off runs used the databases built by the flow of commit 2b97181.
 The outline was reshaped this round to about two to one (444.5 x 216 um,
 2.06 to 1, 96,018 um2; it was 547.3 x 172.8 um, 3.2 to 1), and every level
 was built again on it. The scorer is signed off (run scorer-10, SIGNOFF
 PASS). The front end (run fe-18) is routed with no router violation and
-FE_STATUS. The top (runs top-21 to top-28) has been placed, its clock tree
+is signed off (run fe-18, SIGNOFF PASS, 28 checks). The top (runs top-21 to top-28) has been placed, its clock tree
 built and globally routed on the new outline, and is not yet routed in
-detail: TOP_STATUS. Revision B's floorplan builds on the new outline and it
+detail: its best global route (run top-27) read -84.0 ps of setup and -96.6 ps of hold with 723 overflow, so it was not routed in detail. Revision B's floorplan builds on the new outline and it
 has not been placed or routed since revb-1.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end FE_SETUP, scorer +42.8 ps (sign-off, extracted); top TOP_SETUP | sign-off of fe-18 and scorer-10, run TOP_RUN |
-| Hold, both corners | WNS >= 0 | front end FE_HOLD; scorer +15.0 ps; top TOP_HOLD | same |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +0.5 ps, scorer +42.8 ps (sign-off, extracted); top -84.0 ps at global route (not extracted) | sign-off of fe-18 and scorer-10, run top-27 |
+| Hold, both corners | WNS >= 0 | front end +1.2 ps; scorer +15.0 ps; top -96.6 ps at global route (cand_ready into the scorer) | same |
 | REG intake | 100 cycles per 100 REGs per antenna | 100 | bench `workload`, sign-off of scorer-10 |
 | Gather throughput | 200 cycles per 100 CCEs | 200 | same |
 | Gather latency | at most 11 cycles | 11 | same |
@@ -78,8 +78,14 @@ Closed:
 
 Open:
 
-* FE_OPEN
-* the top: TOP_OPEN
+* the top: not routed in detail on the new outline. Its tree stage came to
+  -2.1 ps of setup (top-27), but global route left 723 overflow at the
+  north-west corner of `u_fe1`, where the lower front ends' buses and
+  `u_fe1`'s first north pins meet the column channel, and -84.0 ps on a
+  gather's mode copy (55 loads on one buffer). `cand_ready` misses hold by
+  96.6 ps at FF into the scorer, whose pin wants 83 ps of hold time, and a
+  delay cell for it could stand only in the spine, 200 um away (top-28).
+  IR drop of the top is not judged on the new outline (`signoff/pending`)
 * revision B: its floorplan builds on the new outline (revision A's track
   positions checked); not placed, routed or signed off on it;
 * the top's cell count is above the specification's ceiling of 26,000 (the
