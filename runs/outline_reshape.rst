@@ -72,8 +72,7 @@ the quick global route overflowed M6 there by 1,474. Only the spine keeps
 rows now, and a blockage keeps global placement out of the channels.
 
 top-22 was stopped in global placement when the RTL with a copy of the
-address generator's registers for each antenna landed (see *PDCCH
-pre-screener plan*, section RTL freeze). top-23 placed that netlist. With
+address generator's registers for each antenna landed (see *PDCCH candidate pre-screener*, section RTL freeze). top-23 placed that netlist. With
 ideal clocks it met setup by 60.6 ps after placement repair, where top-21's
 had -81.8 ps on the same paths from ``u_addr_gen.mode[1]`` to the gathers.
 Its quick global route still had 567 overflow, 430 of it where the lower
