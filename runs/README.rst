@@ -62,6 +62,16 @@ fe-14       pdcch_fe      tree       stopped   n/a       n/a       n/a       n/a
 fe-15       pdcch_fe      tree       stopped   n/a       n/a       n/a       n/a      n/a
 fe-16       pdcch_fe      grt        -238.4    -9,489.5  -57.4     see note  n/a      8,978
 fe-17       pdcch_fe      grt        -71.4     -1,056.8  -30.1     0         stopped  9,004
+fe-18       pdcch_fe      final      +0.5      0.0       +1.2      0         0        8,706
+scorer-10   pdcch_scorer  final      +42.8     0.0       +15.0     0         0        4,942
+top-21      pdcch         placed     -81.8     -11,357   n/a       1,474     not run  n/a
+top-22      pdcch         placement  stopped   n/a       n/a       n/a       not run  n/a
+top-23      pdcch         tree       -24.5     -168.8    -27.3     567       not run  n/a
+top-24      pdcch         tree       -70.7     -487.7    -18.1     560       not run  n/a
+top-25      pdcch         placement  stopped   n/a       n/a       n/a       not run  n/a
+top-26      pdcch         floorplan  stopped   n/a       n/a       n/a       not run  n/a
+top-27      pdcch         grt        -84.0     -1,641.3  -96.6     723       not run  n/a
+top-28      pdcch         tree       -1,060.3  -10,487   +19.2     715       not run  n/a
 ==========  ============  =========  ========  ========  ========  ========  =======  ===========
 
 From fe-5 on, Stage names the last stage that ran; "tree" figures are the
@@ -101,9 +111,23 @@ reported). fe-17's row gives its global-route stage;
 its detailed route still had 4 violations after 32 iterations and was
 stopped (see ``front_end_closure.rst``).
 
+From fe-18, scorer-10 and top-21 on, the runs are on the outline of 444.5 x
+216 um and their records are in ``outline_reshape.rst``. fe-18's and
+scorer-10's timing is their sign-off runs' (extracted, every corner), their
+area the final stage's design area with the SRAMs. The top's overflow is the
+placement estimate's, except top-27's, which is its route stage's global
+route. top-21's timing is its placement repair's last line. top-22, top-25
+and top-26 were stopped when their inputs changed (new RTL, new front-end
+views); top-28 was stopped after its tree stage, whose setup figure comes
+from port-to-partition nets opened to hold repair.
+
 Records
 -------
 
+* ``outline_reshape.rst``: the outline at two to one, the front end's and
+  scorer's sign-off on it, and the top's runs on it (fe-18, scorer-10,
+  top-21 on).
+* ``cell_counts.rst``: placed cells of every level by kind.
 * ``first_synthesis.rst``: cell counts of every level against the estimates,
   and what they do to the outline.
 * ``pdcch_fe_placement.rst``: the front end's floating SRAM grid, its

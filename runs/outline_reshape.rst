@@ -56,6 +56,39 @@ the ECO and stood at 466,599 violations at 30% of the first pass; it was
 stopped. The front end's LEF and Liberty came out byte-identical after the
 change.
 
+The first full sign-off run of fe-18 failed four items, and each was fixed
+in the flow before the next run:
+
+==============  ================================================  ==============================================
+Item            First lines                                       Fix
+==============  ================================================  ==============================================
+grid            3,050 supply pins on no net (feed-through chain)  final stage releases dont_touch cells around
+                                                                  ``global_connect``
+lvs             8 M2 shapes of the database missing from the GDS  ECO extracts in a session of its own, since
+                                                                  extraction dropped the router's patches
+slack           hold -2.0 ps at FF, re_data[32] and two more       capture-clock buffers one flavour faster
+clocks          port skew 51.9 ps at SS (enable_q[0]), 6 of 1,246  clock buffers of late port registers one
+                                                                  flavour faster
+==============  ================================================  ==============================================
+
+Two attempts on the way failed. Swapping the RE inputs' BUFx2 for the delay
+cell of the same width (HB2xp67) cured hold, but the next run found 10 open
+and 6 shorted nets and 301 M2 corner-spacing markers: the delay cell's
+output pin is shorter, so the router's vias missed it. Swapping a capture
+register's flavour inside the loop over the timing paths crashed the timer;
+the registers are now collected first. Run with the capture-clock swaps
+before the port-register swaps, hold came back at -0.07 ps, so the order was
+turned round and the swaps reach three buffers up the clock path. The last
+run (``pdcch_fe_signoff.txt``) ended::
+
+   SIGNOFF PASS pdcch_fe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with +0.5 ps of setup and +1.2 ps of hold at the worst corner. Every stage of
+fe-18 up to the route was run once; the flow's scripts changed afterwards
+only in ways that cannot reach the front end (reports, settings that only the
+top sets), so the stages' hashes were brought up to date without running
+them again.
+
 scorer-10 went through on the new height with no trouble: +24.0 ps and
 +20.0 ps hold at global route, no overflow, no router violation, +42.8 ps
 and +15.0 ps at the final stage. Its full sign-off run ended SIGNOFF PASS
@@ -95,5 +128,38 @@ wire to the farthest one. Hold repair now leaves paths with less than 60 ps
 of setup slack alone, so that global routing cannot turn its delay cells
 into setup misses as in top-20.
 
-Not done yet: the top's global and detailed routes on the new outline, its
-sign-off, revision B.
+top-24 used the 5 um row channel. Its tree stage read -70.7 ps, on the
+single core reset register driving all five partitions' rst_n pins along the
+spine (-70.7 ps to the scorer, -62.3 ps to ``u_fe1``), so each partition now
+takes its own copy of that register (a post-freeze RTL change, six registers
+kept apart in synthesis). top-25 and top-26 were stopped when the front
+end's views changed. top-27 reached -2.1 ps (TNS -2.5 ps) and -15.7 ps of
+hold at its tree stage, the best tree stage of the top so far, with 4,215
+hold buffers. Its global route then read::
+
+   worst slack max -84.0
+   tns max -1641.3
+   worst slack min -96.6
+   Total          6978406       1067910           15.30%            15 / 21 / 723
+
+The setup misses start at a gather's mode copy, which drove 55 loads through
+one buffer (212 ps into its first gate). The hold miss is on ``cand_ready``
+into the scorer, whose pin wants 83 ps of hold time at FF; the net was
+dont_touch, as every port wired straight to a partition. All of the
+overflow lay at the north-west corner of ``u_fe1``, in gcells inside the
+partition where its first north pins meet the column channel.
+
+For top-28, placement repair bounds fanout at 20, the M7 straps stop at the
+upper front ends' pin columns (about 15% of those M7 tracks), and the
+port-to-partition nets were opened to hold repair. The last was a mistake:
+hold repair put ``cand_ready``'s delay cell in the spine's rows, 200 um from
+the net, and its setup read -1,060.3 ps, and the RE streams into ``u_fe2``
+-350 ps, so those nets are dont_touch again and ``cand_ready``'s hold stays
+open. The strap change left the placement estimate's overflow at the corner
+of ``u_fe1`` where it was (715), so the M7 tracks were not what it lacks.
+
+top-29 runs with the final front-end views.
+
+Not done yet: the top's detailed route on the new outline (no run has
+reached global route without overflow), its sign-off, IR drop, revision B
+on the new outline.
