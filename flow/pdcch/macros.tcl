@@ -85,17 +85,3 @@ foreach row [$block getRows] {
 }
 odb::dbBlockage_create $block $keepout_x1 $strip_top [$die xMax] [$die yMax]
 odb::dbBlockage_create $block [$die xMin] $strip_top $keepout_x1 $spine_bottom
-
-# Column channel
-# The lower front ends' north pins rise on M7 across the upper ones. Left
-# free, the column channel took part of u_fe3's buses instead, and they met
-# u_fe1's first north pins at its north-west corner, where runs top-27 and
-# top-28 had all of their global-route overflow. M3 and M7 are blocked in the
-# channel, which keeps M4 to M6 for the feed-through streams from u_fe0 and
-# u_fe2 and the vias between them.
-set column_west [expr {round(($west_x + $fe_width) * $dbu)}]
-set column_east [expr {round($east_x * $dbu)}]
-foreach layer_name {M3 M7} {
-  odb::dbObstruction_create $block [$tech findLayer $layer_name] $column_west [expr {round($lower_y * $dbu)}] \
-    $column_east [expr {round(($upper_y + $fe_height) * $dbu)}]
-}
