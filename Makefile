@@ -4,7 +4,7 @@ LEVELS := pdcch_fe pdcch_scorer pdcch pdcch_revb
 STAGES := synth floorplan global place cts grt route final gds
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
 
-.PHONY: all ci images $(LEVELS) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
+.PHONY: all ci images views $(LEVELS) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
 all: $(addsuffix -gds,$(LEVELS))
 
@@ -21,7 +21,7 @@ $(addprefix pdcch_revb-,$(filter-out synth,$(STAGES))): pdcch_fe-abstract pdcch_
 pdcch_revb-synth: pdcch-synth
 pdcch-gds pdcch_revb-gds: pdcch_fe-gds pdcch_scorer-gds
 
-pdcch_fe-abstract pdcch_scorer-abstract pdcch_fe-check pdcch_scorer-check pdcch-check pdcch_revb-check:
+pdcch_fe-abstract pdcch_scorer-abstract pdcch-abstract pdcch_revb-abstract pdcch_fe-check pdcch_scorer-check pdcch-check pdcch_revb-check:
 	$(LEVEL_MAKE) LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
 
 # Early sign-off
@@ -49,6 +49,14 @@ images:
 	$(LEVEL_MAKE) LEVEL=pdcch_fe image
 	$(LEVEL_MAKE) LEVEL=pdcch_scorer image IMAGE_SIZE="300 540"
 	$(LEVEL_MAKE) LEVEL=pdcch image IMAGE_SIZE="1000 330"
+
+# Hand-off views
+# GDS, LEF, Liberty at SS, TT and FF, the final netlist and DEF, SPEF for
+# every corner and the SDC of each mode for every level, with a manifest of
+# their hashes, in build/views.
+.PHONY: views
+views: $(addsuffix -gds,$(LEVELS)) $(addsuffix -abstract,$(LEVELS))
+	bash scripts/views.sh $(LEVELS)
 
 # Flat timing across the hierarchy, one corner a session
 FLAT_CORNERS := slow typical fast
