@@ -91,7 +91,8 @@ Open:
 * the top's cell count is above the specification's ceiling of 26,000 (the
   estimate of 13,000 left out the register file, the copies and the
   squarers' adders), a pending row;
-* views and hand-off notes, release 1.0.
+* hand-off views of the top (the target runs on both partitions), the
+  integration notes and release 1.0.
 
 ## Use
 
@@ -109,7 +110,10 @@ the top), the coverage script, the front end through global placement with
 ends with a line `N passed, N failed`.
 
 `make` builds every level to GDS, and `make signoff` runs the tool's full
-sign-off of every level and then the project's own checks. Stage targets are
+sign-off of every level and then the project's own checks. `make views`
+writes the hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF,
+netlist, DEF, SPEF, the SDC of each mode) to `build/views`, with a manifest
+of their hashes. Stage targets are
 `make <level>-<stage>` for the levels `pdcch_fe`, `pdcch_scorer`, `pdcch` and
 `pdcch_revb` (revision B)
 and the stages `synth`, `floorplan`, `global`, `place`, `cts`, `grt`, `route`,
