@@ -365,6 +365,43 @@ then clocked from the input of the nearest leaf buffer of its own clock net,
 through a buffer of its own beside its clock pin, so that it sits at the
 leaves' latency and its long pin wire stays off the leaf.
 
+Clock budget
+------------
+
+Each level's tree is held to a budget at the slow corner, which
+``make -f flow/level.mk LEVEL=<level> clock`` measures on the tree stage's
+database, or on the final one with its SPEF, and which fails when a figure
+lies outside it. The budget stands in ``flow/<level>/clock_budget.txt``.
+
+===========  =========  ==================  ===============  ==================
+Level        Clock      Latest register     5% to 95%        Partition window
+===========  =========  ==================  ===============  ==================
+pdcch_fe     clk        380 ps              40 ps            n/a
+pdcch_scorer clk        340 ps              30 ps            n/a
+pdcch        clk        720 ps              45 ps            20 ps
+pdcch        axi_clk    720 ps              45 ps            20 ps
+===========  =========  ==================  ===============  ==================
+
+The spread bounds what hold repair must mend between neighbouring registers,
+most of all on scan links, where Q drives SI with no logic between, so that
+any positive skew costs a delay cell. The latest register bounds the share
+of the tree that is not common to launch and capture, on which the 5% OCV
+derate falls. At the top a partition's registers, its clock pin plus its
+view's longest insertion delay, must lie within the window of the median
+top register, since the partitions' port budgets count from the mean clock
+arrival. The script also prints each partition's pin latency. It was seen to
+fail on the scorer with a budget of 300 ps and 10 ps (latest register
+322.2 ps, spread 19.8 ps at the tree stage).
+
+==========================  ==============================================
+Run and database            Result
+==========================  ==============================================
+fe-18, final (extracted)    277.7 to 349.1 ps, 5% to 95% 289.0 to 317.3 ps
+scorer-10, final            245.4 to 290.2 ps, 5% to 95% 249.0 to 269.2 ps
+top-27, tree stage          median 601.9 ps, 5% to 95% 590.6 to 622.3 ps,
+                            latest 717.6 ps (flow's report)
+==========================  ==============================================
+
 Hold margins
 ------------
 

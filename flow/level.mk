@@ -165,6 +165,13 @@ check:
 	@test -f $(CHECK_DB) || { echo "no database $(CHECK_DB) to check"; exit 1; }
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
+# Clock latency and skew against the level's budget
+CLOCK_BUDGET_FILE ?= $(firstword $(wildcard $(FLOW_DIR)/$(LEVEL)/clock_budget.txt) $(FLOW_DIR)/pdcch/clock_budget.txt)
+CLOCK_DB ?= 4_cts
+.PHONY: clock
+clock:
+	CLOCK_BUDGET_FILE=$(CLOCK_BUDGET_FILE) CLOCK_DB=$(CLOCK_DB) $(OPENROAD) $(PROJECT_DIR)/scripts/clock_report.tcl
+
 # Views for the top
 # Each corner's Liberty is written in a session of its own and without port
 # drivers, which write_timing_model would otherwise count into every arc.

@@ -1,8 +1,8 @@
 # Clock latency and skew of a level, against its budget
-# Usage: make -f flow/level.mk LEVEL=L run SCRIPT=$PWD/scripts/clock_report.tcl
-#   CLOCK_DB=stage (default 4_cts), CLOCK_SPEF=file (default: placement
-#   estimate, or global routing where the database holds guides)
-# The budget is CLOCK_BUDGET in the level's settings, one entry a clock:
+# Usage: make -f flow/level.mk LEVEL=L clock [CLOCK_DB=stage] [CLOCK_SPEF=file]
+#   CLOCK_DB defaults to 4_cts; without CLOCK_SPEF the wires are estimated
+#   from placement.
+# The budget file (CLOCK_BUDGET_FILE) has a line a clock:
 #   clock  latest_ps  spread_ps  partition_window_ps
 # where the spread runs from the 5th to the 95th percentile of the registers,
 # and a partition's registers (its clock pin plus its view's longest
@@ -36,10 +36,16 @@ proc percentile {values share} {
 }
 
 set budget [dict create]
-if {[info exists ::env(CLOCK_BUDGET)]} {
-  foreach {clock latest spread window} $::env(CLOCK_BUDGET) {
-    dict set budget $clock [list $latest $spread $window]
+set budget_text [expr {[info exists ::env(CLOCK_BUDGET)] ? $::env(CLOCK_BUDGET) : ""}]
+if {$budget_text eq "" && [info exists ::env(CLOCK_BUDGET_FILE)]} {
+  foreach line [split [read [open $::env(CLOCK_BUDGET_FILE)]] "\n"] {
+    if {![regexp {^\s*(#|$)} $line]} {
+      append budget_text " $line"
+    }
   }
+}
+foreach {clock latest spread window} $budget_text {
+  dict set budget $clock [list $latest $spread $window]
 }
 
 set failures 0
