@@ -85,3 +85,13 @@ foreach row [$block getRows] {
 }
 odb::dbBlockage_create $block $keepout_x1 $strip_top [$die xMax] [$die yMax]
 odb::dbBlockage_create $block [$die xMin] $strip_top $keepout_x1 $spine_bottom
+
+# Corner of the column channel
+# Where the channel meets the spine, u_fe1's first north pins, the rising
+# buses and the spine's cells shared the gcells, and the placement routes of
+# runs top-27 to top-30 had most of their overflow there (557 of 1,472 in
+# top-30, in the spine's lowest 4 um above the channel and u_fe1's corner).
+# Those 4 um hold no cell.
+set corner_west [expr {round(($west_x + $fe_width - 2.0) * $dbu)}]
+set corner_east [expr {round(($east_x + 8.0) * $dbu)}]
+odb::dbBlockage_create $block $corner_west $spine_bottom $corner_east [expr {$spine_bottom + round(4.0 * $dbu)}]

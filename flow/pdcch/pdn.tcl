@@ -94,28 +94,6 @@ foreach obstruction $pin_columns {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Column channel
-# The lower front ends' north pins rise on M7 across the upper ones. Left
-# free, the column channel took part of u_fe3's buses instead, and they met
-# u_fe1's first north pins at its north-west corner, where runs top-27 and
-# top-28 had all of their global-route overflow. M3 and M7 are blocked in the
-# channel, which keeps M4 to M6 for the feed-through streams from u_fe0 and
-# u_fe2 and the vias between them. The blockage comes after pdngen, which
-# needs M7 there to join the channel's M6 straps (PDN-0179).
-set lower_row [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq "pdcch_fe" ? [[$inst getBBox] yMin] : 1e12}
-}]]
-set fe_boxes [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "pdcch_fe"} continue
-  $inst getBBox
-}]
-set column_west [tcl::mathfunc::min {*}[lmap box $fe_boxes {$box xMax}]]
-set column_east [tcl::mathfunc::max {*}[lmap box $fe_boxes {$box xMin}]]
-set column_top [tcl::mathfunc::max {*}[lmap box $fe_boxes {$box yMax}]]
-foreach layer_name {M3 M7} {
-  odb::dbObstruction_create $block [$tech findLayer $layer_name] $column_west $lower_row $column_east $column_top
-}
-
 # Bumps
 foreach net {VDD VSS} {
   set columns [expr {$net eq "VDD" ? $::env(BUMP_COLUMNS) : $::env(BUMP_COLUMNS) - 1}]
