@@ -72,6 +72,8 @@ top-25      pdcch         placement  stopped   n/a       n/a       n/a       not
 top-26      pdcch         floorplan  stopped   n/a       n/a       n/a       not run  n/a
 top-27      pdcch         grt        -84.0     -1,641.3  -96.6     723       not run  n/a
 top-28      pdcch         tree       -1,060.3  -10,487   +19.2     715       not run  n/a
+top-29      pdcch         tree       stopped   n/a       n/a       715       not run  n/a
+top-30      pdcch         placed     +0.4      0.0       -30.1     1,472     not run  n/a
 ==========  ============  =========  ========  ========  ========  ========  =======  ===========
 
 From fe-5 on, Stage names the last stage that ran; "tree" figures are the

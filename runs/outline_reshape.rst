@@ -158,7 +158,17 @@ the net, and its setup read -1,060.3 ps, and the RE streams into ``u_fe2``
 open. The strap change left the placement estimate's overflow at the corner
 of ``u_fe1`` where it was (715), so the M7 tracks were not what it lacks.
 
-top-29 runs with the final front-end views.
+top-29 ran with the final front-end views and was stopped in its tree
+stage for top-30, which blocked M3 and M7 in the column channel so that
+``u_fe3``'s buses would rise over ``u_fe1`` as ``u_fe2``'s rise over
+``u_fe0``. The grid stage failed first (PDN-0179, pdngen needs M7 there to
+join the channel's M6 straps), and with the blockage after pdngen the
+placement route's overflow rose from 715 to 1,472: the feed-through streams
+across the channel overflowed M6, and 557 still lay at the channel's top
+corner. So the channel was not the path the corner's nets took. A probe of
+top-23's placement route showed short nets of the spine's own cells on M2
+along ``u_fe1``'s north edge at that corner, and top-31 keeps the spine's
+lowest 4 um above the corner free of cells.
 
 Not done yet: the top's detailed route on the new outline (no run has
 reached global route without overflow), its sign-off, IR drop, revision B
