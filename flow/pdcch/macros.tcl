@@ -66,6 +66,16 @@ foreach layer_name {M1 M2 M3 M4} {
 # west edge, so that no tap or rail lands where the rails cannot reach.
 set strip_top [expr {round($strip * $dbu)}]
 set spine_bottom [expr {round(($upper_y + $fe_height) * $dbu)}]
+
+# Corner of the column channel
+# Where the channel meets the spine, u_fe1's first north pins, the rising
+# buses and the spine's cells shared the gcells, and the placement routes of
+# runs top-27 to top-30 had most of their overflow there (557 of 1,472 in
+# top-30, just above the channel and u_fe1's corner). The spine's lowest
+# 4 um hold no row there.
+set corner_west [expr {round(($west_x + $fe_width - 2.0) * $dbu)}]
+set corner_east [expr {round(($east_x + 8.0) * $dbu)}]
+set corner_top [expr {$spine_bottom + round(4.0 * $dbu)}]
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -79,19 +89,20 @@ foreach row [$block getRows] {
   set spine_row [expr {[$box yMin] >= $spine_bottom}]
   odb::dbRow_destroy $row
   set sites [expr {($west_end - $x0) / $site_width}]
-  if {$spine_row && $sites > 0} {
+  if {!$spine_row || $sites <= 0} {
+    continue
+  }
+  if {[$box yMin] < $corner_top} {
+    set corner_sites [expr {($corner_west - $x0) / $site_width}]
+    odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $corner_sites $site_width
+    set east_x0 [expr {$x0 + int(ceil(double($corner_east - $x0) / $site_width)) * $site_width}]
+    set east_sites [expr {($west_end - $east_x0) / $site_width}]
+    odb::dbRow_create $block ${name}_east $site $east_x0 $y $orient HORIZONTAL $east_sites $site_width
+  } else {
     odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $sites $site_width
   }
 }
 odb::dbBlockage_create $block $keepout_x1 $strip_top [$die xMax] [$die yMax]
 odb::dbBlockage_create $block [$die xMin] $strip_top $keepout_x1 $spine_bottom
+odb::dbBlockage_create $block $corner_west $spine_bottom $corner_east $corner_top
 
-# Corner of the column channel
-# Where the channel meets the spine, u_fe1's first north pins, the rising
-# buses and the spine's cells shared the gcells, and the placement routes of
-# runs top-27 to top-30 had most of their overflow there (557 of 1,472 in
-# top-30, in the spine's lowest 4 um above the channel and u_fe1's corner).
-# Those 4 um hold no cell.
-set corner_west [expr {round(($west_x + $fe_width - 2.0) * $dbu)}]
-set corner_east [expr {round(($east_x + 8.0) * $dbu)}]
-odb::dbBlockage_create $block $corner_west $spine_bottom $corner_east [expr {$spine_bottom + round(4.0 * $dbu)}]
