@@ -74,7 +74,11 @@ Closed:
   (`scripts/flat_timing.tcl`), coverage (`scripts/coverage.sh`), the clock
   budget report (`scripts/clock_report.tcl`), cell counts by kind
   (`scripts/cell_kinds.tcl`) and the bump sources of sign-off
-  (`scripts/bump_sources.py`, in CI).
+  (`scripts/bump_sources.py`, in CI). On both partitions' final databases
+  and netlists the floorplan check, the scan-shift simulation and the
+  four-state reset check pass, and their trees meet the clock budget of
+  *PDCCH pre-screener timing* (front end 277.7 to 349.1 ps, scorer 245.4 to
+  290.2 ps at SS, extracted).
 
 Open:
 
