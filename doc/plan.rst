@@ -671,7 +671,12 @@ After synthesis and placement repair the top's own cells take about
 of the keep-out and in the 6.9 um of spine below it, about 9,500 um2 in all.
 A 32 um spine would give about 8,100 um2, two thirds full before the clock
 tree and repair add their cells. At 36.9 um the rows are near 58% full, and
-placement runs at a density of 0.62. The spine was 39.8 um high until the
+placement runs at a density of 0.62. Above the column channel's top corner
+the spine's lowest 4 um (from 2 um west of the channel to 8 um into
+``u_fe1``) keep no row: the spine's own cells there shared the gcells with
+``u_fe1``'s first north pins and the rising buses, and clearing them took
+the placement route's overflow from 569 to 358 (runs top-28 and top-31).
+The spine was 39.8 um high until the
 row channel widened from 2.2 to 5.1 um (run top-24): at 2.2 um the lower
 front ends' pin escapes found no room beside their pins and ran inside the
 partitions to the west gap and the column channel. The front ends pay for it, at 81.54 um

@@ -74,6 +74,7 @@ top-27      pdcch         grt        -84.0     -1,641.3  -96.6     723       not
 top-28      pdcch         tree       -1,060.3  -10,487   +19.2     715       not run  n/a
 top-29      pdcch         tree       stopped   n/a       n/a       715       not run  n/a
 top-30      pdcch         placed     +0.4      0.0       -30.1     1,472     not run  n/a
+top-31      pdcch         placed     -2.1      -3.2      -30.1     358       not run  n/a
 ==========  ============  =========  ========  ========  ========  ========  =======  ===========
 
 From fe-5 on, Stage names the last stage that ran; "tree" figures are the

@@ -168,7 +168,11 @@ across the channel overflowed M6, and 557 still lay at the channel's top
 corner. So the channel was not the path the corner's nets took. A probe of
 top-23's placement route showed short nets of the spine's own cells on M2
 along ``u_fe1``'s north edge at that corner, and top-31 keeps the spine's
-lowest 4 um above the corner free of cells.
+lowest 4 um above the corner free of rows (a placement blockage over the
+rows there left tap cells inside it, and detailed placement's check
+stopped the first attempt). Its placement route left 358 overflow against
+569 for top-28 (first pass 487 against 715), 222 of it still at the corner,
+with -2.1 ps of setup on ideal clocks.
 
 Not done yet: the top's detailed route on the new outline (no run has
 reached global route without overflow), its sign-off, IR drop, revision B
