@@ -9,7 +9,9 @@ one top level (`pdcch`) with two hardened partitions: the antenna front end
 `pdcch_fe`, placed four times, with four 256x64 SRAMs each, and the scorer
 `pdcch_scorer` with two.
 
-![Scorer, run scorer-10: its two SRAMs (blue) against the west edge, flops orange, buffers green, other logic grey](runs/pdcch_scorer_6_final.png)
+![Top placed, run top-31: the four front ends and the scorer (blue) and the top's own cells in the spine west of the keep-out (flops orange, buffers green, other logic grey)](runs/pdcch_3_place.png)
+
+![Front end routed, run fe-18: four SRAMs (blue) along the north edge, the feed-through chain's columns (green) and the logic below](runs/pdcch_fe_6_final.png)
 
 Figures below come from the runs they name; the partitions' sign-off runs used the databases built by the flow of commit 2b97181.
 The outline was reshaped this round to about two to one (444.5 x 216 um,
