@@ -398,8 +398,9 @@ Run and database            Result
 ==========================  ==============================================
 fe-18, final (extracted)    277.7 to 349.1 ps, 5% to 95% 289.0 to 317.3 ps
 scorer-10, final            245.4 to 290.2 ps, 5% to 95% 249.0 to 269.2 ps
-top-27, tree stage          median 601.9 ps, 5% to 95% 590.6 to 622.3 ps,
-                            latest 717.6 ps (flow's report)
+top-31, tree stage          clk 589.3 to 712.7 ps, 5% to 95% 592.1 to
+                            622.6 ps, partitions -16.6 to +6.8 ps from the
+                            median; axi_clk 591.4 to 621.9 ps
 ==========================  ==============================================
 
 Hold margins

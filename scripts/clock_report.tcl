@@ -15,6 +15,8 @@ read_sdc $::env(FUNC_SDC)
 if {[info exists ::env(CLOCK_SPEF)]} {
   read_spef $::env(CLOCK_SPEF)
 } else {
+  # Clock wires are estimated on M5, as the tree stage builds them.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
