@@ -74,7 +74,9 @@ top-27      pdcch         grt        -84.0     -1,641.3  -96.6     723       not
 top-28      pdcch         tree       -1,060.3  -10,487   +19.2     715       not run  n/a
 top-29      pdcch         tree       stopped   n/a       n/a       715       not run  n/a
 top-30      pdcch         placed     +0.4      0.0       -30.1     1,472     not run  n/a
-top-31      pdcch         placed     -2.1      -3.2      -30.1     358       not run  n/a
+top-31      pdcch         grt        -166.5    -7,741.1  -41.0     1,190     not run  n/a
+revb-2      pdcch_revb    placed     +5.8      0.0       -30.1     n/a       not run  n/a
+revb-3      pdcch_revb    placed     -2.6      -2.6      -30.1     479       not run  n/a
 ==========  ============  =========  ========  ========  ========  ========  =======  ===========
 
 From fe-5 on, Stage names the last stage that ran; "tree" figures are the
@@ -122,7 +124,10 @@ placement estimate's, except top-27's, which is its route stage's global
 route. top-21's timing is its placement repair's last line. top-22, top-25
 and top-26 were stopped when their inputs changed (new RTL, new front-end
 views); top-28 was stopped after its tree stage, whose setup figure comes
-from port-to-partition nets opened to hold repair.
+from port-to-partition nets opened to hold repair. top-31's overflow is its
+route stage's (358 at its placement). revb-2 placed revision B on a flow
+between top-29 and top-31 (the column channel blocked), and revb-3 on the
+flow of top-31; revb-3's overflow is the placement route's first pass.
 
 Records
 -------

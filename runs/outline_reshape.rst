@@ -172,8 +172,33 @@ lowest 4 um above the corner free of rows (a placement blockage over the
 rows there left tap cells inside it, and detailed placement's check
 stopped the first attempt). Its placement route left 358 overflow against
 569 for top-28 (first pass 487 against 715), 222 of it still at the corner,
-with -2.1 ps of setup on ideal clocks.
+with -2.1 ps of setup on ideal clocks. Its tree stage met the clock budget
+(clk 589.3 to 712.7 ps, spread 30.4 ps, partitions within 16.6 ps of the
+median) and read -46.9 ps, TNS -491.5 ps and -13.8 ps of hold, with 4,208
+hold buffers. Its route stage ended worse than top-27's::
+
+   worst slack max -166.5
+   tns max -7741.1
+   worst slack min -41.0
+   Total          7023021       1102911           15.70%            13 / 14 / 1190
+
+The worst paths still start at ``u_addr_gen.gather_mode[0]`` and end in the
+first gather's head and bundle registers, and all of the route's overflow
+lies at the column channel's top corner again, so clearing the rows there
+moved the placement estimate but not the route. The fanout bound did not
+keep that gather's paths from growing between the tree and the route. Three
+attempts at the corner (the straps, the channel's layers, the rows) have
+not closed it; the front end's north pins begin 0.9 um from its west edge,
+and moving them away from the corner, which means building the front end
+again, is the next step.
+
+Revision B placed on top-31's flow (revb-3): -2.6 ps with ideal clocks and
+479 overflow in the placement route's first pass, and the revision check
+passes against top-31's placement::
+
+   REVISIONS PASS: 1434 pins, 5 partitions and the keep-out as in revision A, outline 444.528 x 205.200 um
 
 Not done yet: the top's detailed route on the new outline (no run has
-reached global route without overflow), its sign-off, IR drop, revision B
-on the new outline.
+reached global route without overflow, and P3 of *Design review* forbids
+routing in detail before), its sign-off, IR drop and flat timing, and
+revision B's tree, route and sign-off.
