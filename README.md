@@ -20,8 +20,8 @@ was built again on it. The scorer is signed off (run scorer-10, SIGNOFF
 PASS). The front end (run fe-18) is routed with no router violation and
 is signed off (run fe-18, SIGNOFF PASS, 28 checks). The top (runs top-21 to top-28) has been placed, its clock tree
 built and globally routed on the new outline, and is not yet routed in
-detail: its best global route (run top-27) read -84.0 ps of setup and -96.6 ps of hold with 723 overflow, so it was not routed in detail. Revision B's floorplan builds on the new outline and it
-has not been placed or routed since revb-1.
+detail: its best global route (run top-27) read -84.0 ps of setup and -96.6 ps of hold with 723 overflow, and the latest (top-31) -166.5 ps and -41.0 ps with 1,190, all of it at the column channel's top corner, so it was not routed in detail. Revision B is placed on the new outline (revb-3) and passes the
+revision check against revision A's placement.
 
 ## Targets and results
 
@@ -85,15 +85,18 @@ Closed:
 Open:
 
 * the top: not routed in detail on the new outline. Its tree stage came to
-  -2.1 ps of setup (top-27), but global route left 723 overflow at the
-  north-west corner of `u_fe1`, where the lower front ends' buses and
-  `u_fe1`'s first north pins meet the column channel, and -84.0 ps on a
-  gather's mode copy (55 loads on one buffer). `cand_ready` misses hold by
+  -2.1 ps of setup (top-27) and top-31's tree meets the clock budget, but
+  global route left 723 (top-27) and 1,190 (top-31) overflow at the
+  north-west corner of `u_fe1`, where `u_fe1`'s first north pins meet the
+  column channel, and -84.0 to -166.5 ps on a gather's mode copy. Three
+  attempts at the corner did not close it; moving the front end's north
+  pins off its west edge is next. `cand_ready` misses hold by
   96.6 ps at FF into the scorer, whose pin wants 83 ps of hold time, and a
   delay cell for it could stand only in the spine, 200 um away (top-28).
   IR drop of the top is not judged on the new outline (`signoff/pending`)
-* revision B: its floorplan builds on the new outline (revision A's track
-  positions checked); not placed, routed or signed off on it;
+* revision B: placed on the new outline (revb-3, -2.6 ps with ideal clocks),
+  with revision A's track positions and the revision check passing against
+  top-31; no tree, route or sign-off on it;
 * the top's cell count is above the specification's ceiling of 26,000 (the
   estimate of 13,000 left out the register file, the copies and the
   squarers' adders), a pending row;
