@@ -224,8 +224,9 @@ run yet.
        the placed top met setup by 60.6 ps (top-23) where top-21 missed by
        81.8 ps; the tree stage came to -2.1 ps (top-27, -278.1 ps in top-19).
        At global route top-27 still missed by 84.0 ps on a gather's mode
-       copy, which drove 55 loads through one buffer; a fanout bound of 20
-       is set for the next run. Open.
+       copy, which drove 55 loads through one buffer. With a fanout bound
+       of 20 the tree of top-31 met its clock budget, but its route stage
+       read -166.5 ps on the same paths. Open.
    * - P3
      - top-16 was routed in detail with 5,475 global-route overflow, and its
        10,787 violations and 54 shorts follow from that.
@@ -233,9 +234,9 @@ run yet.
      - No level is routed in detail with global-route overflow, or with
        setup more than about 50 ps short at global route.
      - fe-18 and scorer-10 had no overflow and met setup at global route
-       before detailed routing. The top was not routed in detail: top-27's
-       global route left 723 overflow at the north-west corner of ``u_fe1``
-       and -84.0 ps.
+       before detailed routing. The top was not routed in detail: the
+       global routes of top-27 and top-31 left 723 and 1,190 overflow at
+       the north-west corner of ``u_fe1`` and -84.0 and -166.5 ps.
    * - P4
      - Eleven items of top-16's full sign-off failed with no pending row and
        no cause in the run records.
