@@ -188,9 +188,13 @@ lies at the column channel's top corner again, so clearing the rows there
 moved the placement estimate but not the route. The fanout bound did not
 keep that gather's paths from growing between the tree and the route. Three
 attempts at the corner (the straps, the channel's layers, the rows) have
-not closed it; the front end's north pins begin 0.9 um from its west edge,
-and moving them away from the corner, which means building the front end
-again, is the next step.
+not closed it. top-31's route guides put 146 nets through the corner's
+gcells inside ``u_fe1``, mostly on M6 and M5: configuration buses and the
+gathers' read data bound for ``u_fe1``'s first north pins, which begin
+0.9 um from its west edge, and the feed-through stream from ``u_fe0``
+(``thru0_data``), whose pins on ``u_fe1``'s west edge reach up to 1.6 um
+below that corner. Both pin rows end at the same corner. Moving them apart
+there, which means building the front end again, is the next step.
 
 Revision B placed on top-31's flow (revb-3): -2.6 ps with ideal clocks and
 479 overflow in the placement route's first pass, and the revision check
