@@ -13,14 +13,14 @@ one top level (`pdcch`) with two hardened partitions: the antenna front end
 
 ![Front end routed, run fe-18: four SRAMs (blue) along the north edge, the feed-through chain's columns (green) and the logic below](runs/pdcch_fe_6_final.png)
 
-Figures below come from the runs they name; the partitions' sign-off runs used the databases built by the flow of commit 2b97181.
-The outline was reshaped this round to about two to one (444.5 x 216 um,
+Figures below come from the runs they name. The partitions' signed-off
+databases are those that the flow of commit 513d4ac builds: their stage
+hashes are current there. The outline was reshaped this round to about two to one (444.5 x 216 um,
 2.06 to 1, 96,018 um2; it was 547.3 x 172.8 um, 3.2 to 1), and every level
 was built again on it. The scorer is signed off (run scorer-10, SIGNOFF
 PASS). The front end (run fe-18) is routed with no router violation and
-is signed off (run fe-18, SIGNOFF PASS, 28 checks). The top (runs top-21 to top-28) has been placed, its clock tree
-built and globally routed on the new outline, and is not yet routed in
-detail: its best global route (run top-27) read -84.0 ps of setup and -96.6 ps of hold with 723 overflow, and the latest (top-31) -166.5 ps and -41.0 ps with 1,190, all of it at the column channel's top corner, so it was not routed in detail. Revision B is placed on the new outline (revb-3) and passes the
+is signed off (run fe-18, SIGNOFF PASS, 28 checks). The top (runs top-21 to top-31) has been placed, its clock tree
+built and globally routed on the new outline: its best global route (run top-27) read -84.0 ps of setup and -96.6 ps of hold with 723 overflow, and the latest (top-31) -166.5 ps and -41.0 ps with 1,190, all of it at the column channel's top corner, so it was not routed in detail. Revision B is placed on the new outline (revb-3) and passes the
 revision check against revision A's placement.
 
 ## Targets and results
@@ -34,7 +34,7 @@ revision check against revision A's placement.
 | Gather latency | at most 11 cycles | 11 | same |
 | Ranked list | one compare and insert per cycle | single cycle, with RTL assertions | `rtl/pdcch_rank_list.sv` |
 | Line and branch coverage | 90% at every level | front end 100% / 100%, scorer 100% / 100%, top 99.5% / 98.7% | `scripts/coverage.sh`, commit c3ead04 |
-| SLVT share | at most 32% of cells | front end 12.9% (fe-18 ECO), scorer 10.7% (scorer-8 final), top 10.5% (top-23 placed) | ECO and placement reports |
+| SLVT share | at most 32% of cells | front end 13.7% (fe-18 final), scorer 10.8% (scorer-10 final), top 10.5% (top-23 placed) | `scripts/check_floorplan.tcl`, placement report |
 | Utilization | front end 54%, scorer 52% at the start | 54.0% and 52.0% at floorplan; 61% and 58% routed, fill aside | runs fe-18, scorer-10 |
 | Channels between partitions | at most 12 um | 11.8 um between columns, 11.9 um west of the scorer, 5.0 um between rows | floorplan of top-28 |
 | Outline | about twice as wide as tall | 444.5 x 216 um, 2.06 to 1, 96,018 um2 (goal 100,000 um2); revision B 444.5 x 205.2 um, 2.17 to 1 | floorplan of top-28 and of revision B |
