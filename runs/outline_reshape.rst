@@ -193,8 +193,13 @@ gcells inside ``u_fe1``, mostly on M6 and M5: configuration buses and the
 gathers' read data bound for ``u_fe1``'s first north pins, which begin
 0.9 um from its west edge, and the feed-through stream from ``u_fe0``
 (``thru0_data``), whose pins on ``u_fe1``'s west edge reach up to 1.6 um
-below that corner. Both pin rows end at the same corner. Moving them apart
-there, which means building the front end again, is the next step.
+below that corner. Both pin rows end at the same corner. A trial outside
+the flow moved them apart (north pins from 2% of the edge, west pins up to
+92% of the height, the front end built again to placement and the top
+placed on its view) and left the corner as it was: 240 of 401 overflow in
+the placement route, in the same gcells inside ``u_fe1`` within 2.5 um of
+its west edge and 2 um of its north edge. So the pins are not the cause
+either, and the corner's cause is still open.
 
 Revision B placed on top-31's flow (revb-3): -2.6 ps with ideal clocks and
 479 overflow in the placement route's first pass, and the revision check
