@@ -199,7 +199,16 @@ the flow moved them apart (north pins from 2% of the edge, west pins up to
 placed on its view) and left the corner as it was: 240 of 401 overflow in
 the placement route, in the same gcells inside ``u_fe1`` within 2.5 um of
 its west edge and 2 um of its north edge. So the pins are not the cause
-either, and the corner's cause is still open.
+either. The guides of the nets in those gcells show what is: spine nets
+that run east and west (for example ``_32458_``, from x = 176.7 um to
+214.3 um) drop from the spine's lowest gcells into the top 2 to 4 um of
+``u_fe0`` and ``u_fe1`` on M4 and M6 where they cross the column channel's
+top, that is, the horizontal tracks of the spine are short at x = 184 to
+198 um, where everything between the spine's west half (register file,
+address generator, the first and third gathers) and its east half (the
+second and fourth gathers, the scorer's interface) must pass. The spine's
+height, and with it its horizontal tracks, is what the corner lacks; the
+next runs should test a taller spine or less traffic across that cut.
 
 Revision B placed on top-31's flow (revb-3): -2.6 ps with ideal clocks and
 479 overflow in the placement route's first pass, and the revision check

@@ -90,7 +90,10 @@ Open:
   north-west corner of `u_fe1`, where `u_fe1`'s first north pins meet the
   column channel, and -84.0 to -166.5 ps on a gather's mode copy. Three
   attempts at the corner did not close it, nor did a trial with the front
-  end's pins moved off the corner; its cause is still open. `cand_ready` misses hold by
+  end's pins moved off the corner. The route guides show spine nets that
+  cross from the spine's west half to its east half dropping into the
+  partitions' top edge there, so the spine's horizontal tracks at that cut
+  are what is short (`runs/outline_reshape.rst`). `cand_ready` misses hold by
   96.6 ps at FF into the scorer, whose pin wants 83 ps of hold time, and a
   delay cell for it could stand only in the spine, 200 um away (top-28).
   IR drop of the top is not judged on the new outline (`signoff/pending`)
