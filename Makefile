@@ -50,6 +50,20 @@ images:
 	$(LEVEL_MAKE) LEVEL=pdcch_scorer image IMAGE_SIZE="300 540"
 	$(LEVEL_MAKE) LEVEL=pdcch image IMAGE_SIZE="1000 330"
 
+# Pin tables of both revisions
+# Pins do not move after the floorplan, so the tables come from that stage
+# unless told otherwise. The databases are read as they stand, never rebuilt.
+PIN_TABLE_STAGE ?= 2_floorplan
+PIN_TABLE_DB_pdcch ?= build/pdcch/$(PIN_TABLE_STAGE).odb
+PIN_TABLE_DB_pdcch_revb ?= build/pdcch_revb/$(PIN_TABLE_STAGE).odb
+PIN_TABLE_TITLE_pdcch := Top-level pins, revision A
+PIN_TABLE_TITLE_pdcch_revb := Top-level pins, revision B
+.PHONY: pin-tables
+pin-tables:
+	$(foreach level,pdcch pdcch_revb,test -f $(PIN_TABLE_DB_$(level)) || { echo "no database $(PIN_TABLE_DB_$(level))"; exit 1; }; \
+	  INPUT_DB=$(PIN_TABLE_DB_$(level)) OUTPUT=doc/pins_$(level).rst TITLE="$(PIN_TABLE_TITLE_$(level))" \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/pin_table.tcl || exit 1;)
+
 # Hand-off views
 # GDS, LEF, Liberty at SS, TT and FF, the final netlist and DEF, SPEF for
 # every corner and the SDC of each mode for every level, with a manifest of

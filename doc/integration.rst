@@ -108,3 +108,274 @@ In the RTL every ``scan_out`` is 0. Chains are inserted in the flow. The top's
 ``scan_in`` and ``scan_out`` bits ``2N+1:2N`` belong to ``u_feN``, bits 9:8 to
 ``u_scorer``, bits 14:10 to the top's ``clk`` registers and bit 15 to its
 ``axi_clk`` registers.
+
+Hand-off
+--------
+
+This section is for a chip team that integrates either revision of
+``pdcch``. Both revisions are the same netlist with the same constraints and
+the same signal pins. Revision B only gives up the southern strip. The
+partitions are signed off (runs fe-18 and scorer-10), while the top is not yet
+routed or signed off, so the top's figures below come from its floorplan, its
+placement or the files of its flow, and each names its source.
+
+Pins
+~~~~
+
+The pins are listed bus by bus, edge by edge, in *Top-level pins, revision A*
+and *Top-level pins, revision B*. ``make pin-tables`` writes both from the
+floorplan databases, since pins do not move after the floorplan. Every signal
+row of the two tables is the same. The revision check
+(``scripts/compare_revisions.tcl``) passed on the two floorplans that the
+tables were generated from::
+
+   REVISIONS PASS: 1434 pins, 5 partitions and the keep-out as in revision A, outline 444.528 x 210.330 um
+
+=====  =====  ==========================================  ===========  ==========================
+Edge   Pins   Ports                                       Layers       Along the edge (um)
+=====  =====  ==========================================  ===========  ==========================
+west   1,220  RE streams 0 and 1                          0 on M4,     101.904 to 177.552
+                                                          1 on M6
+west          RE streams 2 and 3                          2 on M4,     15.312 to 90.960
+                                                          3 on M6
+north  144    clocks, resets, AXI4-Lite, ``irq``, scan    M5 and M3    45.612 to 238.869
+east   68     candidate port                              M6 and M4    61.692 to 125.820
+east          ``slot_strobe``                             M4           205.884
+south  0
+=====  =====  ==========================================  ===========  ==========================
+
+Each RE pin is level with the front-end pin that it feeds, and each
+candidate pin with the scorer's own pin (``flow/pdcch/pins.txt``), so two
+streams interleave on the same stretch of the west edge, one on each layer.
+No pin lies in the southern 11.07 um of the west or east edge, and the north
+pins end 12.8 um west of the keep-out.
+
+Clocks
+~~~~~~
+
+``clk`` runs at 1 GHz and clocks everything but the AXI4-Lite slave.
+``axi_clk`` runs at 500 MHz and must be ``clk`` divided by two outside the
+block, with rising edges aligned at the pins. The constraints time the two
+together, so paths between them are ordinary synchronous paths and there is
+no synchronizer between the domains. In scan shift both pins run at 100 MHz.
+
+Clock latency and skew are measured as *PDCCH pre-screener timing*, section
+Clock budget, describes. The partitions' figures are their registers' clock
+arrival at SS, extracted:
+
+================  ==================  ==================  ==================
+Level             Run                 Registers (ps)      5% to 95% (ps)
+================  ==================  ==================  ==================
+``pdcch_fe``      fe-18, final        277.7 to 349.1      289.0 to 317.3
+``pdcch_scorer``  scorer-10, final    245.4 to 290.2      249.0 to 269.2
+``pdcch``         not routed          not yet measured    not yet measured
+================  ==================  ==================  ==================
+
+The top's budget (``flow/pdcch/clock_budget.txt``) is a latest register of
+720 ps and a 5% to 95% spread of 45 ps on both clocks, with every partition's
+registers within 20 ps of the top's median. The latest measured tree of the
+top is top-31's, at its tree stage on the earlier 216 um outline (``clk``
+589.3 to 712.7 ps). Its routed figures on this outline are not yet measured.
+
+Input and output budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the functional mode's delays (``flow/constraints/pdcch_func.sdc``).
+Every delay counts from the mean arrival of its clock at the block's
+registers, not from the clock pin, so the chip's tree must bring the outside
+registers' edges in step with that mean. Every minimum delay is 0. The
+constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every output
+with 10 fF (``flow/constraints/common.tcl``).
+
+=====================================================  ===========  =========  ==========
+Ports                                                  Clock        Input      Output
+=====================================================  ===========  =========  ==========
+``reN_valid``, ``reN_data``, ``reN_symbol``,           ``clk``      450 ps
+``reN_prb``, ``reN_slot``
+``reN_ready``                                          ``clk``                 450 ps
+``slot_strobe``                                        ``clk``      400 ps
+``cand_ready``                                         ``clk``      500 ps
+``cand_valid``, ``cand_desc``, ``cand_last``           ``clk``                 500 ps
+AXI4-Lite inputs (``s_axi_*``)                         ``axi_clk``  1000 ps
+AXI4-Lite outputs (``s_axi_*``)                        ``axi_clk``             1000 ps
+``irq``                                                ``clk``                 500 ps
+``scan_in[14:0]``, ``scan_out[14:0]``                  ``clk``      200 ps     200 ps
+``scan_in[15]``, ``scan_out[15]``                      ``axi_clk``  200 ps     200 ps
+=====================================================  ===========  =========  ==========
+
+The resets have no budget. Each is bounded instead to one period of its clock
+from the pin to the first synchronizer stage (1000 ps for ``rst_n``, 2000 ps
+for ``axi_rst_n``), with no hold check, and ``scan_en`` is held at 0. In scan
+shift (``flow/constraints/pdcch_shift.sdc``) every port but the clocks and
+resets gets 2000 ps each way on the clock of its function, and ``scan_en`` is
+held at 1.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core and ``axi_rst_n`` the AXI4-Lite slave. Both are
+active low and asynchronous at the pins, and each enters a two-flop
+synchronizer on its own clock (``pdcch_reset_sync``). Every register has a
+synchronous reset, and each partition takes its own registered copy of the
+core reset from the top. ``rst_n`` must be held low for at least 8 ``clk``
+cycles and ``axi_rst_n`` for at least 4 ``axi_clk`` cycles. What each reset
+alone does at the ports is in *PDCCH pre-screener interface*, section Clocks
+and resets.
+
+Scan chains
+~~~~~~~~~~~
+
+There are 16 chains, from ``scan_in[i]`` to ``scan_out[i]`` on the north
+edge, with ``scan_en`` as the common shift enable. A chain never mixes the
+two clocks, so it needs no lockup latch. The scan flops have only an inverted
+output, so a chain of odd parity delivers its pattern inverted. The lengths
+below come from ``scripts/scan_chains.py``, run on a netlist written from the
+top's global placement on this outline with the final netlists of fe-18 and
+scorer-10. The top's own chains are cut into strips of equal count after
+global placement (``flow/scripts/stitch.tcl``), and each synchronizer's first
+stage joins the strip of its second, so their lengths and parities can move by
+a flop when the top is placed again.
+
+=======  ===========  ==================================  ==========  ======
+Chains   Clock        Flops of                            Length      Parity
+=======  ===========  ==================================  ==========  ======
+2N       ``clk``      ``u_feN`` (N = 0 to 3)              2,473       odd
+2N + 1   ``clk``      ``u_feN``                           2,472       even
+8        ``clk``      ``u_scorer``                        1,837       odd
+9        ``clk``      ``u_scorer``                        1,836       even
+10       ``clk``      the top                             1,057       odd
+11       ``clk``      the top                             1,056       even
+12, 13   ``clk``      the top                             1,056       even
+14       ``clk``      the top                             1,055       odd
+15       ``axi_clk``  the top (AXI4-Lite slave)           93          odd
+=======  ===========  ==================================  ==========  ======
+
+Shift runs at 100 MHz (10 ns) on both clock pins with aligned edges, with
+``scan_en`` at 1, which also opens every clock gate through its test enable
+(``flow/constraints/pdcch_shift.sdc``). The trace above was run for this
+hand-off. The shift simulation through every chain was not run on this
+outline's databases. Its last results, on earlier databases, are in
+*Gate-level checks*, section Last results.
+
+Power
+~~~~~
+
+The block has one supply domain, with the rails ``VDD`` and ``VSS``. The
+flip-chip bumps stand on M9 at the same coordinates in both revisions
+(``flow/pdcch/config.mk``, 16 um pads):
+
+======  ============================================  ==========================  =====
+Rail    Columns, x (um)                               Rows, y (um)                Bumps
+======  ============================================  ==========================  =====
+VDD     17.84, then every 50 um to 417.84 (9)         41.2, 91.2, 141.2, 191.2    36
+VSS     42.84, then every 50 um to 392.84 (8)         41.2, 91.2, 141.2, 191.2    32
+======  ============================================  ==========================  =====
+
+The grid (``flow/pdcch/pdn.tcl``) has these straps, each layer carrying both
+rails:
+
+======  ==========  ==========  ==========  ==============================================
+Layer   Direction   Width (um)  Pitch (um)  Notes
+======  ==========  ==========  ==========  ==============================================
+M1, M2  along rows  0.018       0.54        rails of the top's own rows, in the spine only
+M5      vertical    0.12        5.4         outside the partitions
+M6      horizontal  0.288       5.4         outside the partitions
+M7      vertical    0.544       10.8        over everything and joined to the partitions'
+                                            M6 grids, except over the upper front ends'
+                                            north pin columns
+M8      horizontal  1.6         21.6
+M9      vertical    1.6         50          one strap under every bump column
+======  ==========  ==========  ==========  ==============================================
+
+Horizontal straps are placed from y = 0, so they stand at the same heights in
+both revisions. The specification's limit on static IR drop, 3% per rail, is
+split as 2% for the top and 1% inside each partition (*PDCCH candidate
+pre-screener*, section Power and IR drop). Both partitions pass sign-off's IR
+check (fe-18 and scorer-10), with 26.98 mW for each front end and 7.88 mW for
+the scorer at the workload's activity (the power figures of those sign-off
+runs, estimates because the SRAM view is typical only). The top's own power
+and its IR drop have not been measured yet.
+
+Keep-out, strip and revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The keep-out for the modem's process and thermal monitor is 30 x 30 um on the
+north edge, from (251.717, 191.4) to (281.717, 221.4) um in both revisions,
+centred at 60% of the width. The top places no cell there and routes nothing
+on M1 to M4, which are left to the monitor. Above M4 the top's signals and
+straps run over it.
+
+The southern strip is 11.07 um high (5% of revision A's height, 41 rows). The
+south edge abuts the PDSCH channel estimator and has no pins in either
+revision.
+
+==========================  ===========================================  ===========================
+Item                        Revision A                                   Revision B
+==========================  ===========================================  ===========================
+die                         (0, 0) to (444.528, 221.4) um, 2.008 to 1,   (0, 11.07) to (444.528,
+                            98,418 um2                                   221.4) um, 2.113 to 1,
+                                                                         93,498 um2
+strip                       inside the die, with no cell, row or pin,    ceded to the PDSCH channel
+                            but crossed by straps of M5 to M9            estimator
+partitions, pins, keep-out  as listed                                    unchanged
+bumps and tracks            as listed                                    unchanged
+straps                      as listed                                    unchanged, cut at the new
+                                                                         south edge
+netlist and constraints     synthesized from the RTL                     revision A's netlist (a
+                                                                         copy) and SDC files
+flow settings               ``flow/pdcch``                               ``flow/pdcch_revb``
+==========================  ===========================================  ===========================
+
+Revision B's pin order gives the strobe's place as fractions of its shorter
+east edge, chosen so that it lands at revision A's coordinate. Its floorplan
+was built for this hand-off, and it has not yet been placed, routed or signed
+off on this outline.
+
+Known limits
+~~~~~~~~~~~~
+
+The block is not signed off. Every row of ``signoff/pending`` concerns the
+top and was written for the earlier 444.5 x 216 um outline, and no top run on
+this outline has been routed yet.
+
+======================  ============================================================================
+Row                     Figure and cause
+======================  ============================================================================
+``pdcch:routing``       not routed in detail, as global routes left 723 (top-27) and 1,190 (top-31)
+                        overflow at the column channel's top corner
+``pdcch:ir``            not run, for want of a routed database
+``pdcch:drc``           no routed database, and top-16 broke spacing, via and bend rules
+``pdcch:lvs``           no routed database, and top-16 had 54 shorts from router violations
+``pdcch:slack``         setup -84.0 ps (top-27) and -166.5 ps (top-31) at SS on a gather's mode
+                        copy, and hold -96.6 ps at FF on ``cand_ready`` into the scorer (top-27),
+                        all at global route and not extracted
+``pdcch:clocks``        not measured by sign-off, and top-16 had clock-pin slew up to 110.9 ps at TT
+``pdcch:electrical``    not measured by sign-off, and top-16 had slew over the limit on 785 pins
+                        at SS
+``pdcch:size``          37,677 synthesized cells against the locked ceiling of 26,000
+======================  ============================================================================
+
+Rows of *Design review* that are still open: R3 and R16 (the top's
+congestion at global route), R9 (the floorplan check on revision B), R11 and
+P8 (IR drop of the top), P2 and P3 (the top's setup and routing) and P9
+(hold of ``cand_ready``).
+
+The testbench leaves three points unreached and two mutants surviving, both
+listed in *Top-level testbench*:
+
+==========================================  ==================================================
+Item                                        Reason
+==========================================  ==================================================
+``pdcch_gather.sv``, lines 43 and 44        the saturation of a bundle sum, which 12-bit REs
+                                            cannot reach
+``pdcch_slot_ctrl.sv``, line 273            ``default`` of a phase register that holds only
+                                            its named codes
+mutant ``pdcch_addr_gen.sv:120``            every pass starts a cycle earlier in the same
+                                            order, and the specification gives no
+                                            cycle-exact pass start
+mutant ``pdcch_fe.sv:147`` (``u_fe0``)      the configuration is loaded in every cycle, which
+                                            changes nothing while the top holds it stable
+==========================================  ==================================================
+
+The top's hand-off views (``make views``) need its routed database and have
+not been built.

@@ -600,16 +600,16 @@ sits 0.54 um inside each outline.
 The front end is 302 cell rows of 0.27 um high, and the scorer 612 rows, which
 span both rows of front ends and the channel between them.
 
-The die is 216 um high, so that revision B's strip of 5% is 10.8 um. That is
-40 rows and 225 M4 tracks (0.048 um), as well as 300 tracks on M1 to M3
-(0.036 um) and 135 on M8 and M9 (0.08 um), so the rows and those tracks do not
-move when the strip is cut off. A height whose 5% is a whole number of rows
-and of M4 tracks is a multiple of 21.6 um (194.4, 216 or 237.6 um), and 216 um
-gives an outline of about 2 to 1. The strip is not a whole number of M6 and M7
-tracks (0.064 um), which section Revision B deals with.
+The die is 221.4 um high, so that revision B's strip of 5% is 11.07 um, a
+whole number of rows (41), and the rows do not move when the strip is cut
+off. A height whose 5% is a whole number of rows is a multiple of 5.4 um, and
+221.4 um is the tallest such height within the die-area goal at this width.
+The strip is not a whole number of the horizontal layers' track pitches,
+which section Revision B deals with. The die was 216 um high up to run top-31,
+whose spine ran short of horizontal tracks (section Spine and rows).
 
 Upward, the die holds the strip, the lower row of front ends, a row channel of
-5.052 um, the upper row and the spine. The lower row starts at y = 10.944 um,
+5.052 um, the upper row and the spine. The lower row starts at y = 11.136 um,
 the strip's top rounded up to the 0.192 um grid of the partitions' horizontal
 pins. Across, it holds a west gap of 6.048 um, the two columns of front ends
 with an 11.772 um channel between them, an 11.916 um channel, the scorer and
@@ -618,8 +618,8 @@ channels of 11.664 um and rounds the width up to 0.432 um, a whole number of
 sites and pin tracks. Partition origins then go on the 0.144 um grid of the
 vertical pins, which widens the channels a little. Every plain channel stays
 under the 12 um that the requirements allow. The partitions stand at these
-coordinates from run top-24 on (top-21 to top-23 had a row channel of
-2.172 um, and the upper row 2.88 um lower):
+coordinates from run top-32 on (top-24 to top-31 had them 0.192 um lower on
+the 216 um die, and top-21 to top-23 a row channel of 2.172 um):
 
 .. list-table::
    :header-rows: 1
@@ -630,30 +630,30 @@ coordinates from run top-24 on (top-21 to top-23 had a row channel of
      - y (um, revision A)
    * - ``u_fe0``
      - 6.048 to 183.924
-     - 97.536 to 179.076
+     - 97.728 to 179.268
    * - ``u_fe1``
      - 195.696 to 373.572
-     - 97.536 to 179.076
+     - 97.728 to 179.268
    * - ``u_fe2``
      - 6.048 to 183.924
-     - 10.944 to 92.484
+     - 11.136 to 92.676
    * - ``u_fe3``
      - 195.696 to 373.572
-     - 10.944 to 92.484
+     - 11.136 to 92.676
    * - ``u_scorer``
      - 385.488 to 438.462
-     - 10.944 to 176.184
+     - 11.136 to 176.376
    * - spine
      - 0 to 444.528
-     - 179.076 to 216
+     - 179.268 to 221.4
    * - keep-out
      - 251.717 to 281.717
-     - 186 to 216
+     - 191.4 to 221.4
    * - strip
      - 0 to 444.528
-     - 0 to 10.8
+     - 0 to 11.07
 
-The die is thus 444.528 x 216 um, 2.058 to 1 and 96,018 um2. The top's
+The die is thus 444.528 x 221.4 um, 2.008 to 1 and 98,418 um2. The top's
 sign-off limits carry the die area as a goal of at most 100,000 um2. The
 floorplan script reports both figures and stops with an error when the aspect
 ratio falls outside 1.8 to 2.2 or the area exceeds the goal.
@@ -665,13 +665,19 @@ The outline was reshaped for run top-21.
 Spine and rows
 ~~~~~~~~~~~~~~
 
-The spine is 36.9 um high, more than the 32 um that the keep-out alone needs.
+The spine is 42.1 um high, more than the 32 um that the keep-out alone needs.
 After synthesis and placement repair the top's own cells take about
-5,500 um2 (41,448 cells in run top-21). They have rows only in the spine west
-of the keep-out and in the 6.9 um of spine below it, about 9,500 um2 in all.
-A 32 um spine would give about 8,100 um2, two thirds full before the clock
-tree and repair add their cells. At 36.9 um the rows are near 58% full, and
-placement runs at a density of 0.62. Above the column channel's top corner
+6,500 um2 (run top-32's global placement). They have rows only in the spine
+west of the keep-out and in the 12.1 um of spine below it, about 10,600 um2
+of free area in all, so global placement runs at a uniform density of 0.67
+(it raises the configured 0.62 to that). At 216 um the spine was 36.9 um high
+and about 72% full, and every global route of runs top-27 to top-31
+overflowed where the traffic between the spine's west and east halves passes
+the column channel: in top-31 the spine's gcells at x = 170 to 200 um were a
+track over capacity from its bottom to its top, and the rest of the overflow
+lay in gcells inside ``u_fe1``'s north-west corner, where the router pushed
+what the spine could not carry. The taller die gives the spine 14% more
+horizontal tracks. Above the column channel's top corner
 the spine's lowest 4 um (from 2 um west of the channel to 8 um into
 ``u_fe1``) keep no row: the spine's own cells there shared the gcells with
 ``u_fe1``'s first north pins and the rising buses, and clearing them took
@@ -682,14 +688,34 @@ front ends' pin escapes found no room beside their pins and ran inside the
 partitions to the west gap and the column channel. The front ends pay for it, at 81.54 um
 instead of about 85 um high, and the outline stays near 2 to 1.
 
-East of the keep-out the spine has no rows. The register file, address
+Most of that corner's traffic, it turned out, was not the spine's own. The
+feed-through inputs of ``u_fe1`` and ``u_fe3`` are tied off at the top, 304
+pins on each one's west edge, and repair put one tie cell a pin in the spine,
+so 608 wires ran from the spine down the column channel, all of them through
+its top corner (runs top-27 to top-32). The channel's east 7.56 um beside
+those two front ends therefore has rows for their tie cells (the tie strips).
+Global placement leaves the strips empty, and the placement stage then puts
+each such tie cell next to its pin, so that its wire is a few microns long.
+
+East of the keep-out the spine has no rows, with two exceptions. The register file, address
 generator, controller and gather all drive or read the front ends' north
 pins, which lie west of the keep-out. Left free, the placer put the register
 file and the address generator next to the scorer, and their buses crossed
 the keep-out (runs top-9 and top-10, run record *Top floorplan, front-end pins
-and clock leaves*).
+and clock leaves*). The exceptions serve the scorer's clock and its
+``cand_ready`` input. Seven of the spine's lowest rows run on east of the
+keep-out to 8 um past the scorer's clock pin, so that the clock branch and
+the repeaters of the long nets to the scorer stand on their way and not 170 um
+back in the spine (in top-31 the scorer's clock pin was fed over 126 ps of
+wire at FF, which left its registers late at FF against the top's). The east
+gap has rows 5 um above and below ``cand_ready``'s pin for its hold delay
+cells. Global placement leaves both empty. The band is free for the tree's
+and repair's cells from the placement on, the gap rows only from the tree
+stage's hold repair, which alone may add cells on ``cand_ready``'s net (its
+pin needs 83 ps of hold at FF inside the scorer).
 
-The west gap and the channels have no rows either, and carry only wires. The
+The west gap and the channels have no rows either, the tie strips aside, and
+carry only wires. The
 gap and the column channel are wide because the lower front ends' buses that find no M7
 track over the upper row turn through them (run record *Top through routing*,
 top-12 and top-16). In run top-21 they still had rows, and global placement
@@ -845,17 +871,17 @@ southern strip and the sites stay put when the strip is ceded:
      - Rows (um north of revision A's south edge)
    * - ``VDD``
      - 17.84, then every 50 um to 417.84 (9 columns)
-     - 38.4, 88.4, 138.4, 188.4
+     - 41.2, 91.2, 141.2, 191.2
    * - ``VSS``
      - 42.84, then every 50 um to 392.84 (8 columns)
-     - 38.4, 88.4, 138.4, 188.4
+     - 41.2, 91.2, 141.2, 191.2
 
 Each rail thus has a site every 50 um along a row, and the two rails are
 staggered by 25 um. An M9 strap of 1.6 um runs under every column. The
 sign-off sources are five points of the rail's strap under each 16 um pad,
 3 um apart, because M9 is thin and a single point per bump would overstate
 the drop. The rows are centred between the strip and the north edge, so the
-pads of the lowest row end 19.6 um above the strip. Sign-off's bump sources
+pads of the lowest row end 22.1 um above the strip. Sign-off's bump sources
 are generated from the flow's bump settings (``scripts/bump_sources.py``), so
 that sign-off feeds the grid where the grid script puts the bumps.
 
@@ -891,11 +917,11 @@ Revision B
 ----------
 
 Revision B gives the PDSCH channel estimator the southern strip. The die's
-south edge moves up by 10.8 um, so the die becomes 444.528 x 205.2 um
-(2.17 to 1) and, in revision A's coordinates, runs from y = 10.8 to 216 um.
+south edge moves up by 11.07 um, so the die becomes 444.528 x 210.33 um
+(2.11 to 1) and, in revision A's coordinates, runs from y = 11.07 to 221.4 um.
 The north edge, every partition's origin, every west, north and east pin and
-every bump keep their coordinates. The cut is a whole number of rows and of
-M4 tracks, but not of the 0.064 um tracks of M6 and M7. The flow therefore
+every bump keep their coordinates. The cut is a whole number of rows, but
+not of the horizontal layers' track pitches. The flow therefore
 counts every layer's track offsets from y = 0 instead of from the die's south
 edge, so each track of revision B lies where revision A has it, under the
 partitions' pins too.

@@ -23,13 +23,19 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/pdcch/arrays.tcl
 SYNTH_INPUTS = $(SYNTH_CANONICALIZE_TCL)
 
 # Floorplan
-# The die is 216 um high, so that the southern strip of 5% (10.8 um) is a
-# whole number of rows (40) and of M4 tracks; revision B sets its M6 tracks
-# from revision A's origin. The width follows the partitions and the
-# channels between them, and comes to about twice the height.
-export DIE_HEIGHT = 216
+# The die is 221.4 um high, so that the southern strip of 5% (11.07 um) is a
+# whole number of rows (41); revision B sets its horizontal tracks from
+# revision A's origin. At 216 um the spine was 36.9 um high and its
+# horizontal tracks ran short where the traffic between its west and east
+# halves crosses the column channel (all of top-31's 1,190 global-route
+# overflow lay at x = 170 to 200 um; the spine's gcells there were one track
+# over capacity from its bottom to its top). 221.4 um is the tallest die with
+# a whole-row strip within the die-area goal. The width follows the
+# partitions and the channels between them, and comes to about twice the
+# height.
+export DIE_HEIGHT = 221.4
 export REVISION ?= A
-export SOUTH_STRIP = 10.8
+export SOUTH_STRIP = 11.07
 export ASPECT_RATIO_RANGE = 1.8 2.2
 export DIE_AREA_GOAL = 100000
 # The west gap and the column channel carry the lower front ends' read buses
@@ -48,11 +54,24 @@ export COLUMN_CHANNEL = 11.664
 # the 567 overflow of the placement's global route (run top-23); at 5.0 um
 # that region had none and the total fell to 363 (a scratch run of the same
 # netlist). The PDN-0179 error that a 2.4 um channel once met, with rows
-# in the channels, did not recur there. The spine keeps 37 um, 7 um under
+# in the channels, did not recur there. The spine keeps 42.1 um, 12.1 um under
 # the keep-out.
 export ROW_CHANNEL = 5.04
 export KEEPOUT_SIZE = 30
 export KEEPOUT_CENTRE = 0.6
+# Rows for the cells that serve the scorer's clock pin and its input port
+# (see the partitions' floorplan script): eight rows of the spine run on 8 um
+# past the scorer's clock pin, and the east gap has rows 5 um above and below
+# cand_ready's pin for its delay cells. Global placement leaves both empty.
+export EAST_BAND_HEIGHT = 2.16
+export EAST_BAND_MARGIN = 8
+export EAST_GAP_PORTS = cand_ready
+export EAST_GAP_ROWS_SPAN = 5
+export HOLD_DIRECT_PORTS = $(EAST_GAP_PORTS)
+# Rows in the column channel's east 7.5 um beside u_fe1 and u_fe3 for the
+# tie cells of their feed-through inputs (see the partitions' floorplan
+# script). The channel's M5 straps, 5.4 um apart, must cross them.
+export TIE_STRIP_WIDTH = 7.56
 export CORE_MARGIN = 0
 
 # Pins and layers
@@ -100,7 +119,7 @@ export BUMP_SIZE = 16.0
 export BUMP_VDD_X = 17.84
 export BUMP_VSS_X = 42.84
 export BUMP_COLUMNS = 9
-export BUMP_ROWS = 38.4 88.4 138.4 188.4
+export BUMP_ROWS = 41.2 91.2 141.2 191.2
 
 # Placement
 # Only the spine west of the keep-out has rows, about 10,300 um2, and the

@@ -77,6 +77,63 @@ set corner_west [expr {round(($west_x + $fe_width - 2.0) * $dbu)}]
 set corner_east [expr {round(($east_x + 8.0) * $dbu)}]
 set corner_top [expr {$spine_bottom + round(4.0 * $dbu)}]
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+
+# Rows for the scorer's clock and its input port
+# The scorer's clock pin lies on its north edge, 140 um east of the keep-out.
+# With no row east of the keep-out, its branch buffer stood in the spine and
+# drove 170 um of wire, 126 ps of the 316 ps to the pin at FF (run top-31's
+# global route). Balanced at SS, that wire left the scorer's registers
+# clocked late at FF, and cand_ready, wired straight from its port to the
+# scorer, missed hold by 41 ps (top-31) and 96.6 ps (top-27) with no row near
+# the east edge for a delay cell. The spine's lowest rows under the keep-out
+# therefore run on east to EAST_BAND_MARGIN past the scorer's clock pin, and
+# the east gap takes rows EAST_GAP_ROWS_SPAN above and below the scorer's pins
+# of the ports in EAST_GAP_PORTS. Blockages keep global placement out of both.
+# The band's goes after global placement (property released_blockages), so
+# that the tree's and repair's cells are legalized there. The gap's stays
+# until the tree stage's hold repair (property hold_blockages): released
+# with the band's, it took the tie cells of u_fe1's feed-through inputs, and
+# their wires crossed the scorer (top-32's placement route).
+set scorer_inst [$block findInst u_scorer]
+set scorer_box [$scorer_inst getBBox]
+lassign [[$scorer_inst findITerm clk] getAvgXY] found scorer_clk_x scorer_clk_y
+set band_east [expr {min($scorer_clk_x + round($::env(EAST_BAND_MARGIN) * $dbu), [$scorer_box xMax])}]
+set band_top [expr {$spine_bottom + round($::env(EAST_BAND_HEIGHT) * $dbu)}]
+set gap_west [$scorer_box xMax]
+set gap_spans {}
+foreach port $::env(EAST_GAP_PORTS) {
+  lassign [[$scorer_inst findITerm $port] getAvgXY] found pin_x pin_y
+  set span [expr {round($::env(EAST_GAP_ROWS_SPAN) * $dbu)}]
+  lappend gap_spans [list [expr {$pin_y - $span}] [expr {$pin_y + $span}]]
+}
+proc in_gap_span {spans y_low y_high} {
+  foreach span $spans {
+    if {$y_low >= [lindex $span 0] && $y_high <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+set gap_low ""
+set gap_high ""
+
+# Tie strips
+# The feed-through inputs of u_fe1 and u_fe3 are tied off, 304 pins on each
+# one's west edge. With one tie cell a pin in the spine, their 608 wires ran
+# down the column channel from its top corner, where every global route of
+# this outline overflowed (top-27 to top-32). The channel's east part beside
+# those front ends takes rows for the tie cells, which global placement
+# leaves alone and the placement stage puts next to their pins.
+set tie_strips {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "pdcch_fe" && [$box xMin] > round($west_x * $dbu) + 1} {
+    lappend tie_strips [list [expr {[$box xMin] - round($::env(TIE_STRIP_WIDTH) * $dbu)}] [$box yMin] \
+      [$box xMin] [$box yMax]]
+  }
+}
+set tie_strips [lsort -integer -index 1 $tie_strips]
+
 foreach row [$block getRows] {
   set box [$row getBBox]
   set site [$row getSite]
@@ -85,9 +142,26 @@ foreach row [$block getRows] {
   set orient [$row getOrient]
   set y [$box yMin]
   set x0 [$box xMin]
-  set west_end [expr {[$box yMax] <= $keepout_y0 ? $keepout_x1 : $keepout_x0}]
+  set band_row [expr {[$box yMin] >= $spine_bottom && [$box yMax] <= $band_top}]
+  set west_end [expr {$band_row ? $band_east : [$box yMax] <= $keepout_y0 ? $keepout_x1 : $keepout_x0}]
   set spine_row [expr {[$box yMin] >= $spine_bottom}]
   odb::dbRow_destroy $row
+  if {[in_gap_span $gap_spans [$box yMin] [$box yMax]]} {
+    set gap_x0 [expr {$x0 + int(ceil(double($gap_west - $x0) / $site_width)) * $site_width}]
+    set gap_sites [expr {([$die xMax] - $gap_x0) / $site_width}]
+    odb::dbRow_create $block ${name}_gap $site $gap_x0 $y $orient HORIZONTAL $gap_sites $site_width
+    set gap_low [expr {$gap_low eq "" ? [$box yMin] : min($gap_low, [$box yMin])}]
+    set gap_high [expr {$gap_high eq "" ? [$box yMax] : max($gap_high, [$box yMax])}]
+  }
+  foreach strip $tie_strips {
+    lassign $strip strip_x0 strip_y0 strip_x1 strip_y1
+    if {[$box yMin] >= $strip_y0 && [$box yMax] <= $strip_y1} {
+      set tie_x0 [expr {$x0 + int(ceil(double($strip_x0 - $x0) / $site_width)) * $site_width}]
+      set tie_sites [expr {($strip_x1 - $tie_x0) / $site_width}]
+      odb::dbRow_create $block ${name}_tie_[lsearch $tie_strips $strip] $site $tie_x0 $y $orient HORIZONTAL \
+        $tie_sites $site_width
+    }
+  }
   set sites [expr {($west_end - $x0) / $site_width}]
   if {!$spine_row || $sites <= 0} {
     continue
@@ -102,7 +176,60 @@ foreach row [$block getRows] {
     odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $sites $site_width
   }
 }
-odb::dbBlockage_create $block $keepout_x1 $strip_top [$die xMax] [$die yMax]
-odb::dbBlockage_create $block [$die xMin] $strip_top $keepout_x1 $spine_bottom
-odb::dbBlockage_create $block $corner_west $spine_bottom $corner_east $corner_top
 
+# Blockages
+# East of the keep-out: everything but the band and the gap rows, which get
+# blockages of their own that global placement releases (listed in the
+# block's property released_blockages).
+set die_x1 [$die xMax]
+set die_y1 [$die yMax]
+set released {}
+odb::dbBlockage_create $block $keepout_x1 $band_top $die_x1 $die_y1
+odb::dbBlockage_create $block $band_east $spine_bottom $die_x1 $band_top
+lappend released [list $keepout_x1 $spine_bottom $band_east $band_top]
+if {$gap_low ne ""} {
+  odb::dbBlockage_create $block $keepout_x1 $strip_top $die_x1 $gap_low
+  odb::dbBlockage_create $block $keepout_x1 $gap_high $die_x1 $spine_bottom
+  odb::dbBlockage_create $block $keepout_x1 $gap_low $gap_west $gap_high
+  # The gap's end cells stay outside its blockage, where the tap stage puts
+  # them (the rows start a halo east of the scorer), since detailed
+  # placement's check stops on a cell inside a blockage.
+  set tap_width [[$db findMaster TAPCELL_ASAP7_75t_[lindex $vt_tags 0]] getWidth]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_x0 [expr {int(ceil(double($gap_west + round($::env(MACRO_HALO) * $dbu)) / $site_width)) * $site_width}]
+  lappend released [list [expr {$row_x0 + $tap_width}] $gap_low [expr {$die_x1 - $tap_width}] $gap_high]
+} else {
+  odb::dbBlockage_create $block $keepout_x1 $strip_top $die_x1 $spine_bottom
+}
+foreach box $released {
+  odb::dbBlockage_create $block {*}$box
+}
+set hold_released [lrange $released 1 end]
+set released [lrange $released 0 0]
+
+# West of the keep-out, below the spine: all but the tie strips, whose own
+# blockages global placement releases.
+if {$tie_strips eq {}} {
+  odb::dbBlockage_create $block [$die xMin] $strip_top $keepout_x1 $spine_bottom
+} else {
+  lassign [lindex $tie_strips 0] strip_x0 -> strip_x1
+  odb::dbBlockage_create $block [$die xMin] $strip_top $strip_x0 $spine_bottom
+  odb::dbBlockage_create $block $strip_x1 $strip_top $keepout_x1 $spine_bottom
+  set gap_y $strip_top
+  foreach strip $tie_strips {
+    lassign $strip strip_x0 strip_y0 strip_x1 strip_y1
+    if {$strip_y0 > $gap_y} {
+      odb::dbBlockage_create $block $strip_x0 $gap_y $strip_x1 $strip_y0
+    }
+    odb::dbBlockage_create $block {*}$strip
+    lappend released $strip
+    set gap_y $strip_y1
+  }
+  if {$spine_bottom > $gap_y} {
+    odb::dbBlockage_create $block $strip_x0 $gap_y $strip_x1 $spine_bottom
+  }
+}
+odb::dbStringProperty_create $block released_blockages [join $released ";"]
+odb::dbStringProperty_create $block hold_blockages [join $hold_released ";"]
+odb::dbStringProperty_create $block tie_strips [join $tie_strips ";"]
+odb::dbBlockage_create $block $corner_west $spine_bottom $corner_east $corner_top

@@ -219,7 +219,11 @@ if {$partition_clocks ne {}} {
   set port_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
   $root_buffer setLocation [$port_box xMin] [expr {[$port_box yMin] - round(3.0 * $dbu)}]
   $root_buffer setPlacementStatus PLACED
-  set spine_y [expr {[[$block getDieArea] yMax] - round($::env(KEEPOUT_SIZE) * $dbu)}]
+  # The spine starts at the highest partition's top edge. A branch buffer
+  # stands at its pin, or straight above it at the spine's bottom.
+  set spine_y [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMax] : 0}
+  }]]
   foreach entry $partition_clocks {
     set pin [lindex $entry 0]
     set name [[$pin getInst] getName]
@@ -436,6 +440,19 @@ repair_design -slew_margin 20 -cap_margin 20
 refresh_parasitics
 hold_profile tree
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+# Ports wired straight to a partition whose pin needs more hold than the
+# partition's own buffers give (HOLD_DIRECT_PORTS) are opened to hold repair
+# here, and the rows kept beside them are released, so that their delay
+# cells stand next to the pin and not in the spine. Opened in placement
+# repair, cand_ready took a delay cell 200 um away and its setup read
+# -1,060 ps (top-28).
+if {[info exists ::env(HOLD_DIRECT_PORTS)]} {
+  foreach port $::env(HOLD_DIRECT_PORTS) {
+    [[$block findBTerm $port] getNet] setDoNotTouch 0
+  }
+}
+release_blockages hold_blockages
+
 # The platform bars the HB delay cells with its *xp* pattern. Hold repair
 # may use them, since one replaces several buffers on a scan or port path.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

@@ -39,6 +39,43 @@ global_routing_layers 0.25
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
+# Rows kept for the tree's and repair's cells
+release_blockages released_blockages
+
+# Tie cells beside the tie strips
+# A tie cell whose only load is a partition pin on a strip's edge goes next
+# to that pin, and detailed placement puts it in the strip's nearest row.
+set strips [odb::dbStringProperty_find $block tie_strips]
+if {$strips ne "NULL"} {
+  set reach [expr {round(($::env(MACRO_HALO) + 1.0) * $dbu)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load getInst] eq $inst ? [continue] : $load}}]
+      }
+    }
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [[lindex $loads 0] getAvgXY] found pin_x pin_y
+    foreach strip [split [$strips getValue] ";"] {
+      lassign $strip strip_x0 strip_y0 strip_x1 strip_y1
+      if {abs($pin_x - $strip_x1) < $reach && $pin_y >= $strip_y0 && $pin_y <= $strip_y1} {
+        $inst setLocation [expr {$strip_x1 - $reach - [$master getWidth]}] [expr {$pin_y - [$master getHeight] / 2}]
+        incr moved
+        break
+      }
+    }
+  }
+  puts "Tie cells moved beside their partition pins: $moved"
+}
+
 # Scan chains, and the constraint check that needs their ports driven
 source $::env(FLOW_DIR)/scripts/stitch.tcl
 check_setup -verbose -unconstrained_endpoints > $out/reports/unconstrained.rpt
