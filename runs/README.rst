@@ -77,6 +77,10 @@ top-30      pdcch         placed     +0.4      0.0       -30.1     1,472     not
 top-31      pdcch         grt        -166.5    -7,741.1  -41.0     1,190     not run  n/a
 revb-2      pdcch_revb    placed     +5.8      0.0       -30.1     n/a       not run  n/a
 revb-3      pdcch_revb    placed     -2.6      -2.6      -30.1     479       not run  n/a
+top-32      pdcch         tree       stopped   n/a       n/a       186       not run  n/a
+top-33      pdcch         placement  stopped   n/a       n/a       n/a       not run  n/a
+top-34      pdcch         grt        -101.7    -2,020.1  -10.4     0         not run  n/a
+revb-4      pdcch_revb    grt        -81.4     -883.4    -6.7      0         not run  n/a
 ==========  ============  =========  ========  ========  ========  ========  =======  ===========
 
 From fe-5 on, Stage names the last stage that ran; "tree" figures are the
@@ -129,9 +133,18 @@ route stage's (358 at its placement). revb-2 placed revision B on a flow
 between top-29 and top-31 (the column channel blocked), and revb-3 on the
 flow of top-31; revb-3's overflow is the placement route's first pass.
 
+From top-32 and revb-4 on, the runs are on the outline of 444.5 x 221.4 um
+and their records are in ``top_closure.rst``. top-32's overflow is its
+placement report's, top-34's and revb-4's their route stages' global
+routes (both passes). top-32 was stopped in its tree stage and top-33 in
+its placement (detailed placement's check), when their floorplans changed.
+revb-4 ran on top-34's flow.
+
 Records
 -------
 
+* ``top_closure.rst``: the top on the 221.4 um outline, from top-32 on:
+  the tie strips, the scorer's clock band and the route's repair.
 * ``outline_reshape.rst``: the outline at two to one, the front end's and
   scorer's sign-off on it, and the top's runs on it (fe-18, scorer-10,
   top-21 on).

@@ -59,15 +59,11 @@ export COLUMN_CHANNEL = 11.664
 export ROW_CHANNEL = 5.04
 export KEEPOUT_SIZE = 30
 export KEEPOUT_CENTRE = 0.6
-# Rows for the cells that serve the scorer's clock pin and its input port
-# (see the partitions' floorplan script): eight rows of the spine run on 8 um
-# past the scorer's clock pin, and the east gap has rows 5 um above and below
-# cand_ready's pin for its delay cells. Global placement leaves both empty.
+# Eight rows of the spine run on 8 um past the scorer's clock pin for its
+# clock branch (see the partitions' floorplan script). Global placement
+# leaves them empty.
 export EAST_BAND_HEIGHT = 2.16
 export EAST_BAND_MARGIN = 8
-export EAST_GAP_PORTS = cand_ready
-export EAST_GAP_ROWS_SPAN = 5
-export HOLD_DIRECT_PORTS = $(EAST_GAP_PORTS)
 # Rows in the column channel's east 7.5 um beside u_fe1 and u_fe3 for the
 # tie cells of their feed-through inputs (see the partitions' floorplan
 # script). The channel's M5 straps, 5.4 um apart, must cross them.
@@ -98,16 +94,16 @@ export GLOBAL_ROUTE_TRACK_PITCH = M7 0.032
 # second route left 4,681 overflow there and over the keep-out, against 370
 # before repair.
 export REPAIR_MAX_WIRE_LENGTH = 300
-# Repairs read placement parasitics between global routes: with the
-# remaining overflow, an incremental route took more than 20 minutes
-# (run top-15). The global route stops after 20 rip-up iterations and keeps
+# Repairs between global routes read incremental global routes, which take
+# seconds without overflow. The tree stage's hold repair, at about 4,200
+# endpoints, reads placement parasitics: on incremental routes it legalized
+# and routed again in every round and had not finished after 25 minutes
+# (run top-35), and so does the route stage's (see global_route.tcl). The
+# global route stops after 20 rip-up iterations and keeps
 # what overflow is left, which detailed routing then shows as violations.
-export INCREMENTAL_GLOBAL_ROUTE = 0
+export TREE_PLACEMENT_PARASITICS = 1
+export HOLD_PLACEMENT_PARASITICS = 1
 export GLOBAL_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 10
-# Detailed routing stops after ten iterations. With 5,475 global-route
-# overflow, top-16's four iterations left 10,787 violations; top-19's guides
-# have 370.
-export DETAIL_ROUTE_ITERATIONS = 9
 export PDN_TOP_LAYER = M9
 
 # Flip-chip bumps on M9

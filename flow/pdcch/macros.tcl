@@ -78,44 +78,22 @@ set corner_east [expr {round(($east_x + 8.0) * $dbu)}]
 set corner_top [expr {$spine_bottom + round(4.0 * $dbu)}]
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 
-# Rows for the scorer's clock and its input port
+# Rows for the scorer's clock
 # The scorer's clock pin lies on its north edge, 140 um east of the keep-out.
 # With no row east of the keep-out, its branch buffer stood in the spine and
 # drove 170 um of wire, 126 ps of the 316 ps to the pin at FF (run top-31's
 # global route). Balanced at SS, that wire left the scorer's registers
 # clocked late at FF, and cand_ready, wired straight from its port to the
-# scorer, missed hold by 41 ps (top-31) and 96.6 ps (top-27) with no row near
-# the east edge for a delay cell. The spine's lowest rows under the keep-out
-# therefore run on east to EAST_BAND_MARGIN past the scorer's clock pin, and
-# the east gap takes rows EAST_GAP_ROWS_SPAN above and below the scorer's pins
-# of the ports in EAST_GAP_PORTS. Blockages keep global placement out of both.
-# The band's goes after global placement (property released_blockages), so
-# that the tree's and repair's cells are legalized there. The gap's stays
-# until the tree stage's hold repair (property hold_blockages): released
-# with the band's, it took the tie cells of u_fe1's feed-through inputs, and
-# their wires crossed the scorer (top-32's placement route).
+# scorer, missed hold by 41 ps (top-31) and 96.6 ps (top-27). The spine's
+# lowest rows under the keep-out therefore run on east to EAST_BAND_MARGIN
+# past the scorer's clock pin. A blockage keeps global placement out of them,
+# and goes after it (property released_blockages), so that the tree's and
+# repair's cells are legalized there.
 set scorer_inst [$block findInst u_scorer]
 set scorer_box [$scorer_inst getBBox]
 lassign [[$scorer_inst findITerm clk] getAvgXY] found scorer_clk_x scorer_clk_y
 set band_east [expr {min($scorer_clk_x + round($::env(EAST_BAND_MARGIN) * $dbu), [$scorer_box xMax])}]
 set band_top [expr {$spine_bottom + round($::env(EAST_BAND_HEIGHT) * $dbu)}]
-set gap_west [$scorer_box xMax]
-set gap_spans {}
-foreach port $::env(EAST_GAP_PORTS) {
-  lassign [[$scorer_inst findITerm $port] getAvgXY] found pin_x pin_y
-  set span [expr {round($::env(EAST_GAP_ROWS_SPAN) * $dbu)}]
-  lappend gap_spans [list [expr {$pin_y - $span}] [expr {$pin_y + $span}]]
-}
-proc in_gap_span {spans y_low y_high} {
-  foreach span $spans {
-    if {$y_low >= [lindex $span 0] && $y_high <= [lindex $span 1]} {
-      return 1
-    }
-  }
-  return 0
-}
-set gap_low ""
-set gap_high ""
 
 # Tie strips
 # The feed-through inputs of u_fe1 and u_fe3 are tied off, 304 pins on each
@@ -146,13 +124,6 @@ foreach row [$block getRows] {
   set west_end [expr {$band_row ? $band_east : [$box yMax] <= $keepout_y0 ? $keepout_x1 : $keepout_x0}]
   set spine_row [expr {[$box yMin] >= $spine_bottom}]
   odb::dbRow_destroy $row
-  if {[in_gap_span $gap_spans [$box yMin] [$box yMax]]} {
-    set gap_x0 [expr {$x0 + int(ceil(double($gap_west - $x0) / $site_width)) * $site_width}]
-    set gap_sites [expr {([$die xMax] - $gap_x0) / $site_width}]
-    odb::dbRow_create $block ${name}_gap $site $gap_x0 $y $orient HORIZONTAL $gap_sites $site_width
-    set gap_low [expr {$gap_low eq "" ? [$box yMin] : min($gap_low, [$box yMin])}]
-    set gap_high [expr {$gap_high eq "" ? [$box yMax] : max($gap_high, [$box yMax])}]
-  }
   foreach strip $tie_strips {
     lassign $strip strip_x0 strip_y0 strip_x1 strip_y1
     if {[$box yMin] >= $strip_y0 && [$box yMax] <= $strip_y1} {
@@ -178,34 +149,15 @@ foreach row [$block getRows] {
 }
 
 # Blockages
-# East of the keep-out: everything but the band and the gap rows, which get
-# blockages of their own that global placement releases (listed in the
-# block's property released_blockages).
+# East of the keep-out: all but the band, which has a blockage of its own
+# that global placement releases.
 set die_x1 [$die xMax]
 set die_y1 [$die yMax]
-set released {}
 odb::dbBlockage_create $block $keepout_x1 $band_top $die_x1 $die_y1
 odb::dbBlockage_create $block $band_east $spine_bottom $die_x1 $band_top
-lappend released [list $keepout_x1 $spine_bottom $band_east $band_top]
-if {$gap_low ne ""} {
-  odb::dbBlockage_create $block $keepout_x1 $strip_top $die_x1 $gap_low
-  odb::dbBlockage_create $block $keepout_x1 $gap_high $die_x1 $spine_bottom
-  odb::dbBlockage_create $block $keepout_x1 $gap_low $gap_west $gap_high
-  # The gap's end cells stay outside its blockage, where the tap stage puts
-  # them (the rows start a halo east of the scorer), since detailed
-  # placement's check stops on a cell inside a blockage.
-  set tap_width [[$db findMaster TAPCELL_ASAP7_75t_[lindex $vt_tags 0]] getWidth]
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set row_x0 [expr {int(ceil(double($gap_west + round($::env(MACRO_HALO) * $dbu)) / $site_width)) * $site_width}]
-  lappend released [list [expr {$row_x0 + $tap_width}] $gap_low [expr {$die_x1 - $tap_width}] $gap_high]
-} else {
-  odb::dbBlockage_create $block $keepout_x1 $strip_top $die_x1 $spine_bottom
-}
-foreach box $released {
-  odb::dbBlockage_create $block {*}$box
-}
-set hold_released [lrange $released 1 end]
-set released [lrange $released 0 0]
+odb::dbBlockage_create $block $keepout_x1 $strip_top $die_x1 $spine_bottom
+set released [list [list $keepout_x1 $spine_bottom $band_east $band_top]]
+odb::dbBlockage_create $block {*}[lindex $released 0]
 
 # West of the keep-out, below the spine: all but the tie strips, whose own
 # blockages global placement releases.
@@ -230,6 +182,5 @@ if {$tie_strips eq {}} {
   }
 }
 odb::dbStringProperty_create $block released_blockages [join $released ";"]
-odb::dbStringProperty_create $block hold_blockages [join $hold_released ";"]
 odb::dbStringProperty_create $block tie_strips [join $tie_strips ";"]
 odb::dbBlockage_create $block $corner_west $spine_bottom $corner_east $corner_top

@@ -435,24 +435,18 @@ dict for {clock pins} [::clock_arrival::latencies] {
 
 write_db $out/4_1_tree.odb
 
+# A level that sets TREE_PLACEMENT_PARASITICS repairs the built tree on
+# placement parasitics, whatever its later stages read.
+if {[info exists ::env(TREE_PLACEMENT_PARASITICS)] && $::env(TREE_PLACEMENT_PARASITICS)} {
+  set ::env(INCREMENTAL_GLOBAL_ROUTE) 0
+  estimate_parasitics -placement
+}
+
 # Setup and hold repair, functional mode
 repair_design -slew_margin 20 -cap_margin 20
 refresh_parasitics
 hold_profile tree
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-# Ports wired straight to a partition whose pin needs more hold than the
-# partition's own buffers give (HOLD_DIRECT_PORTS) are opened to hold repair
-# here, and the rows kept beside them are released, so that their delay
-# cells stand next to the pin and not in the spine. Opened in placement
-# repair, cand_ready took a delay cell 200 um away and its setup read
-# -1,060 ps (top-28).
-if {[info exists ::env(HOLD_DIRECT_PORTS)]} {
-  foreach port $::env(HOLD_DIRECT_PORTS) {
-    [[$block findBTerm $port] getNet] setDoNotTouch 0
-  }
-}
-release_blockages hold_blockages
-
 # The platform bars the HB delay cells with its *xp* pattern. Hold repair
 # may use them, since one replaces several buffers on a scan or port path.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

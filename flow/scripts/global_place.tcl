@@ -39,8 +39,28 @@ global_routing_layers 0.25
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD) -pad_right $::env(CELL_PAD)
 
-# Rows kept for the tree's and repair's cells
-release_blockages released_blockages
+# Rows kept for the tree's, repair's and tie cells
+# A floorplan may keep global placement out of such rows with blockages that
+# it lists in the block's property released_blockages. They go now, and one
+# that is not found stops the flow.
+set listed [odb::dbStringProperty_find $block released_blockages]
+if {$listed ne "NULL"} {
+  foreach box [split [$listed getValue] ";"] {
+    set found 0
+    foreach blockage [$block getBlockages] {
+      set bbox [$blockage getBBox]
+      if {[list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] eq $box} {
+        odb::dbBlockage_destroy $blockage
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      error "released blockage $box not found"
+    }
+    puts "Released blockage $box"
+  }
+}
 
 # Tie cells beside the tie strips
 # A tie cell whose only load is a partition pin on a strip's edge goes next

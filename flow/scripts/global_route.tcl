@@ -73,6 +73,24 @@ if {$repair} {
     source $::env(FLOW_DIR)/scripts/vt_swap.tcl
     setup_swaps 3
     hold_swaps 2 $::env(HOLD_SLACK_MARGIN)
+  } elseif {[info exists ::env(HOLD_PLACEMENT_PARASITICS)] && $::env(HOLD_PLACEMENT_PARASITICS)} {
+    # Hold on placement parasitics, then flavour swaps on a new route
+    # On incremental routes, hold repair legalizes and routes again in every
+    # round: at the top it had added 41 buffers for 443 endpoints in
+    # 14 minutes when it was stopped (run top-35). A level that sets
+    # HOLD_PLACEMENT_PARASITICS repairs hold on placement parasitics, routes
+    # the netlist again, and mends setup and hold there by flavour swaps,
+    # which need no new route.
+    set ::env(INCREMENTAL_GLOBAL_ROUTE) 0
+    estimate_parasitics -placement
+    repair_hold
+    set ::env(INCREMENTAL_GLOBAL_ROUTE) 1
+    global_route -verbose {*}$route_options
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+    source $::env(FLOW_DIR)/scripts/vt_swap.tcl
+    setup_swaps 3
+    hold_swaps 2 $::env(HOLD_SLACK_MARGIN)
   } else {
     repair_hold
   }

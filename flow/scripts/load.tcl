@@ -152,29 +152,3 @@ proc write_stage {name} {
   }
   write_db $::env(OUT)/$name.odb
 }
-
-# Blockages that a floorplan lists in a property of the block, released by
-# a later stage. One that is not found stops the flow.
-proc release_blockages {property} {
-  set block [ord::get_db_block]
-  set listed [odb::dbStringProperty_find $block $property]
-  if {$listed eq "NULL" || [$listed getValue] eq ""} {
-    return
-  }
-  foreach box [split [$listed getValue] ";"] {
-    set found 0
-    foreach blockage [$block getBlockages] {
-      set bbox [$blockage getBBox]
-      if {[list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] eq $box} {
-        odb::dbBlockage_destroy $blockage
-        set found 1
-        break
-      }
-    }
-    if {!$found} {
-      error "blockage $box of $property not found"
-    }
-    puts "Released blockage $box ($property)"
-  }
-  $listed setValue ""
-}

@@ -1,0 +1,3 @@
+# Revision B's ECO after detailed routing, as revision A's
+export ECO = 1
+export ECO_HOLD_MARGIN = 20
