@@ -86,7 +86,8 @@ flat: pdcch-final
 # The tool's full run of every level in both modes, then the project's own
 # checks of what it does not measure: the floorplan and scan targets on the
 # final databases, the scan chains and the unknown states in gate-level
-# simulation, flat timing and code coverage.
+# simulation, the buffers behind the ports that are wired straight to a
+# partition, flat timing and code coverage.
 SIGNOFF_OUT := build/signoff
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) own-checks
 signoff: $(addprefix signoff-,$(LEVELS)) own-checks
@@ -101,6 +102,10 @@ own-checks: $(addsuffix -gds,$(LEVELS))
 	  if [ $$level = pdcch_revb ]; then gatesim="pdcch build/pdcch_revb/6_final.v"; fi; \
 	  bash scripts/scan_shift.sh $$gatesim || status=1; \
 	  bash scripts/xcheck.sh $$gatesim || status=1; \
+	done; \
+	for level in pdcch pdcch_revb; do \
+	  python3 scripts/port_buffers.py build/$$level/6_final.v build/pdcch_fe/6_final.v \
+	    build/pdcch_scorer/6_final.v || status=1; \
 	done; \
 	$(MAKE) --no-print-directory flat || status=1; \
 	bash scripts/coverage.sh || status=1; \

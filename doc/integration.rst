@@ -279,7 +279,8 @@ Layer   Direction   Width (um)  Pitch (um)  Notes
 ======  ==========  ==========  ==========  ==============================================
 M1, M2  along rows  0.018       0.54        rails of the top's own rows, in the spine only
 M5      vertical    0.12        5.4         outside the partitions
-M6      horizontal  0.288       5.4         outside the partitions
+M6      horizontal  0.288       5.4         outside the partitions, and not west or east of
+                                            them, where the M6 pins lie
 M7      vertical    0.544       10.8        over everything and joined to the partitions'
                                             M6 grids, except over the upper front ends'
                                             north pin columns

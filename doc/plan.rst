@@ -859,7 +859,10 @@ Power and IR drop
 
 M8 and M9 carry the top's grid, fed from flip-chip bumps, and reach the
 partitions' M6 grids through M7 vias. Signal routing never uses M8 or M9. The
-bump rows are placed on revision B's outline, so that no pad reaches into the
+top's M5 and M6 straps serve its own rows. M6 stops at the partitions' west
+and east edges, because the west and east pins on M6 lie between the die's
+edge and the partitions, where the straps ran over 611 of them in run top-35
+(sign-off's routing check counted the shorts). The bump rows are placed on revision B's outline, so that no pad reaches into the
 southern strip and the sites stay put when the strip is ceded:
 
 .. list-table::

@@ -81,6 +81,7 @@ top-32      pdcch         tree       stopped   n/a       n/a       186       not
 top-33      pdcch         placement  stopped   n/a       n/a       n/a       not run  n/a
 top-34      pdcch         grt        -101.7    -2,020.1  -10.4     0         not run  n/a
 revb-4      pdcch_revb    grt        -81.4     -883.4    -6.7      0         not run  n/a
+top-35      pdcch         grt        0.0       0.0       -8.9      0         not run  n/a
 ==========  ============  =========  ========  ========  ========  ========  =======  ===========
 
 From fe-5 on, Stage names the last stage that ran; "tree" figures are the

@@ -78,3 +78,90 @@ under overflow). Its repair read +0.1 ps before hold repair and -47.2 ps
 after it, and the route of its own changes took that to -101.7 ps. With no
 overflow the global route takes 14 s, so top-35 repairs on incremental
 routes.
+
+Repair on routes
+----------------
+
+top-35 was first run with incremental routes for every repair after the
+tree. Its tree stage's hold repair (about 4,200 endpoints) then legalized
+and routed again in every round, and it was stopped after 25 minutes with
+a few hundred buffers in; its route stage's hold repair did the same (41
+buffers for 443 endpoints in 14 minutes) and was stopped too. Hold repair
+now reads placement parasitics in both stages (TREE_PLACEMENT_PARASITICS,
+HOLD_PLACEMENT_PARASITICS). The route stage repairs slew and setup on
+incremental routes, then hold on placement parasitics, routes the netlist
+again and ends with flavour swaps for setup and hold, which need no new
+route. Its log::
+
+   worst slack max -0.7      (after two setup passes on incremental routes)
+   worst slack max -123.0    (after hold repair, 26 buffers, and a new route)
+   Setup round 0: 238 cells faster, worst slack 0.0 ps
+   worst slack max 0.0
+   worst slack min -8.9
+
+with no overflow in either route::
+
+   Total          7488510        910198           12.15%            0 /  0 /  0
+
+The tree stage read -4.7 ps and +3.5 ps of hold on placement parasitics,
+with 4,172 hold buffers, and its registers' clock arrivals ran from 248.9
+(a partition's clock pin) to 721.6 ps at SS, 5% to 95% from 598.0 to
+636.2 ps, on global-route parasitics. The hold that is left is on
+``u_fe3``'s read data into the fourth gather at FF. With setup within the
+50 ps that *Design review* (row P3) sets, top-35 went on to detailed
+routing.
+
+First detailed route
+--------------------
+
+top-35's detailed route converged without help::
+
+   Number of violations = 18691 / 2585 / 1852 / 132 / ... / 1 / 0
+
+and its ECO stage of flavour swaps on extracted parasitics took it from
+-12.9 ps and -0.7 ps of hold to +3.9 ps and +3.3 ps in the flow's final
+report (SS and FF loaded together, 9.8% SLVT). It is the top's first routed
+database without a router violation. Its sign-off run (not recorded, since
+its causes were fixed at once) read:
+
+=============  ======  =============================================================
+Check          Result  Cause
+=============  ======  =============================================================
+slack          pass    setup and hold at every corner and mode (the pending row
+                       is gone)
+size           pass    (the pending row is gone)
+rtl, equiv,    error   sign-off's netlist reader stopped: the tree stage named
+structure,             each of its 346 clock-gate copies and the copy's output
+crossings,             net alike, which Verilog does not allow
+power, ir,
+gatesim
+parasitics     fail    the same 346 nets read as unannotated
+routing        fail    90 shorts: the M6 straps ran over the west and east pins on
+                       M6 (611 pins under a strap in the database)
+clocks         fail    232 clock pins over 60 ps of slew at TT (worst 78.2 ps);
+                       one port register 52.1 ps after its clock's mean
+electrical     fail    301 test-enable pins of clock gates over the slew limit at SS
+                       (0.54 ns); 1,295 ports wired straight to partition pins
+                       read as unbuffered
+=============  ======  =============================================================
+
+For top-36, the final stage gives a net that shares an instance's name the
+suffix ``_net``; M6 straps stop at the partitions' west and east edges (no
+signal pin lies under a strap any more); the route stage repairs the scan
+enable's nets with scan_en free (ROUTE_SCAN_ENABLE_REPAIR), after the tree's
+clock-gate copies had hung on buffers that placement repair sized for fewer
+loads; registers that see more than 60 ps of clock slew at SS after the
+tree's trial route get a buffer of their own (CTS_PIN_SLEW, as in the front
+end); and the ECO's port-register pass takes each clock's mean over that
+clock's registers alone, where it had mixed in the partitions' clock pins
+and the other clock.
+
+The ports wired straight to partition pins are buffered inside the
+partitions, which sign-off reads as macros. ``scripts/port_buffers.py``
+checks in the partitions' final netlists that each such pin drives exactly
+one buffer, or is driven by one::
+
+   PORT BUFFERS PASS: 1295 partition pins wired straight to top ports, each with one buffer behind it
+
+It is seen to fail on ``tests/cases/port_buffers`` (a partition input into
+a gate, an output from a flop), in CI.

@@ -422,19 +422,49 @@ if {$level eq "pdcch"} {
   # Routed wires below M5 in the keep-out
   set m5_level [[$tech findLayer M5] getRoutingLevel]
   set crossing {}
+  # Segments from the wire's decoded path, each between two points on one
+  # layer; a via counts at its point on both of its layers.
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
-    foreach shape [[$net getWire] getShapes] {
-      set layer [$shape getTechLayer]
-      if {$layer eq "NULL" || [$layer getRoutingLevel] == 0 || [$layer getRoutingLevel] >= $m5_level} {
-        continue
-      }
-      if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
-        lappend crossing [$net getName]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set previous {}
+    set layer NULL
+    set inside 0
+    while {!$inside} {
+      set opcode [$decoder next]
+      if {$opcode == $odb::dbWireDecoder_END_DECODE} {
         break
       }
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                        $odb::dbWireDecoder_VWIRE]} {
+        set layer [$decoder getLayer]
+        set previous {}
+      } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [lrange [$decoder getPoint] 0 1]
+        set ends [expr {$previous eq {} ? [list $point $point] : [list $previous $point]}]
+        lassign [lindex $ends 0] ax ay
+        lassign [lindex $ends 1] bx by
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > 0 && [$layer getRoutingLevel] < $m5_level &&
+            max($ax, $bx) > $x0 && min($ax, $bx) < $x1 && max($ay, $by) > $y0 && min($ay, $by) < $y1} {
+          set inside 1
+        }
+        set previous $point
+      } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        set below [[$decoder getLayer] getRoutingLevel]
+        if {$previous ne {}} {
+          lassign $previous ax ay
+          if {$ax > $x0 && $ax < $x1 && $ay > $y0 && $ay < $y1 && ($below == 0 || $below < $m5_level)} {
+            set inside 1
+          }
+        }
+        set layer [$decoder getLayer]
+      }
+    }
+    if {$inside} {
+      lappend crossing [$net getName]
     }
   }
   if {$crossing ne {}} {

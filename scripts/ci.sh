@@ -42,6 +42,8 @@ step "bank map check fails on a broken map" expect_failure python3 model/check_b
 step "bump sources of sign-off match the grid" python3 scripts/bump_sources.py --check
 sed 's/^export BUMP_ROWS = .*/export BUMP_ROWS = 40 90 140/' flow/pdcch/config.mk > build/ci/bumps_moved.mk
 step "bump check fails on moved bumps" expect_failure python3 scripts/bump_sources.py --check --config build/ci/bumps_moved.mk
+step "port buffer check on its good case" python3 scripts/port_buffers.py tests/cases/port_buffers/top.v tests/cases/port_buffers/good_partition.v
+step "port buffer check fails on unbuffered pins" expect_failure python3 scripts/port_buffers.py tests/cases/port_buffers/top.v tests/cases/port_buffers/bad_partition.v
 step "cases regenerate unchanged" bash -c 'python3 model/gen_cases.py > build/ci/gen_cases.log && git diff --quiet -- tests/cases'
 
 # Function

@@ -87,6 +87,21 @@ foreach inst [$block getInsts] {
     [expr {[$box xMin] + $pin_high + $column_margin}] [$box yMax]]
 }
 
+# M6 beside the partitions' west and east edges
+# The west and east pins on M6 lie between the die's edge and the
+# partitions, where the M6 straps ran over 611 of them (top-35's sign-off,
+# routing shorts). No row lies there, so M6 stops at the partitions.
+set partitions [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}
+}]
+set die [$block getDieArea]
+set low [tcl::mathfunc::min {*}[lmap box $partitions {$box yMin}]]
+set high [tcl::mathfunc::max {*}[lmap box $partitions {$box yMax}]]
+set west [tcl::mathfunc::min {*}[lmap box $partitions {$box xMin}]]
+set east [tcl::mathfunc::max {*}[lmap box $partitions {$box xMax}]]
+lappend pin_columns [odb::dbObstruction_create $block [$tech findLayer M6] [$die xMin] $low $west $high]
+lappend pin_columns [odb::dbObstruction_create $block [$tech findLayer M6] $east $low [$die xMax] $high]
+
 pdngen
 foreach obstruction $pin_columns {
   odb::dbObstruction_destroy $obstruction

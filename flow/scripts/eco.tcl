@@ -149,32 +149,43 @@ proc port_skew_swaps {guard} {
     }
   }
   set registers [lsort -unique $registers]
+
+  # Means by clock, over registers alone: at the top the partitions' clock
+  # pins, which arrive a partition's insertion delay early, and the other
+  # clock's registers pulled the mean down by 12 ps, and sign-off found a
+  # register 52.1 ps after its clock's mean that this pass had left alone
+  # (top-35).
   set latency [dict create]
   set clock_pins [dict create]
   dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
       set name [file dirname [get_full_name $pin]]
-      if {[lsearch -sorted $registers $name] >= 0} {
-        dict set latency $name [expr {[dict get $corners slow] * 1e12}]
-        dict set clock_pins $name $pin
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [lsearch -sorted $registers $name] < 0} {
+        continue
       }
+      dict set latency $clock $name [expr {[dict get $corners slow] * 1e12}]
+      dict set clock_pins $name $pin
     }
   }
-  set values [dict values $latency]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set drivers {}
-  dict for {name value} $latency {
-    if {$value - $mean <= $guard} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [[dict get $clock_pins $name] instance]]
-    set clock_pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm CLK]}]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-      continue
-    }
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        lappend drivers [$iterm getInst]
+  set means {}
+  dict for {clock values} $latency {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $values]] / [dict size $values]}]
+    lappend means [format "%s %.1f ps over %d" $clock $mean [dict size $values]]
+    dict for {name value} $values {
+      if {$value - $mean <= $guard} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [[dict get $clock_pins $name] instance]]
+      set clock_pin [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm CLK]}]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+          lappend drivers [$iterm getInst]
+        }
       }
     }
   }
@@ -195,8 +206,8 @@ proc port_skew_swaps {guard} {
     }
   }
   read_eco_parasitics
-  puts [format "Port registers: %d, mean clock arrival %.1f ps, %d clock buffers of those over %.0f ps after it, %d made faster" \
-    [dict size $latency] $mean [llength [lsort -unique $drivers]] $guard $swapped]
+  puts [format "Port registers by clock: %s; %d clock buffers of those over %.0f ps after the mean, %d made faster" \
+    [join $means ", "] [llength [lsort -unique $drivers]] $guard $swapped]
 }
 port_skew_swaps 40.0
 hold_clock_swaps 2.0

@@ -20,6 +20,20 @@ global_connect
 foreach inst $held {
   $inst setDoNotTouch 1
 }
+
+# Net names apart from instance names
+# The tree stage names each clock-gate copy and its output net alike, which
+# Verilog does not allow in one module: sign-off's netlist reader stopped on
+# the 346 copies of top-35, and its parasitics check found those nets
+# unannotated. Such a net takes the suffix _net.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "Nets renamed apart from instances: $renamed"
 write_stage 6_final
 
 # Views

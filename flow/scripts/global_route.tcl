@@ -48,7 +48,23 @@ set repair [expr {![info exists ::env(GLOBAL_ROUTE_REPAIR)] || $::env(GLOBAL_ROU
 if {$repair} {
   source $::env(FLOW_DIR)/scripts/balance.tcl
   set max_wire_length [expr {[info exists ::env(REPAIR_MAX_WIRE_LENGTH)] ? $::env(REPAIR_MAX_WIRE_LENGTH) : 100}]
+  # scan_en is held at 0 in the functional mode, so repair leaves its nets
+  # alone. A level that sets ROUTE_SCAN_ENABLE_REPAIR repairs them here with
+  # the pin free: the tree stage's clock-gate copies hang on the scan_en
+  # buffers that placement repair sized for fewer loads, and top-35's
+  # sign-off found 301 test-enable pins over the slew limit at SS
+  # (0.54 ns against 0.32).
+  set scan_repair [expr {[info exists ::env(ROUTE_SCAN_ENABLE_REPAIR)] && $::env(ROUTE_SCAN_ENABLE_REPAIR)}]
+  if {$scan_repair} {
+    set ::env(SDC_FREE_SCAN_ENABLE) 1
+    read_sdc $::env(FUNC_SDC)
+    estimate_stage_parasitics
+  }
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
+  if {$scan_repair} {
+    set ::env(SDC_FREE_SCAN_ENABLE) 0
+    read_sdc $::env(FUNC_SDC)
+  }
   refresh_parasitics
 
   # Setup last
