@@ -201,13 +201,16 @@ run yet.
        64.8 um while its area grew, so the width took all the growth.
      - serious
      - The front end is 81.54 um high (302 rows), the scorer 165.24 um, the
-       die 216 um with a 10.8 um strip and a 40 um spine: 444.5 x 216 um,
-       2.06 to 1, 96,018 um2 against the goal of 100,000 um2. The top's
-       floorplan script and the floorplan check fail outside 1.8 to 2.2 to 1
-       or above the goal. Revision B's track offsets count from y = 0.
-     - Runs top-21 to top-29 (floorplan and placement), fe-18 and
-       scorer-10. Both checks seen failing on a 444.5 x 259.2 um scratch
-       floorplan (1.715 to 1, 115,222 um2).
+       die 221.4 um with an 11.07 um strip and a 42.1 um spine: 444.5 x
+       221.4 um, 2.008 to 1, 98,418 um2 against the goal of 100,000 um2 (the
+       216 um die of runs top-21 to top-31 left the spine short of
+       horizontal tracks). The top's floorplan script and the floorplan
+       check fail outside 1.8 to 2.2 to 1 or above the goal. Revision B's
+       track offsets count from y = 0.
+     - Runs top-21 to top-36 (floorplan and placement), fe-18 and
+       scorer-10; the floorplan check passes on top-35's final database.
+       Both checks seen failing on a 444.5 x 259.2 um scratch floorplan
+       (1.715 to 1, 115,222 um2).
    * - P2
      - The top's setup fell from -27.8 ps at placement with ideal clocks
        (top-13) to -573.9 ps routed (top-16) and -937.7 ps at global route
@@ -226,7 +229,11 @@ run yet.
        At global route top-27 still missed by 84.0 ps on a gather's mode
        copy, which drove 55 loads through one buffer. With a fanout bound
        of 20 the tree of top-31 met its clock budget, but its route stage
-       read -166.5 ps on the same paths. Open.
+       read -166.5 ps on the same paths. With the congestion gone (row P3),
+       repairs on incremental routes and hold repair on placement
+       parasitics, top-35 and top-36 passed sign-off's setup and hold at
+       every corner and mode (run record *Top closure on the 444.5 x
+       221.4 um outline*).
    * - P3
      - top-16 was routed in detail with 5,475 global-route overflow, and its
        10,787 violations and 54 shorts follow from that.
@@ -234,9 +241,14 @@ run yet.
      - No level is routed in detail with global-route overflow, or with
        setup more than about 50 ps short at global route.
      - fe-18 and scorer-10 had no overflow and met setup at global route
-       before detailed routing. The top was not routed in detail: the
-       global routes of top-27 and top-31 left 723 and 1,190 overflow at
-       the north-west corner of ``u_fe1`` and -84.0 and -166.5 ps.
+       before detailed routing. The top's global routes of top-27 and
+       top-31 left 723 and 1,190 overflow at the north-west corner of
+       ``u_fe1``, where 608 tie-cell wires of ``u_fe1``'s and ``u_fe3``'s
+       feed-through inputs ran down the column channel; with tie strips
+       beside those pins and a 221.4 um die, top-35's global route had no
+       overflow and 0.0 ps of setup, and its detailed route ended with no
+       violation. top-36's left three at ``u_fe0``'s east pins, from repair
+       buffers in the tie strips, which are now for tie cells alone.
    * - P4
      - Eleven items of top-16's full sign-off failed with no pending row and
        no cause in the run records.
@@ -246,8 +258,8 @@ run yet.
        cause.
      - The failing items of every full run of scorer-10 and fe-18 are in
        their sign-off excerpts in runs/, with the fix that followed. The
-       top's pending rows state what is known on the new outline; it has
-       had no full run on it.
+       top's full runs on top-35 and top-36 are in its run record, item by
+       item, with their causes and fixes; what is left is on pending rows.
    * - P5
      - The top had 28,877 cells synthesized and 40,410 placed, against an
        estimate of 13,000.
@@ -278,7 +290,9 @@ run yet.
      - serious
      - The grid script starts the M9 straps with VDD under the VDD bumps,
        and sign-off's bump sources are generated from the grid's settings.
-     - Not run yet on the reshaped top (pending row).
+     - top-36's sign-off read 4.45% on VDD, at the front ends' supply
+       terminals, and 21.0% on VSS, on one rail above ``u_fe1`` that had no
+       via to the straps (fixed in the grid script for top-37). Open.
    * - P9
      - Port registers of axi_clk lay up to 158 ps from the mean clock
        arrival and those of clk up to 75 ps; re0_ready missed output hold
@@ -287,7 +301,9 @@ run yet.
      - Fixed at the tree and the port registers, not by the budgets. In the
        front end the ECO gives the clock buffers of late port registers a
        faster flavour; the top's partitions are balanced at their pins.
-     - The front end's port registers pass sign-off (fe-18). The top:
-       ``cand_ready`` misses hold by 96.6 ps at FF into the scorer
-       (top-27); a delay cell on its net could stand only in the spine
-       and broke setup by 1,060 ps (top-28). Open.
+     - The front end's port registers pass sign-off (fe-18). At the top
+       the scorer's clock branch now has rows on its way (top-32 on), and
+       ``cand_ready`` holds at FF with no delay cell; top-35 and top-36
+       pass output hold on every port. One clk port register stood 50.9 ps
+       after its clock's mean in top-36 (limit 50 ps); the ECO's guard is
+       30 ps from top-37 on. Open until a sign-off run passes.

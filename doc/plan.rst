@@ -696,6 +696,9 @@ its top corner (runs top-27 to top-32). The channel's east 7.56 um beside
 those two front ends therefore has rows for their tie cells (the tie strips).
 Global placement leaves the strips empty, and the placement stage then puts
 each such tie cell next to its pin, so that its wire is a few microns long.
+The strips are an exclusive region for those tie cells alone: open to every
+cell, they took 109 repair buffers of long nets in run top-36, whose wires
+shorted against ``u_fe0``'s east pins.
 
 East of the keep-out the spine has no rows, with two exceptions. The register file, address
 generator, controller and gather all drive or read the front ends' north
@@ -859,7 +862,10 @@ Power and IR drop
 
 M8 and M9 carry the top's grid, fed from flip-chip bumps, and reach the
 partitions' M6 grids through M7 vias. Signal routing never uses M8 or M9. The
-top's M5 and M6 straps serve its own rows. M6 stops at the partitions' west
+top's M5 and M6 straps serve its own rows, and keep half the tap halo
+(0.54 um) from the partitions, so that they reach the lowest rows' rails
+(with the full halo the first rail above the upper front ends had no via,
+21% of VSS drop in run top-36). M6 stops at the partitions' west
 and east edges, because the west and east pins on M6 lie between the die's
 edge and the partitions, where the straps ran over 611 of them in run top-35
 (sign-off's routing check counted the shorts). The bump rows are placed on revision B's outline, so that no pad reaches into the

@@ -81,7 +81,10 @@ top-32      pdcch         tree       stopped   n/a       n/a       186       not
 top-33      pdcch         placement  stopped   n/a       n/a       n/a       not run  n/a
 top-34      pdcch         grt        -101.7    -2,020.1  -10.4     0         not run  n/a
 revb-4      pdcch_revb    grt        -81.4     -883.4    -6.7      0         not run  n/a
-top-35      pdcch         grt        0.0       0.0       -8.9      0         not run  n/a
+top-35      pdcch         final      +3.9      0.0       +3.3      0         0        6,255
+top-36      pdcch         final      +6.8      0.0       +0.3      0         3        n/a
+revb-6      pdcch_revb    grt        +0.1      0.0       -7.5      0         not run  n/a
+revb-7      pdcch_revb    grt        +0.9      0.0       +10.4     0         not run  n/a
 ==========  ============  =========  ========  ========  ========  ========  =======  ===========
 
 From fe-5 on, Stage names the last stage that ran; "tree" figures are the
@@ -139,7 +142,12 @@ and their records are in ``top_closure.rst``. top-32's overflow is its
 placement report's, top-34's and revb-4's their route stages' global
 routes (both passes). top-32 was stopped in its tree stage and top-33 in
 its placement (detailed placement's check), when their floorplans changed.
-revb-4 ran on top-34's flow.
+revb-4 ran on top-34's flow. top-35's and top-36's rows are their final
+stages' reports (extracted, slow and fast corners loaded together) and
+their router's violation counts; top-35's area is its sign-off's cell area.
+revb-6 ran on top-35's flow and was stopped in its detailed route, revb-7 on
+top-36's (commit 9a0743d), stopped after its global route when the flow
+changed again.
 
 Records
 -------

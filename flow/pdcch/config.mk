@@ -103,7 +103,12 @@ export REPAIR_MAX_WIRE_LENGTH = 300
 # what overflow is left, which detailed routing then shows as violations.
 export TREE_PLACEMENT_PARASITICS = 1
 export HOLD_PLACEMENT_PARASITICS = 1
-export ROUTE_SCAN_ENABLE_REPAIR = 1
+# The tree's clock-gate copies hang on scan_en nets that placement repair
+# buffered for fewer loads. The tree and route stages repair those nets
+# with the pin free (see cts.tcl), and flavour swaps that slow a cell leave
+# alone a cell whose output already sees 190 ps of slew (the limit is 320).
+export SCAN_ENABLE_REPAIR = 1
+export SWAP_SLEW_LIMIT = 190
 export GLOBAL_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 10
 export PDN_TOP_LAYER = M9
 
@@ -136,10 +141,11 @@ export ASYNC_INPUTS = rst_n axi_rst_n
 export SCAN_CHAINS_BY_CLOCK = axi_clk 15
 
 # Clock tree
-# Registers of a leaf that see more than 60 ps of clock slew at SS after the
-# trial route get a buffer of their own, as in the front end: top-35's
-# sign-off found 232 clock pins over its 60 ps at TT (worst 78.2 ps).
-export CTS_PIN_SLEW = 60
+# Registers of a leaf that see more than 50 ps of clock slew at SS after the
+# trial route get a buffer of their own: top-35's sign-off found 232 clock
+# pins over its 60 ps at TT (worst 78.2 ps), and with 60 ps at SS here
+# top-36's found one (67.2 ps).
+export CTS_PIN_SLEW = 50
 # Clock gates move to their registers and drive their subtrees with twice
 # the strength; the gates and partitions are clustered at most 60 um wide.
 export CTS_GATE_MASTER = ICGx4_ASAP7_75t_L

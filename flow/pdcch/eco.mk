@@ -4,3 +4,8 @@ export ECO = 1
 # Sign-off times each corner alone, against that corner's mean clock
 # arrival, so hold paths are slowed to the same 20 ps as in the front end.
 export ECO_HOLD_MARGIN = 20
+
+# Port registers more than 30 ps after their clock's mean get faster clock
+# buffers. At 40 ps, top-36's sign-off found one 50.9 ps after the mean it
+# counts over 11 registers, which this stage counts over 12.
+export ECO_PORT_SKEW_GUARD = 30

@@ -48,8 +48,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions
 # Their M6 grids are their supply pins, taken up by the top's M7.
+# The core grid keeps half the tap stage's halo from the partitions. With
+# the same halo, the M5 straps ended just below the lowest row's rail above
+# the upper front ends, which got no via and read 21% of VSS drop at
+# sign-off (top-36).
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {pdcch_fe pdcch_scorer} \
-  -halo [lrepeat 4 $::env(MACRO_HALO)]
+  -halo [lrepeat 4 [expr {$::env(MACRO_HALO) / 2}]]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # M7 over the upper front ends' pin columns

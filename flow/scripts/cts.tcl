@@ -445,6 +445,51 @@ if {[info exists ::env(TREE_PLACEMENT_PARASITICS)] && $::env(TREE_PLACEMENT_PARA
 # Setup and hold repair, functional mode
 repair_design -slew_margin 20 -cap_margin 20
 refresh_parasitics
+
+# Scan enable
+# scan_en is held at 0 in the functional mode, so repair leaves its nets
+# alone, and the clock-gate copies above hang on nets that placement repair
+# buffered for fewer loads: top-35's sign-off found 301 test-enable pins over
+# the slew limit at SS (0.54 ns against 0.32), and top-36's route-stage
+# repair left one such net of 22 gates spread over 263 um. A level that sets
+# SCAN_ENABLE_REPAIR repairs the nets that carry scan_en here, with the pin
+# free, repeaters every 100 um, and every other net held.
+if {[info exists ::env(SCAN_ENABLE_REPAIR)] && $::env(SCAN_ENABLE_REPAIR)} {
+  set scan_nets [dict create]
+  set frontier [list [[$block findBTerm scan_en] getNet]]
+  while {$frontier ne {}} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {[dict exists $scan_nets [$net getName]]} {
+      continue
+    }
+    dict set scan_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![dict exists $scan_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set ::env(SDC_FREE_SCAN_ENABLE) 1
+  read_sdc $::env(FUNC_SDC)
+  estimate_stage_parasitics
+  repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  set ::env(SDC_FREE_SCAN_ENABLE) 0
+  read_sdc $::env(FUNC_SDC)
+  refresh_parasitics
+  puts "Scan enable: [dict size $scan_nets] nets repaired with the pin free"
+}
 hold_profile tree
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 # The platform bars the HB delay cells with its *xp* pattern. Hold repair

@@ -209,7 +209,7 @@ proc port_skew_swaps {guard} {
   puts [format "Port registers by clock: %s; %d clock buffers of those over %.0f ps after the mean, %d made faster" \
     [join $means ", "] [llength [lsort -unique $drivers]] $guard $swapped]
 }
-port_skew_swaps 40.0
+port_skew_swaps [expr {[info exists ::env(ECO_PORT_SKEW_GUARD)] ? $::env(ECO_PORT_SKEW_GUARD) : 40.0}]
 hold_clock_swaps 2.0
 
 # Hold in the shift mode
@@ -224,7 +224,7 @@ set swapped 0
 foreach inst $shift_cells {
   set old [$inst getMaster]
   set master [flavour_of $inst $::vt_slower]
-  if {$master eq "NULL" || [regexp {^(SDF|DFF|ICG)} [$old getName]]} {
+  if {$master eq "NULL" || [regexp {^(SDF|DFF|ICG)} [$old getName]] || ![slew_room $inst]} {
     continue
   }
   $inst swapMaster $master

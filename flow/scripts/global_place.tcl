@@ -94,6 +94,7 @@ if {$strips ne "NULL"} {
     }
   }
   puts "Tie cells moved beside their partition pins: $moved"
+
 }
 
 # Scan chains, and the constraint check that needs their ports driven

@@ -49,12 +49,9 @@ if {$repair} {
   source $::env(FLOW_DIR)/scripts/balance.tcl
   set max_wire_length [expr {[info exists ::env(REPAIR_MAX_WIRE_LENGTH)] ? $::env(REPAIR_MAX_WIRE_LENGTH) : 100}]
   # scan_en is held at 0 in the functional mode, so repair leaves its nets
-  # alone. A level that sets ROUTE_SCAN_ENABLE_REPAIR repairs them here with
-  # the pin free: the tree stage's clock-gate copies hang on the scan_en
-  # buffers that placement repair sized for fewer loads, and top-35's
-  # sign-off found 301 test-enable pins over the slew limit at SS
-  # (0.54 ns against 0.32).
-  set scan_repair [expr {[info exists ::env(ROUTE_SCAN_ENABLE_REPAIR)] && $::env(ROUTE_SCAN_ENABLE_REPAIR)}]
+  # alone. A level that sets SCAN_ENABLE_REPAIR repairs them here with the
+  # pin free, after the tree stage (see cts.tcl).
+  set scan_repair [expr {[info exists ::env(SCAN_ENABLE_REPAIR)] && $::env(SCAN_ENABLE_REPAIR)}]
   if {$scan_repair} {
     set ::env(SDC_FREE_SCAN_ENABLE) 1
     read_sdc $::env(FUNC_SDC)

@@ -12,6 +12,24 @@ if {![info exists ::vt_refresh]} {
   set ::vt_refresh {estimate_parasitics -global_routing}
 }
 
+# Room for a slower flavour: every output's slew under the level's
+# SWAP_SLEW_LIMIT (ps), where one is set. A swap drops the nets' parasitics,
+# so the slew is read before it.
+proc slew_room {inst} {
+  if {![info exists ::env(SWAP_SLEW_LIMIT)]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $::env(SWAP_SLEW_LIMIT)} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # The master one flavour along step, or NULL
 proc flavour_of {inst step} {
   set name [[$inst getMaster] getName]
@@ -74,7 +92,7 @@ proc hold_swaps {rounds margin} {
     foreach inst [path_instances min $margin] {
       set old [$inst getMaster]
       set master [flavour_of $inst $::vt_slower]
-      if {$master eq "NULL" || [regexp {^(SDF|DFF|ICG)} [$old getName]]} {
+      if {$master eq "NULL" || [regexp {^(SDF|DFF|ICG)} [$old getName]] || ![slew_room $inst]} {
         continue
       }
       $inst swapMaster $master

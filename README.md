@@ -9,38 +9,45 @@ one top level (`pdcch`) with two hardened partitions: the antenna front end
 `pdcch_fe`, placed four times, with four 256x64 SRAMs each, and the scorer
 `pdcch_scorer` with two.
 
-![Top placed, run top-31: the four front ends and the scorer (blue) and the top's own cells in the spine west of the keep-out (flops orange, buffers green, other logic grey)](runs/pdcch_3_place.png)
+![Top routed, run top-35: the four front ends and the scorer (blue), the top's own cells in the spine, the tie strips in the column channel and the scorer's clock band east of the keep-out](runs/pdcch_6_final.png)
 
 ![Front end routed, run fe-18: four SRAMs (blue) along the north edge, the feed-through chain's columns (green) and the logic below](runs/pdcch_fe_6_final.png)
 
-Figures below come from the runs they name. The partitions' signed-off
-databases are those that the flow of commit 513d4ac builds: their stage
-hashes are current there. The outline was reshaped this round to about two to one (444.5 x 216 um,
-2.06 to 1, 96,018 um2; it was 547.3 x 172.8 um, 3.2 to 1), and every level
-was built again on it. The scorer is signed off (run scorer-10, SIGNOFF
-PASS). The front end (run fe-18) is routed with no router violation and
-is signed off (run fe-18, SIGNOFF PASS, 28 checks). The top (runs top-21 to top-31) has been placed, its clock tree
-built and globally routed on the new outline: its best global route (run top-27) read -84.0 ps of setup and -96.6 ps of hold with 723 overflow, and the latest (top-31) -166.5 ps and -41.0 ps with 1,190, all of it at the column channel's top corner, so it was not routed in detail. Revision B is placed on the new outline (revb-3) and passes the
-revision check against revision A's placement.
+Figures below come from the runs they name. The outline is 444.5 x 221.4 um
+(2.008 to 1, 98,418 um2 against the goal of 100,000 um2); it was 444.5 x
+216 um until run top-31 and 547.3 x 172.8 um before that. Both partitions
+are signed off on it from the committed flow: the front end (run fe-18,
+SIGNOFF PASS, 28 checks) and the scorer (run scorer-10, SIGNOFF PASS, 28
+checks, last run at commit 9a0743d). Their databases are those the flow
+builds: later flow changes were checked not to reach them and their stage
+hashes brought up to date. The top is routed in detail on the new outline
+for the first time: top-35 ended with no router violation, and its
+sign-off passed setup and hold at every corner and mode. top-36, built by
+the flow of commit 9a0743d, fixed most of what that run found; its sign-off
+run ended SIGNOFF FAIL with 23 checks passed and the items listed under
+Status open (`runs/pdcch_signoff.txt`). top-37, with the fixes from
+top-36's run, built by the flow as committed here, was still running
+when these figures were written. Revision B has not been rebuilt on the 221.4 um
+outline past its global route (revb-4, revb-6 and revb-7).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +0.5 ps, scorer +42.8 ps (sign-off, extracted); top -84.0 ps at global route (not extracted) | sign-off of fe-18 and scorer-10, run top-27 |
-| Hold, both corners | WNS >= 0 | front end +1.2 ps; scorer +15.0 ps; top -96.6 ps at global route (cand_ready into the scorer) | same |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +0.5 ps, scorer +42.8 ps, top +6.8 ps (sign-off, extracted, every mode) | sign-off of fe-18, scorer-10 and top-36 |
+| Hold, both corners | WNS >= 0 | front end +1.2 ps; scorer +15.0 ps; top +6.8 ps | same |
 | REG intake | 100 cycles per 100 REGs per antenna | 100 | bench `workload`, sign-off of scorer-10 |
 | Gather throughput | 200 cycles per 100 CCEs | 200 | same |
 | Gather latency | at most 11 cycles | 11 | same |
 | Ranked list | one compare and insert per cycle | single cycle, with RTL assertions | `rtl/pdcch_rank_list.sv` |
 | Line and branch coverage | 90% at every level | front end 100% / 100%, scorer 100% / 100%, top 99.5% / 98.7% | `scripts/coverage.sh`, commit c3ead04 |
-| SLVT share | at most 32% of cells | front end 13.7% (fe-18 final), scorer 10.8% (scorer-10 final), top 10.5% (top-23 placed) | `scripts/check_floorplan.tcl`, placement report |
+| SLVT share | at most 32% of cells | front end 13.7% (fe-18 final), scorer 10.8% (scorer-10 final), top 10.4% (top-35 final) | `scripts/check_floorplan.tcl` |
 | Utilization | front end 54%, scorer 52% at the start | 54.0% and 52.0% at floorplan; 61% and 58% routed, fill aside | runs fe-18, scorer-10 |
-| Channels between partitions | at most 12 um | 11.8 um between columns, 11.9 um west of the scorer, 5.0 um between rows | floorplan of top-28 |
-| Outline | about twice as wide as tall | 444.5 x 216 um, 2.06 to 1, 96,018 um2 (goal 100,000 um2); revision B 444.5 x 205.2 um, 2.17 to 1 | floorplan of top-28 and of revision B |
-| Cells | 21,000 / 19,000 / 13,000 (estimates) | front end 43,701 placed (fill aside), scorer 24,932; top 37,677 synthesized, above the ceiling of 26,000 (pending) | fe-18 and scorer-10 final, top-28 synthesis |
-| Static IR drop | 3% per rail (1% in each partition) | partitions pass sign-off's `ir`; top not run on the new outline | sign-off of fe-18 and scorer-10 |
-| Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | partitions routed within M6 (sign-off `routing`) | fe-18, scorer-10 |
+| Channels between partitions | at most 12 um | 11.8 um between columns, 11.9 um west of the scorer, 5.1 um between rows | floorplan of top-36 |
+| Outline | about twice as wide as tall | 444.5 x 221.4 um, 2.008 to 1, 98,418 um2 (goal 100,000 um2); revision B 444.5 x 210.3 um, 2.113 to 1 | floorplan of top-36 and of revision B (revb-6) |
+| Cells | 21,000 / 19,000 / 13,000 (estimates) | front end 43,701 placed (fill aside), scorer 24,932; top 37,672 synthesized, within sign-off's size bar | fe-18 and scorer-10 final, sign-off of top-36 |
+| Static IR drop | 3% per rail (1% in each partition, 2% in the top) | partitions pass sign-off's `ir`; top 4.45% (VDD) and 21.0% (VSS, one rail without vias, fixed for top-37) | sign-off of fe-18, scorer-10 and top-36 |
+| Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | partitions within M6, top within M7 (sign-off `routing`, floorplan check) | fe-18, scorer-10, top-35 |
 
 The SRAM view is typical only, so every SRAM-bound figure is an estimate.
 
@@ -59,10 +66,21 @@ Closed:
   every antenna, and of the core reset for every partition, each with its
   run as the reason (the plan, section *RTL freeze*);
 * constraints by mode for every level;
-* the outline at 2.06 to 1 within the die-area goal, checked by the top's
-  floorplan script and by `scripts/check_floorplan.tcl` (both seen failing
-  on a 1.7 to 1 scratch floorplan), with rows only in the top's spine, a
-  5 um row channel and revision B's tracks kept on revision A's grid;
+* the outline at 2.008 to 1 within the die-area goal (444.5 x 221.4 um),
+  checked by the top's floorplan script and by `scripts/check_floorplan.tcl`
+  (both seen failing on a 1.7 to 1 scratch floorplan), with rows only in
+  the top's spine, tie strips for the tied feed-through inputs of `u_fe1`
+  and `u_fe3`, a band for the scorer's clock branch, a 5 um row channel and
+  revision B's tracks kept on revision A's grid;
+* the top's global route without overflow and its detailed route without
+  violation (top-35), after the corner of the column channel was traced to
+  608 tie-cell wires (`runs/top_closure.rst`); setup and hold at every
+  corner and mode in sign-off (top-35, top-36), with `cand_ready` holding at
+  FF without a delay cell;
+* in top-36's sign-off also: size, structure, equiv, rtl, crossings,
+  gatesim, power, parasitics, lvs, drc (on the tool's sample of windows),
+  placement, grid, macros, sdc, constrained, exceptions, corners, coverage,
+  mutants, bench and levels;
 * the scorer, signed off on the new outline from the committed flow (run
   scorer-10, SIGNOFF PASS);
 * the front end on the new outline (run fe-18): no global-route overflow,
@@ -84,27 +102,31 @@ Closed:
 
 Open:
 
-* the top: not routed in detail on the new outline. Its tree stage came to
-  -2.1 ps of setup (top-27) and top-31's tree meets the clock budget, but
-  global route left 723 (top-27) and 1,190 (top-31) overflow at the
-  north-west corner of `u_fe1`, where `u_fe1`'s first north pins meet the
-  column channel, and -84.0 to -166.5 ps on a gather's mode copy. Three
-  attempts at the corner did not close it, nor did a trial with the front
-  end's pins moved off the corner. The route guides show spine nets that
-  cross from the spine's west half to its east half dropping into the
-  partitions' top edge there, so the spine's horizontal tracks at that cut
-  are what is short (`runs/outline_reshape.rst`). `cand_ready` misses hold by
-  96.6 ps at FF into the scorer, whose pin wants 83 ps of hold time, and a
-  delay cell for it could stand only in the spine, 200 um away (top-28).
-  IR drop of the top is not judged on the new outline (`signoff/pending`)
-* revision B: placed on the new outline (revb-3, -2.6 ps with ideal clocks),
-  with revision A's track positions and the revision check passing against
-  top-31; no tree, route or sign-off on it;
-* the top's cell count is above the specification's ceiling of 26,000 (the
-  estimate of 13,000 left out the register file, the copies and the
-  squarers' adders), a pending row;
+* the top's sign-off (top-36, `runs/pdcch_signoff.txt`): three router
+  violations on M6 at `u_fe0`'s east pins from repair buffers in the tie
+  strips (routing); IR drop of 4.45% on VDD at the front ends' supply
+  terminals and 21.0% on VSS on one rail without vias (fixed in the grid
+  script); one clk port register 0.9 ps over its 50 ps window and one clock
+  pin at 67.2 ps of slew at TT (clocks); 292 pins over the slew limit,
+  test enables of the tree's clock-gate copies and cells that the ECO had
+  slowed (electrical); and, as a `tool:` item, the 1,295 ports wired
+  straight to partition pins, which sign-off reads as unbuffered because
+  the partitions' own buffers are inside them (`scripts/port_buffers.py`
+  checks those buffers). The runs/signoff.csv row of the top is not
+  written yet (record). Each item has its pending row with its figure;
+  top-37 runs with the fixes for all but the IR drop at the front ends'
+  terminals and the tool item;
+* the project's clock budget on top-36's final database: `u_fe3`'s
+  registers 28.4 ps after the median against a window of 20 ps (the rest
+  within: latest register 684.2 ps against 720, spread 44.0 ps against 45);
+* flat timing across the hierarchy (`make flat`) and the own checks of
+  `make signoff` on the top's final database, not run on this outline;
+* revision B: built on the 221.4 um outline to its global route only
+  (revb-4, revb-6, revb-7: no overflow, +0.9 ps and +10.4 ps of hold on
+  top-36's flow), with the revision check passing on the floorplans; no
+  detailed route or sign-off;
 * hand-off views of the top (the target runs on both partitions), the
-  integration notes and release 1.0.
+  integration notes' measured top figures and release 1.0.
 
 ## Use
 
