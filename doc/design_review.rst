@@ -52,7 +52,8 @@ run yet.
      - The spine runs along the whole north edge, above the scorer, and the
        strobe pin sits on the east edge within it.
      - Floorplan check script in CI (pin sides and regions). The top's
-       global-route congestion map: run top-4 overflowed, still open.
+       global route has no overflow from run top-34 on (run record *Top
+       closure on the 444.5 x 221.4 um outline*).
    * - R4
      - The locked cell limit of each level is twice its estimate, which reads
        as a relaxed target.
@@ -104,9 +105,12 @@ run yet.
        revision B would shift rows and tracks under pins that must keep their
        coordinates.
      - minor
-     - The die is 172.8 um tall and the strip 8.64 um (32 rows, 180 M4 and
-       135 M6 tracks).
-     - Floorplan check script on revision B, not run yet.
+     - The die is 221.4 um tall and the strip 11.07 um (41 rows); every
+       horizontal layer's tracks count from revision A's origin, so they
+       keep their positions in revision B.
+     - The revision check passes on both revisions' floorplans (444.528 x
+       210.330 um). The floorplan check on revision B's final database has
+       not run, since revision B is not routed yet.
    * - R10
      - A slot with only the seven common candidates, or with no CORESET, has
        fewer candidates than ``LIST_DEPTH``, yet exactly ``LIST_DEPTH`` must be
@@ -120,7 +124,9 @@ run yet.
      - minor
      - Taken out of the locked limits. Each partition's configuration sets
        0.2 mW, derived in the plan, section Power and IR drop.
-     - IR runs of every level, not run yet.
+     - Both partitions pass sign-off's ir (fe-18, scorer-10). The top's
+       first run (top-36) read 4.45% on VDD and 21.0% on VSS, open (row
+       P8).
    * - R12
      - The west-edge pin counts left out signals of the stream.
      - minor
@@ -162,8 +168,8 @@ run yet.
      - Every north pin of the front end lies in its western 40 um, so all
        four front ends meet the spine west of the keep-out and no gather bus
        crosses it. Only the scorer's 281 signals and the strobe do.
-     - The top's global-route congestion map: run top-4 overflowed, still
-       open.
+     - The top's global route has no overflow from run top-34 on, and no
+       gather bus crosses the keep-out.
    * - C1
      - REGs offered in the first cycles after a strobe were taken under the
        previous slot's configuration, because the strobe needs a few cycles

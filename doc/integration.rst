@@ -115,9 +115,9 @@ Hand-off
 This section is for a chip team that integrates either revision of
 ``pdcch``. Both revisions are the same netlist with the same constraints and
 the same signal pins. Revision B only gives up the southern strip. The
-partitions are signed off (runs fe-18 and scorer-10), while the top is not yet
-routed or signed off, so the top's figures below come from its floorplan, its
-placement or the files of its flow, and each names its source.
+partitions are signed off (runs fe-18 and scorer-10). The top is routed
+(runs top-35 and top-36) but not signed off, and each of its figures below
+names its run or the file of the flow it comes from.
 
 Pins
 ~~~~
@@ -168,14 +168,18 @@ Level             Run                 Registers (ps)      5% to 95% (ps)
 ================  ==================  ==================  ==================
 ``pdcch_fe``      fe-18, final        277.7 to 349.1      289.0 to 317.3
 ``pdcch_scorer``  scorer-10, final    245.4 to 290.2      249.0 to 269.2
-``pdcch``         not routed          not yet measured    not yet measured
+``pdcch``, clk     top-36, final       546.2 to 684.2      558.6 to 602.5
+``pdcch``,        top-36, final       571.7 to 592.3      572.2 to 592.2
+axi_clk
 ================  ==================  ==================  ==================
 
 The top's budget (``flow/pdcch/clock_budget.txt``) is a latest register of
 720 ps and a 5% to 95% spread of 45 ps on both clocks, with every partition's
-registers within 20 ps of the top's median. The latest measured tree of the
-top is top-31's, at its tree stage on the earlier 216 um outline (``clk``
-589.3 to 712.7 ps). Its routed figures on this outline are not yet measured.
+registers within 20 ps of the top's median. On top-36's final database the
+partitions' registers lie from 17.0 ps before (``u_scorer``) to 28.4 ps after
+(``u_fe3``) the median, so ``u_fe3`` misses that window; the top's sign-off
+holds the port registers within 50 ps of their clock's mean, which one
+``clk`` register missed by 0.9 ps in top-36.
 
 Input and output budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,37 +333,31 @@ flow settings               ``flow/pdcch``                               ``flow/
 
 Revision B's pin order gives the strobe's place as fractions of its shorter
 east edge, chosen so that it lands at revision A's coordinate. Its floorplan
-was built for this hand-off, and it has not yet been placed, routed or signed
-off on this outline.
+was built for this hand-off. Revision B has been routed globally on this
+outline (revb-7, no overflow), and not yet in detail or signed off.
 
 Known limits
 ~~~~~~~~~~~~
 
 The block is not signed off. Every row of ``signoff/pending`` concerns the
-top and was written for the earlier 444.5 x 216 um outline, and no top run on
-this outline has been routed yet.
+top, with the figures of top-36's sign-off run:
 
 ======================  ============================================================================
 Row                     Figure and cause
 ======================  ============================================================================
-``pdcch:routing``       not routed in detail, as global routes left 723 (top-27) and 1,190 (top-31)
-                        overflow at the column channel's top corner
-``pdcch:ir``            not run, for want of a routed database
-``pdcch:drc``           no routed database, and top-16 broke spacing, via and bend rules
-``pdcch:lvs``           no routed database, and top-16 had 54 shorts from router violations
-``pdcch:slack``         setup -84.0 ps (top-27) and -166.5 ps (top-31) at SS on a gather's mode
-                        copy, and hold -96.6 ps at FF on ``cand_ready`` into the scorer (top-27),
-                        all at global route and not extracted
-``pdcch:clocks``        not measured by sign-off, and top-16 had clock-pin slew up to 110.9 ps at TT
-``pdcch:electrical``    not measured by sign-off, and top-16 had slew over the limit on 785 pins
-                        at SS
-``pdcch:size``          37,677 synthesized cells against the locked ceiling of 26,000
+``pdcch:routing``       three router violations on M6 at ``u_fe0``'s east pins, from repair buffers
+                        of long nets in the tie strips
+``pdcch:ir``            VDD 4.45% at the front ends' supply terminals, VSS 21.0% on one rail
+                        without vias to the straps (the grid script is fixed for the next run)
+``pdcch:clocks``        one ``clk`` port register 50.9 ps after its clock's mean (limit 50 ps),
+                        and one clock pin at 67.2 ps of slew at TT (limit 60 ps)
+``pdcch:electrical``    292 pins over the slew limit at SS; and, as a tool item, the 1,295 ports
+                        wired straight to partition pins, whose buffers lie inside the partitions
 ======================  ============================================================================
 
-Rows of *Design review* that are still open: R3 and R16 (the top's
-congestion at global route), R9 (the floorplan check on revision B), R11 and
-P8 (IR drop of the top), P2 and P3 (the top's setup and routing) and P9
-(hold of ``cand_ready``).
+Rows of *Design review* that are still open: R9 (the floorplan check on
+revision B), P8 (IR drop of the top) and P9 (the port registers' window at
+the top).
 
 The testbench leaves three points unreached and two mutants surviving, both
 listed in *Top-level testbench*:

@@ -165,3 +165,45 @@ one buffer, or is driven by one::
 
 It is seen to fail on ``tests/cases/port_buffers`` (a partition input into
 a gate, an output from a flop), in CI.
+
+Sign-off of top-36
+------------------
+
+top-36 was built by the flow of commit 9a0743d. Its route reached 3
+violations after iteration 3 and kept 3 to the end (64 iterations), on M6
+at ``u_fe0``'s east pins: repair_design's long-wire buffers (109 of them)
+had been legalized into the tie strips, which stood open after global
+placement, and their wires westward met the feed-through stream's pins.
+The ECO stage took setup from -30.1 ps to +0.4 ps. The sign-off run
+(``pdcch_signoff.txt``) ended::
+
+   SIGNOFF FAIL pdcch (not signed off): 23 passed; failed: drc, lvs, record; open: routing, ir, clocks, electrical
+
+where drc and lvs failed only because their pending rows had nothing left to
+cover (both rows are gone), and record because the top has no row in
+``signoff.csv`` yet. Setup and hold read +6.8 ps, and power 124.6 mW. What
+is open:
+
+==========  ===============================================================  =======================================
+Check       Finding                                                          For top-37
+==========  ===============================================================  =======================================
+routing     3 router violations at ``u_fe0``'s east pins                     see below
+ir          VDD 4.45% at the front ends' supply terminals; VSS 21.0% on      core grid halo halved: 33 vias on
+            the rail at y = 180.36 um above ``u_fe1``, which had no via      that rail
+            (M5 straps ended at the tap halo, just below it)
+clocks      ``u_slot_ctrl...columns[7]`` 50.9 ps after the mean; one        ECO guard 30 ps; leaves split above
+            clock pin at 67.2 ps at TT                                       50 ps at SS
+electrical  292 pins over the slew limit: test enables of clock-gate         scan_en nets repaired in the tree
+            copies (0.52 ns) and inverters that the ECO had slowed           stage; slower flavours only below
+            (0.55 ns); 1,295 ports on partition pins (tool item)             190 ps of slew
+==========  ===============================================================  =======================================
+
+The project's clock report on top-36's final database met the latest
+register (684.2 ps against 720) and the spread (44.0 ps against 45) for
+``clk``, and missed the partitions' window: ``u_fe3``'s registers stood
+28.4 ps after the median (20 ps allowed).
+
+For the tie strips, top-37 first made them an exclusive region for the tie
+cells; detailed placement then left 59 tie cells near ``u_fe1``'s top
+outside it (its check stopped the stage), so that attempt was dropped and
+the strips are open again, as in top-36.

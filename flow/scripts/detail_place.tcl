@@ -7,6 +7,67 @@ detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose
 
+# Tie strips closed
+# Open after placement, the strips took 109 long-wire repair buffers, and
+# their wires to the spine met u_fe0's east pins: three router violations in
+# top-36 (an exclusive region for the tie cells left 59 of them outside it).
+# Once the tie cells are legal, every free site of the strips takes a decap
+# or filler cell.
+set strips [odb::dbStringProperty_find $block tie_strips]
+if {$strips ne "NULL"} {
+  set fillers [lmap name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    [ord::get_db] findMaster ${name}_ASAP7_75t_[lindex $vt_tags 0]
+  }]
+  set boxes [lmap strip [split [$strips getValue] ";"] {split $strip}]
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach strip $boxes {
+      lassign $strip x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+        break
+      }
+    }
+  }
+  set count 0
+  foreach row [$block getRows] {
+    if {![string match *_tie_* [$row getName]]} {
+      continue
+    }
+    set row_box [$row getBBox]
+    set y [$row_box yMin]
+    set busy [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
+    lappend busy [list [$row_box xMax] [$row_box xMax]]
+    set x [$row_box xMin]
+    foreach interval $busy {
+      lassign $interval busy_start busy_end
+      while {$x < $busy_start} {
+        set gap [expr {$busy_start - $x}]
+        set fit ""
+        foreach master $fillers {
+          if {[$master getWidth] <= $gap} {
+            set fit $master
+            break
+          }
+        }
+        if {$fit eq ""} {
+          break
+        }
+        set inst [odb::dbInst_create $block $fit tie_strip_fill_$count]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr x [$fit getWidth]
+        incr count
+      }
+      set x [expr {max($x, $busy_end)}]
+    }
+  }
+  global_connect
+  puts "Tie strips closed with $count decap and filler cells"
+}
+
 write_stage 3_4_detail
 
 # Reports at the slow corner
