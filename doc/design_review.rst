@@ -254,7 +254,10 @@ run yet.
        beside those pins and a 221.4 um die, top-35's global route had no
        overflow and 0.0 ps of setup, and its detailed route ended with no
        violation. top-36's left three at ``u_fe0``'s east pins, from repair
-       buffers in the tie strips, which are now for tie cells alone.
+       buffers in the tie strips, and top-37's five shorts against the
+       partitions' edges, where the grid's M6 straps came closer; the flow
+       now fills the strips and keeps M6 a full halo away (not routed yet).
+       Open.
    * - P4
      - Eleven items of top-16's full sign-off failed with no pending row and
        no cause in the run records.
@@ -298,7 +301,9 @@ run yet.
        and sign-off's bump sources are generated from the grid's settings.
      - top-36's sign-off read 4.45% on VDD, at the front ends' supply
        terminals, and 21.0% on VSS, on one rail above ``u_fe1`` that had no
-       via to the straps (fixed in the grid script for top-37). Open.
+       via to the straps. With that rail's vias (top-37) VSS read 4.22% and
+       VDD 4.45%, both at the front ends' terminals, against the top's 2%.
+       Open (pending row).
    * - P9
      - Port registers of axi_clk lay up to 158 ps from the mean clock
        arrival and those of clk up to 75 ps; re0_ready missed output hold
@@ -311,5 +316,6 @@ run yet.
        the scorer's clock branch now has rows on its way (top-32 on), and
        ``cand_ready`` holds at FF with no delay cell; top-35 and top-36
        pass output hold on every port. One clk port register stood 50.9 ps
-       after its clock's mean in top-36 (limit 50 ps); the ECO's guard is
-       30 ps from top-37 on. Open until a sign-off run passes.
+       after its clock's mean in top-36 (limit 50 ps); with the ECO's guard
+       at 30 ps, top-37's sign-off passed every port register's window
+       (clocks check).

@@ -116,7 +116,7 @@ This section is for a chip team that integrates either revision of
 ``pdcch``. Both revisions are the same netlist with the same constraints and
 the same signal pins. Revision B only gives up the southern strip. The
 partitions are signed off (runs fe-18 and scorer-10). The top is routed
-(runs top-35 and top-36) but not signed off, and each of its figures below
+(runs top-35 to top-37) but not signed off, and each of its figures below
 names its run or the file of the flow it comes from.
 
 Pins
@@ -168,18 +168,18 @@ Level             Run                 Registers (ps)      5% to 95% (ps)
 ================  ==================  ==================  ==================
 ``pdcch_fe``      fe-18, final        277.7 to 349.1      289.0 to 317.3
 ``pdcch_scorer``  scorer-10, final    245.4 to 290.2      249.0 to 269.2
-``pdcch``, clk     top-36, final       546.2 to 684.2      558.6 to 602.5
-``pdcch``,        top-36, final       571.7 to 592.3      572.2 to 592.2
+``pdcch``, clk     top-37, final       533.9 to 671.7      558.0 to 597.9
+``pdcch``,        top-37, final       579.3 to 604.2      589.3 to 603.7
 axi_clk
 ================  ==================  ==================  ==================
 
 The top's budget (``flow/pdcch/clock_budget.txt``) is a latest register of
 720 ps and a 5% to 95% spread of 45 ps on both clocks, with every partition's
-registers within 20 ps of the top's median. On top-36's final database the
-partitions' registers lie from 17.0 ps before (``u_scorer``) to 28.4 ps after
-(``u_fe3``) the median, so ``u_fe3`` misses that window; the top's sign-off
-holds the port registers within 50 ps of their clock's mean, which one
-``clk`` register missed by 0.9 ps in top-36.
+registers within 20 ps of the top's median. On top-37's final database the
+partitions' registers lie from 4.5 ps before (``u_scorer``) to 35.0 ps after
+(``u_fe3``) the median, so ``u_fe1`` (22.1 ps) and ``u_fe3`` miss that
+window. The top's sign-off holds the port registers within 50 ps of their
+clock's mean, which top-37 meets.
 
 Input and output budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,24 +340,23 @@ Known limits
 ~~~~~~~~~~~~
 
 The block is not signed off. Every row of ``signoff/pending`` concerns the
-top, with the figures of top-36's sign-off run:
+top, with the figures of top-37's sign-off run:
 
 ======================  ============================================================================
 Row                     Figure and cause
 ======================  ============================================================================
-``pdcch:routing``       three router violations on M6 at ``u_fe0``'s east pins, from repair buffers
-                        of long nets in the tie strips
-``pdcch:ir``            VDD 4.45% at the front ends' supply terminals, VSS 21.0% on one rail
-                        without vias to the straps (the grid script is fixed for the next run)
-``pdcch:clocks``        one ``clk`` port register 50.9 ps after its clock's mean (limit 50 ps),
-                        and one clock pin at 67.2 ps of slew at TT (limit 60 ps)
-``pdcch:electrical``    292 pins over the slew limit at SS; and, as a tool item, the 1,295 ports
-                        wired straight to partition pins, whose buffers lie inside the partitions
+``pdcch:routing``       five shorts on M6 against ``u_fe0``'s and ``u_fe2``'s edges, where the
+                        grid's M6 straps came to 0.54 um of the partitions
+``pdcch:ir``            VDD 4.45% and VSS 4.22% at the front ends' supply terminals, against the
+                        top's 2%
+``pdcch:electrical``    263 pins over the slew limit at SS, the worst on test enables; and, as a
+                        tool item, the 1,295 ports wired straight to partition pins, whose buffers
+                        lie inside the partitions
 ======================  ============================================================================
 
 Rows of *Design review* that are still open: R9 (the floorplan check on
-revision B), P8 (IR drop of the top) and P9 (the port registers' window at
-the top).
+revision B), P3 (the top's route), P8 (IR drop of the top) and R11 (the
+same).
 
 The testbench leaves three points unreached and two mutants surviving, both
 listed in *Top-level testbench*:

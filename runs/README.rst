@@ -85,6 +85,8 @@ top-35      pdcch         final      +3.9      0.0       +3.3      0         0  
 top-36      pdcch         final      +6.8      0.0       +0.3      0         3        n/a
 revb-6      pdcch_revb    grt        +0.1      0.0       -7.5      0         not run  n/a
 revb-7      pdcch_revb    grt        +0.9      0.0       +10.4     0         not run  n/a
+top-37      pdcch         final      +0.4      0.0       -9.6      0         5        n/a
+top-38      pdcch         grt        +1.9      0.0       +5.5      0         not run  n/a
 ==========  ============  =========  ========  ========  ========  ========  =======  ===========
 
 From fe-5 on, Stage names the last stage that ran; "tree" figures are the
@@ -147,7 +149,9 @@ stages' reports (extracted, slow and fast corners loaded together) and
 their router's violation counts; top-35's area is its sign-off's cell area.
 revb-6 ran on top-35's flow and was stopped in its detailed route, revb-7 on
 top-36's (commit 9a0743d), stopped after its global route when the flow
-changed again.
+changed again. top-37's row is its final stage's report, with both corners
+loaded (its sign-off read no setup or hold miss); top-38 was still routing
+at the end of the session.
 
 Records
 -------

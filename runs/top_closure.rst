@@ -191,7 +191,7 @@ routing     3 router violations at ``u_fe0``'s east pins                     see
 ir          VDD 4.45% at the front ends' supply terminals; VSS 21.0% on      core grid halo halved: 33 vias on
             the rail at y = 180.36 um above ``u_fe1``, which had no via      that rail
             (M5 straps ended at the tap halo, just below it)
-clocks      ``u_slot_ctrl...columns[7]`` 50.9 ps after the mean; one        ECO guard 30 ps; leaves split above
+clocks      a slot controller register 50.9 ps after the mean; one           ECO guard 30 ps; leaves split above
             clock pin at 67.2 ps at TT                                       50 ps at SS
 electrical  292 pins over the slew limit: test enables of clock-gate         scan_en nets repaired in the tree
             copies (0.52 ns) and inverters that the ECO had slowed           stage; slower flavours only below
@@ -207,3 +207,61 @@ For the tie strips, top-37 first made them an exclusive region for the tie
 cells; detailed placement then left 59 tie cells near ``u_fe1``'s top
 outside it (its check stopped the stage), so that attempt was dropped and
 the strips are open again, as in top-36.
+
+top-37 and top-38
+-----------------
+
+top-37 was built by the flow of commit 0b953c6. Its tree stage repaired
+603 scan-enable nets with the pin free and split 57 leaves above 50 ps of
+clock slew (918 pins); its global route had no overflow, +0.8 ps and
++5.5 ps of hold. Its detailed route ended after 64 iterations with 5
+violations, all shorts on M6 against a partition's edge: four on the
+feed-through streams at ``u_fe0``'s and ``u_fe2``'s east pins and one on
+``u_addr_gen.rd_addr[84]`` at ``u_fe0``'s west edge::
+
+   Short  inst:u_fe0 net:thru0_data[91]   (183.541, 115.264) - (183.924, 115.296) on M6
+   Short  inst:u_fe2 net:thru2_data[95]   (183.797, 36.224) - (183.924, 36.256) on M6
+
+The halved halo of the core grid brings the M6 straps to 0.54 um of the
+partitions, and the stream's M6 pins then have that much room to turn
+before a strap; with the full halo (top-36) the shorts were elsewhere and
+fewer. The next change keeps M6 at the full halo and brings only M5 closer,
+which is what the rail's vias need. The ECO stage read +10.0 ps and +7.0 ps
+of hold on its own extraction, 9.9% SLVT; the final stage's report, with
+both corners loaded, -9.6 ps of hold.
+
+top-38 is top-37's flow with the tie strips closed by decap and filler
+cells (commit ff0d7ef), built in a scratch folder with six threads. Its
+placement matched top-37's (-0.9 ps, no overflow) with 4,821 fill cells in
+the strips, and its global route read +1.9 ps and +5.5 ps.
+
+top-37's sign-off run (``pdcch_signoff.txt``) passed clocks, which top-36
+had failed: the port registers' window and the clock pins' slew now hold.
+It also passed slack, equiv, rtl, gatesim, power, structure, crossings,
+parasitics and the rest that top-36 passed. What is left:
+
+==========  ===============================================================
+Check       Finding
+==========  ===============================================================
+routing     the 5 shorts above
+ir          VDD 4.45% (31.2 mV at ``u_fe2``'s supply terminal) and VSS
+            4.22% (29.5 mV at ``u_fe0``'s); the rail that read 21.0% in
+            top-36 no longer stands out
+electrical  263 pins over the slew limit at SS, the worst 0.69 ns on test
+            enables: ``fanout7533`` (BUFx2) drives 30 of them over 187 um,
+            routed mostly on M2 and M3, which the tree stage's repair on
+            placement parasitics left alone; and the tool item of the ports
+            wired to partition pins
+==========  ===============================================================
+
+The project's clock report on top-37's final database: ``clk`` registers
+from 533.9 to 671.7 ps, spread 40.0 ps, within the budget, but ``u_fe1``'s
+and ``u_fe3``'s registers 22.1 and 35.0 ps after the median against a
+window of 20 ps; ``axi_clk`` 579.3 to 604.2 ps, spread 14.4 ps. The
+floorplan check passed on the final database.
+
+For the next run the grid script keeps M6 a full tap halo from every
+partition and only M5 closer (checked on its grid stage: no M6 strap within
+1.08 um of a partition, 33 vias on the rail at y = 180.36 um, every shape
+connected); top-38's detailed route, with the tie strips closed, was still
+running when the session's work stopped.

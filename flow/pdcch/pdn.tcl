@@ -106,6 +106,21 @@ set east [tcl::mathfunc::max {*}[lmap box $partitions {$box xMax}]]
 lappend pin_columns [odb::dbObstruction_create $block [$tech findLayer M6] [$die xMin] $low $west $high]
 lappend pin_columns [odb::dbObstruction_create $block [$tech findLayer M6] $east $low [$die xMax] $high]
 
+# M6 a full tap halo from the partitions
+# The halved halo is for M5, whose straps must reach the lowest rails. M6
+# straps that close to a partition left the streams' M6 pins 0.54 um to turn
+# before a strap, and top-37's route ended with five shorts against the
+# partitions' edges there.
+set ring [expr {round($::env(MACRO_HALO) * $dbu)}]
+foreach box $partitions {
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  foreach side [list [list [expr {$x0 - $ring}] [expr {$y0 - $ring}] $x0 [expr {$y1 + $ring}]] \
+                  [list $x1 [expr {$y0 - $ring}] [expr {$x1 + $ring}] [expr {$y1 + $ring}]] \
+                  [list $x0 [expr {$y0 - $ring}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + $ring}]]] {
+    lappend pin_columns [odb::dbObstruction_create $block [$tech findLayer M6] {*}$side]
+  }
+}
+
 pdngen
 foreach obstruction $pin_columns {
   odb::dbObstruction_destroy $obstruction

@@ -22,20 +22,23 @@ checks, last run at commit 9a0743d). Their databases are those the flow
 builds: later flow changes were checked not to reach them and their stage
 hashes brought up to date. The top is routed in detail on the new outline
 for the first time: top-35 ended with no router violation, and its
-sign-off passed setup and hold at every corner and mode. top-36, built by
-the flow of commit 9a0743d, fixed most of what that run found; its sign-off
-run ended SIGNOFF FAIL with 23 checks passed and the items listed under
-Status open (`runs/pdcch_signoff.txt`). top-37, with the fixes from
-top-36's run, built by the flow as committed here, was still running
-when these figures were written. Revision B has not been rebuilt on the 221.4 um
-outline past its global route (revb-4, revb-6 and revb-7).
+sign-off passed setup and hold at every corner and mode. top-36 (flow of
+commit 9a0743d) and top-37 (flow of commit 0b953c6) fixed most of what
+those runs found. top-37's sign-off run (`runs/pdcch_signoff.txt`) passes
+every check but routing (5 shorts), ir and electrical, which are on
+pending rows with their figures. The flow as committed here adds two
+fixes that no routed run has used yet (the tie strips closed with fill
+cells, and M6 straps kept a full halo from the partitions); top-38, with
+the first of them, was still routing when these figures were written.
+Revision B has not been rebuilt on the 221.4 um outline past its global
+route (revb-4, revb-6 and revb-7).
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +0.5 ps, scorer +42.8 ps, top +6.8 ps (sign-off, extracted, every mode) | sign-off of fe-18, scorer-10 and top-36 |
-| Hold, both corners | WNS >= 0 | front end +1.2 ps; scorer +15.0 ps; top +6.8 ps | same |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +0.5 ps, scorer +42.8 ps, top met (sign-off's slack check, extracted, every mode) | sign-off of fe-18, scorer-10 and top-37 (top-36: +6.8 ps) |
+| Hold, both corners | WNS >= 0 | front end +1.2 ps; scorer +15.0 ps; top met | same (top-36: +6.8 ps) |
 | REG intake | 100 cycles per 100 REGs per antenna | 100 | bench `workload`, sign-off of scorer-10 |
 | Gather throughput | 200 cycles per 100 CCEs | 200 | same |
 | Gather latency | at most 11 cycles | 11 | same |
@@ -46,7 +49,7 @@ outline past its global route (revb-4, revb-6 and revb-7).
 | Channels between partitions | at most 12 um | 11.8 um between columns, 11.9 um west of the scorer, 5.1 um between rows | floorplan of top-36 |
 | Outline | about twice as wide as tall | 444.5 x 221.4 um, 2.008 to 1, 98,418 um2 (goal 100,000 um2); revision B 444.5 x 210.3 um, 2.113 to 1 | floorplan of top-36 and of revision B (revb-6) |
 | Cells | 21,000 / 19,000 / 13,000 (estimates) | front end 43,701 placed (fill aside), scorer 24,932; top 37,672 synthesized, within sign-off's size bar | fe-18 and scorer-10 final, sign-off of top-36 |
-| Static IR drop | 3% per rail (1% in each partition, 2% in the top) | partitions pass sign-off's `ir`; top 4.45% (VDD) and 21.0% (VSS, one rail without vias, fixed for top-37) | sign-off of fe-18, scorer-10 and top-36 |
+| Static IR drop | 3% per rail (1% in each partition, 2% in the top) | partitions pass sign-off's `ir`; top 4.45% (VDD) and 4.22% (VSS) at the front ends' supply terminals (pending) | sign-off of fe-18, scorer-10 and top-37 |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | partitions within M6, top within M7 (sign-off `routing`, floorplan check) | fe-18, scorer-10, top-35 |
 
 The SRAM view is typical only, so every SRAM-bound figure is an estimate.
@@ -77,10 +80,10 @@ Closed:
   608 tie-cell wires (`runs/top_closure.rst`); setup and hold at every
   corner and mode in sign-off (top-35, top-36), with `cand_ready` holding at
   FF without a delay cell;
-* in top-36's sign-off also: size, structure, equiv, rtl, crossings,
-  gatesim, power, parasitics, lvs, drc (on the tool's sample of windows),
-  placement, grid, macros, sdc, constrained, exceptions, corners, coverage,
-  mutants, bench and levels;
+* in top-37's sign-off also: clocks (port registers' window, clock-pin
+  slew), size, structure, equiv, rtl, crossings, gatesim, power,
+  parasitics, lvs, placement, grid, macros, sdc, constrained, exceptions,
+  corners, coverage, mutants and bench;
 * the scorer, signed off on the new outline from the committed flow (run
   scorer-10, SIGNOFF PASS);
 * the front end on the new outline (run fe-18): no global-route overflow,
@@ -102,31 +105,29 @@ Closed:
 
 Open:
 
-* the top's sign-off (top-36, `runs/pdcch_signoff.txt`): three router
-  violations on M6 at `u_fe0`'s east pins from repair buffers in the tie
-  strips (routing); IR drop of 4.45% on VDD at the front ends' supply
-  terminals and 21.0% on VSS on one rail without vias (fixed in the grid
-  script); one clk port register 0.9 ps over its 50 ps window and one clock
-  pin at 67.2 ps of slew at TT (clocks); 292 pins over the slew limit,
-  test enables of the tree's clock-gate copies and cells that the ECO had
-  slowed (electrical); and, as a `tool:` item, the 1,295 ports wired
-  straight to partition pins, which sign-off reads as unbuffered because
-  the partitions' own buffers are inside them (`scripts/port_buffers.py`
-  checks those buffers). The runs/signoff.csv row of the top is not
-  written yet (record). Each item has its pending row with its figure;
-  top-37 runs with the fixes for all but the IR drop at the front ends'
-  terminals and the tool item;
-* the project's clock budget on top-36's final database: `u_fe3`'s
-  registers 28.4 ps after the median against a window of 20 ps (the rest
-  within: latest register 684.2 ps against 720, spread 44.0 ps against 45);
-* flat timing across the hierarchy (`make flat`) and the own checks of
-  `make signoff` on the top's final database, not run on this outline;
+* the top's sign-off (top-37, `runs/pdcch_signoff.txt`), each on a pending
+  row with its figure: five shorts on M6 against `u_fe0`'s and `u_fe2`'s
+  edges, where the core grid's M6 straps came to 0.54 um of the partitions
+  (routing; the grid script keeps M6 a full halo away again, checked on the
+  grid stage only); IR drop of 4.45% on VDD and 4.22% on VSS at the front
+  ends' supply terminals against the top's 2% (wider M8 and M9 straps are
+  the next step); 263 pins over the slew limit, the worst on test enables
+  that one BUFx2 drives over 187 um (electrical); and, as a `tool:` item,
+  the 1,295 ports wired straight to partition pins, which sign-off reads as
+  unbuffered because the partitions' own buffers are inside them
+  (`scripts/port_buffers.py` checks those buffers, in `make signoff`);
+* the project's clock budget on top-37's final database: `u_fe1`'s and
+  `u_fe3`'s registers 22.1 and 35.0 ps after the median against a window of
+  20 ps (latest register 671.7 ps against 720, spread 40.0 ps against 45);
+* flat timing across the hierarchy (`make flat`) and the gate-level own
+  checks of `make signoff` on the top's final database, not run on this
+  outline; the floorplan check passes on it;
 * revision B: built on the 221.4 um outline to its global route only
   (revb-4, revb-6, revb-7: no overflow, +0.9 ps and +10.4 ps of hold on
   top-36's flow), with the revision check passing on the floorplans; no
   detailed route or sign-off;
 * hand-off views of the top (the target runs on both partitions), the
-  integration notes' measured top figures and release 1.0.
+  integration notes' final top figures and release 1.0.
 
 ## Use
 
