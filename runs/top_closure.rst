@@ -265,3 +265,16 @@ partition and only M5 closer (checked on its grid stage: no M6 strap within
 1.08 um of a partition, 33 vias on the rail at y = 180.36 um, every shape
 connected); top-38's detailed route, with the tie strips closed, was still
 running when the session's work stopped.
+
+top-37's run ended::
+
+   SIGNOFF FAIL pdcch (not signed off): 25 passed; failed: clocks; open: routing, ir, electrical
+
+with drc passing on the tool's sample of windows, +15.8 ps of setup and
++4.1 ps of hold, and 124.6 mW. clocks failed only on its pending row, which
+this run showed to be unneeded; the row was removed before the run ended, so
+against the current pending list the same results read OPEN. The run wrote
+the top's figures to ``signoff.csv`` (``--record``). top-38's detailed
+route, with the tie strips closed, stood at 5 violations after 41
+iterations when the session's work stopped, so closing the strips alone did
+not clear the shorts that the M6 straps' halo causes.

@@ -24,9 +24,11 @@ hashes brought up to date. The top is routed in detail on the new outline
 for the first time: top-35 ended with no router violation, and its
 sign-off passed setup and hold at every corner and mode. top-36 (flow of
 commit 9a0743d) and top-37 (flow of commit 0b953c6) fixed most of what
-those runs found. top-37's sign-off run (`runs/pdcch_signoff.txt`) passes
-every check but routing (5 shorts), ir and electrical, which are on
-pending rows with their figures. The flow as committed here adds two
+those runs found. top-37's sign-off run (`runs/pdcch_signoff.txt`, with
+`--record`) passed 25 checks, drc and lvs among them; routing (5 shorts),
+ir and electrical are open on pending rows with their figures, and it
+failed clocks only because that check's pending row had become unneeded
+(the row is gone since, so the run reads OPEN against the current list). The flow as committed here adds two
 fixes that no routed run has used yet (the tie strips closed with fill
 cells, and M6 straps kept a full halo from the partitions); top-38, with
 the first of them, was still routing when these figures were written.
@@ -37,8 +39,8 @@ route (revb-4, revb-6 and revb-7).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +0.5 ps, scorer +42.8 ps, top met (sign-off's slack check, extracted, every mode) | sign-off of fe-18, scorer-10 and top-37 (top-36: +6.8 ps) |
-| Hold, both corners | WNS >= 0 | front end +1.2 ps; scorer +15.0 ps; top met | same (top-36: +6.8 ps) |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +0.5 ps, scorer +42.8 ps, top +15.8 ps (sign-off, extracted, every mode) | sign-off of fe-18, scorer-10 and top-37 |
+| Hold, both corners | WNS >= 0 | front end +1.2 ps; scorer +15.0 ps; top +4.1 ps | same |
 | REG intake | 100 cycles per 100 REGs per antenna | 100 | bench `workload`, sign-off of scorer-10 |
 | Gather throughput | 200 cycles per 100 CCEs | 200 | same |
 | Gather latency | at most 11 cycles | 11 | same |
