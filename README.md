@@ -150,7 +150,9 @@ ends with a line `N passed, N failed`.
 sign-off of every level and then the project's own checks. `make views`
 writes the hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF,
 netlist, DEF, SPEF, the SDC of each mode) to `build/views`, with a manifest
-of their hashes. Stage targets are
+of their hashes, and `make pin-tables` writes the top's pin tables of both
+revisions (*Top-level pins, revision A* and *revision B*) from their
+floorplans. Stage targets are
 `make <level>-<stage>` for the levels `pdcch_fe`, `pdcch_scorer`, `pdcch` and
 `pdcch_revb` (revision B)
 and the stages `synth`, `floorplan`, `global`, `place`, `cts`, `grt`, `route`,
