@@ -278,3 +278,23 @@ the top's figures to ``signoff.csv`` (``--record``). top-38's detailed
 route, with the tie strips closed, stood at 5 violations after 41
 iterations when the session's work stopped, so closing the strips alone did
 not clear the shorts that the M6 straps' halo causes.
+
+Flat timing of top-37
+---------------------
+
+``scripts/flat_timing.tcl`` (the recipe of ``make flat``, run directly so
+that no stage was built again) read top-37's final netlist and parasitics
+with fe-18's and scorer-10's, one corner a session::
+
+   FLAT slow setup -96.4 ps tns -1767.5 ps hold -0.8 ps
+   FLAT typical setup 142.4 ps tns 0.0 ps hold -8.1 ps
+   FLAT fast setup 271.6 ps tns 0.0 ps hold -12.6 ps
+
+The setup misses run from the register file's and the slot controller's
+configuration registers into ``u_fe2``'s configuration registers
+(``u_regfile.act_cs_rb[45]`` to ``u_fe2/rb_count_q[18]``, -96.4 ps), and the
+hold misses from the RE inputs of stream 2 into ``u_fe2``'s ingress
+(``re2_data[32]``, -12.6 ps at FF). Sign-off, which times the partitions by
+their Liberty views, passes both, so the views are optimistic for these pins
+against the flat layout by up to about 100 ps (setup) and 13 ps (hold).
+Not yet traced further; this is open.

@@ -121,9 +121,13 @@ Open:
 * the project's clock budget on top-37's final database: `u_fe1`'s and
   `u_fe3`'s registers 22.1 and 35.0 ps after the median against a window of
   20 ps (latest register 671.7 ps against 720, spread 40.0 ps against 45);
-* flat timing across the hierarchy (`make flat`) and the gate-level own
-  checks of `make signoff` on the top's final database, not run on this
-  outline; the floorplan check passes on it;
+* flat timing across the hierarchy on top-37 (the recipe of `make flat`,
+  run directly): -96.4 ps of setup at SS from the top's configuration
+  registers into `u_fe2`'s, and -12.6 ps of hold at FF on stream 2's RE
+  inputs into `u_fe2`, both of which sign-off passes on the partitions'
+  Liberty views (`runs/top_closure.rst`); the gate-level own checks of
+  `make signoff` on the top's final database not run on this outline; the
+  floorplan check passes on it;
 * revision B: built on the 221.4 um outline to its global route only
   (revb-4, revb-6, revb-7: no overflow, +0.9 ps and +10.4 ps of hold on
   top-36's flow), with the revision check passing on the floorplans; no
