@@ -31,7 +31,8 @@ failed clocks only because that check's pending row had become unneeded
 (the row is gone since, so the run reads OPEN against the current list). The flow as committed here adds two
 fixes that no routed run has used yet (the tie strips closed with fill
 cells, and M6 straps kept a full halo from the partitions); top-38, with
-the first of them, was still routing when these figures were written.
+the first of them only, still had 5 router violations after 41 iterations
+when work stopped.
 Revision B has not been rebuilt on the 221.4 um outline past its global
 route (revb-4, revb-6 and revb-7).
 
