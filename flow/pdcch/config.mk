@@ -109,6 +109,10 @@ export HOLD_PLACEMENT_PARASITICS = 1
 # alone a cell whose output already sees 190 ps of slew (the limit is 320).
 export SCAN_ENABLE_REPAIR = 1
 export SWAP_SLEW_LIMIT = 190
+# The route stage's electrical repair aims 30% under the limits, since the
+# extracted wires of the read buses over the upper front ends read up to
+# 1.5 times the global route's slew (top-37; see global_route.tcl).
+export GLOBAL_ROUTE_SLEW_MARGIN = 30
 export GLOBAL_ROUTE_OPTIONS = -allow_congestion -congestion_iterations 10
 export PDN_TOP_LAYER = M9
 
@@ -118,6 +122,8 @@ export PDN_TOP_LAYER = M9
 # reaches into the southern strip. The grid's M9 straps run under every column.
 export BUMP_PITCH = 50.0
 export BUMP_SIZE = 16.0
+# Each column's M9 strap, centred under its pads (see pdn.tcl)
+export M9_STRAP_WIDTH = 8.0
 export BUMP_VDD_X = 17.84
 export BUMP_VSS_X = 42.84
 export BUMP_COLUMNS = 9

@@ -9,3 +9,8 @@ export ECO_HOLD_MARGIN = 20
 # buffers. At 40 ps, top-36's sign-off found one 50.9 ps after the mean it
 # counts over 11 registers, which this stage counts over 12.
 export ECO_PORT_SKEW_GUARD = 30
+
+# Slew on the extracted wires: drivers of pins within 10% of the library's
+# 320 ps limit at SS take a faster flavour (see eco.tcl).
+export ECO_SLEW_LIMIT = 320
+export ECO_SLEW_MARGIN = 10

@@ -10,8 +10,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and straps
 # M5 and M6 serve the top's own rows in the spine and the channels. M7 runs
 # over everything, M8 across it, and M9 lies under the bump columns.
+# M8 and M9 carry no signal (MAX_ROUTING_LAYER is M7). With 1.6 um straps
+# (M8 every 21.6 um a rail, M9 one under each bump column), top-37's
+# sign-off read 4.45% of VDD drop at the front ends' supply terminals; with
+# M8 and M9 at a quarter of their resistance the same database read 2.80%.
+# M8 now takes its widest strap (the rules' 2.0 um) every 10.8 um a rail,
+# and M9 straps of 8 um, half the bump pad's width, under each column.
 set bump_pitch $::env(BUMP_PITCH)
-set m9_width 1.6
+set m9_width $::env(M9_STRAP_WIDTH)
+set m8_width 2.0
+set m8_pitch 10.8
 # Horizontal stripes count from the die's south edge. Revision B's edge is
 # 8.64 um higher, so its offsets are taken back by that much, and both
 # revisions have their stripes at the same heights.
@@ -27,7 +35,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset [from_die_bottom 0.513 5.4]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $m9_width -spacing 9.2 -pitch 21.6 -offset [from_die_bottom 3.0 21.6]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+  -pitch $m8_pitch -offset [from_die_bottom 3.0 $m8_pitch]
 # pdngen centres a stripe on its offset and starts with the ground net unless
 # told otherwise. Top-16's M9 had VSS under the VDD bumps and VDD 0.8 um
 # short of the VSS bumps, so sign-off's IR check found no VDD wire at its

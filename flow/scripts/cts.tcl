@@ -478,8 +478,13 @@ if {[info exists ::env(SCAN_ENABLE_REPAIR)] && $::env(SCAN_ENABLE_REPAIR)} {
       lappend held $net
     }
   }
+  # Reading the SDC again adds to the constraints and keeps the earlier case
+  # analysis, so the pin is freed by hand: top-37's repair here read the
+  # nets as constant and repaired none of them (0 of 42,427 nets), and
+  # sign-off found their test enables at 0.69 ns.
   set ::env(SDC_FREE_SCAN_ENABLE) 1
   read_sdc $::env(FUNC_SDC)
+  unset_case_analysis [get_ports scan_en]
   estimate_stage_parasitics
   repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
   foreach net $held {

@@ -240,6 +240,73 @@ puts [format "Shift hold: %d cells slower, worst hold slack %.1f ps" $swapped \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 read_sdc $::env(FUNC_SDC)
 
+# Slew on the extracted wires
+# Global routes read lighter than the extracted wires, and top-37's
+# sign-off found outputs over the slew limit at SS that the route stage's
+# repair had passed. Where ECO_SLEW_MARGIN (percent) is set, the driver of
+# every pin within that margin of its limit takes the next faster flavour,
+# which drives harder in the same layout, unless hold gets worse; two rounds.
+proc slew_violators {margin} {
+  set limit_scale [expr {1.0 - $margin / 100.0}]
+  set report $::out/eco_slew.rpt
+  set_max_transition [expr {$::env(ECO_SLEW_LIMIT) * $limit_scale}] [current_design]
+  report_check_types -max_slew -violators > $report
+  set_max_transition 1000000 [current_design]
+  set drivers {}
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^(\S+)/(\w+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
+      continue
+    }
+    set inst [$::block findInst [string map {\\ {}} $name]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend drivers [[$driver getInst] getName]
+      }
+    }
+  }
+  close $stream
+  file delete $report
+  lsort -unique $drivers
+}
+proc slew_swaps {rounds margin} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set names [slew_violators $margin]
+    set swapped 0
+    foreach name $names {
+      set inst [$::block findInst $name]
+      set old [$inst getMaster]
+      set master [flavour_of $inst $::vt_faster]
+      if {$master eq "NULL" || [$old isBlock]} {
+        continue
+      }
+      set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
+      $inst swapMaster $master
+      if {[sta::worst_slack_cmd min] < $hold_floor} {
+        $inst swapMaster $old
+      } else {
+        incr swapped
+      }
+    }
+    read_eco_parasitics
+    puts [format "Slew round %d: %d drivers within %s%% of the limit, %d made faster" $round [llength $names] \
+      $margin $swapped]
+    if {$swapped == 0} {
+      break
+    }
+  }
+}
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  slew_swaps 2 $::env(ECO_SLEW_MARGIN)
+}
+
 # SLVT share
 set counts {SL 0 L 0 R 0}
 foreach inst [$block getInsts] {

@@ -52,12 +52,22 @@ if {$repair} {
   # alone. A level that sets SCAN_ENABLE_REPAIR repairs them here with the
   # pin free, after the tree stage (see cts.tcl).
   set scan_repair [expr {[info exists ::env(SCAN_ENABLE_REPAIR)] && $::env(SCAN_ENABLE_REPAIR)}]
+  # The SDC read again keeps its earlier case analysis, so the pin is freed
+  # by hand (see cts.tcl).
   if {$scan_repair} {
     set ::env(SDC_FREE_SCAN_ENABLE) 1
     read_sdc $::env(FUNC_SDC)
+    unset_case_analysis [get_ports scan_en]
     estimate_stage_parasitics
   }
-  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
+  # Global routes read lighter than the extracted wires: top-37's sign-off
+  # found 161 outputs over the slew limit at SS (up to 0.48 ns against 0.32),
+  # most of them BUFx2 cells driving the lower front ends' read buses across
+  # the upper ones on M7, which this repair had passed. A level may repair
+  # slew and capacitance here with a wider margin (GLOBAL_ROUTE_SLEW_MARGIN,
+  # in percent).
+  set slew_margin [expr {[info exists ::env(GLOBAL_ROUTE_SLEW_MARGIN)] ? $::env(GLOBAL_ROUTE_SLEW_MARGIN) : 10}]
+  repair_design -slew_margin $slew_margin -cap_margin 10 -max_wire_length $max_wire_length
   if {$scan_repair} {
     set ::env(SDC_FREE_SCAN_ENABLE) 0
     read_sdc $::env(FUNC_SDC)
