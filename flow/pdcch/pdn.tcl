@@ -72,6 +72,16 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 # left 466 global-route overflow where those buses turned into the column
 # channel. M7 straps stop at the columns, whose partitions keep M7 straps
 # over the rest of their width. The obstructions guide pdngen only.
+# Without any strap there, the columns' current ran along the partitions' M6
+# pin stripes for up to 52 um: with each front end's power spread over its
+# pin stripes (scripts/ir_partitions.tcl), top-37's grid dropped 47.2 mV of
+# VDD and 57.0 mV of VSS there, against about 11 mV over the lower front
+# ends. So the columns keep one VDD and VSS pair of M7 straps in each window
+# of 12.4 um (a pitch and a pair's width) every 32.4 um, about 5% of their
+# tracks instead of 15%.
+set window_first [expr {round(8.0 * $dbu)}]
+set window_width [expr {round(12.4 * $dbu)}]
+set window_pitch [expr {round(32.4 * $dbu)}]
 set pin_low ""
 set pin_high ""
 set front_end [[ord::get_db] findMaster pdcch_fe]
@@ -95,9 +105,14 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "pdcch_fe" || [$box yMin] == $lowest_row} {
     continue
   }
-  lappend pin_columns [odb::dbObstruction_create $block [$tech findLayer M7] \
-    [expr {[$box xMin] + $pin_low - $column_margin}] [$box yMin] \
-    [expr {[$box xMin] + $pin_high + $column_margin}] [$box yMax]]
+  set low [expr {[$box xMin] + $pin_low - $column_margin}]
+  set high [expr {[$box xMin] + $pin_high + $column_margin}]
+  set start $low
+  for {set window [expr {$low + $window_first}]} {$window + $window_width <= $high} {incr window $window_pitch} {
+    lappend pin_columns [odb::dbObstruction_create $block [$tech findLayer M7] $start [$box yMin] $window [$box yMax]]
+    set start [expr {$window + $window_width}]
+  }
+  lappend pin_columns [odb::dbObstruction_create $block [$tech findLayer M7] $start [$box yMin] $high [$box yMax]]
 }
 
 # M6 beside the partitions' west and east edges
