@@ -87,7 +87,8 @@ flat: pdcch-final
 # checks of what it does not measure: the floorplan and scan targets on the
 # final databases, the scan chains and the unknown states in gate-level
 # simulation, the buffers behind the ports that are wired straight to a
-# partition, flat timing and code coverage.
+# partition, flat timing, the IR drop with the partitions' power spread over
+# their pins, and code coverage.
 SIGNOFF_OUT := build/signoff
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) own-checks
 signoff: $(addprefix signoff-,$(LEVELS)) own-checks
@@ -108,5 +109,33 @@ own-checks: $(addsuffix -gds,$(LEVELS))
 	    build/pdcch_scorer/6_final.v || status=1; \
 	done; \
 	$(MAKE) --no-print-directory flat || status=1; \
+	$(MAKE) --no-print-directory ir-check || status=1; \
 	bash scripts/coverage.sh || status=1; \
+	exit $$status
+
+# IR drop of the top's grid with each partition's power spread over its pins
+# (scripts/ir_partitions.tcl), from the power that the sign-off runs found:
+# the top's cells from its power check, each partition from its own run.
+# The limit is the top's share in its sign-off limits.
+IR_FIGURE = python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['figures'][sys.argv[2]])"
+# The supply is the kit's 0.7 V at the typical corner, at which sign-off
+# judges power.
+IR_VOLTS := 0.7
+IR_LIMIT_PCT = $$(python3 -c "import tomllib; print(tomllib.load(open('signoff/pdcch.limits.toml','rb'))['limits']['ir_drop_pct'])")
+.PHONY: ir-check
+ir-check:
+	mkdir -p build/ir
+	python3 scripts/bump_sources.py --list > build/ir/sources.txt
+	status=0; \
+	for level in pdcch pdcch_revb; do \
+	  mkdir -p build/ir/$$level; \
+	  fe=$$($(IR_FIGURE) $(SIGNOFF_OUT)/pdcch_fe/report.json power_mw) || exit 1; \
+	  scorer=$$($(IR_FIGURE) $(SIGNOFF_OUT)/pdcch_scorer/report.json power_mw) || exit 1; \
+	  IR_DB=build/$$level/6_final.odb IR_POWER=$(SIGNOFF_OUT)/$$level/power/instances.tsv \
+	  IR_PARTITIONS="pdcch_fe $$fe pdcch_scorer $$scorer" IR_SOURCES=build/ir/sources.txt \
+	  IR_LIMIT=$(IR_LIMIT_PCT) IR_VOLTS=$(IR_VOLTS) IR_OUT=build/ir/$$level \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/ir_partitions.tcl > build/ir/$$level.log 2>&1; \
+	  grep "^IR" build/ir/$$level.log || { tail -5 build/ir/$$level.log; status=1; }; \
+	  grep -q "^IR PASS" build/ir/$$level.log || status=1; \
+	done; \
 	exit $$status
