@@ -115,7 +115,9 @@ $(OUT)/3_place.odb: $(OUT)/3_4_detail.odb
 # Clock tree and routing
 REPORT_SCRIPT := $(FLOW_DIR)/scripts/report.tcl
 BALANCE_SCRIPT := $(FLOW_DIR)/scripts/balance.tcl
-$(eval $(call stage,4_cts,3_place.odb,$(FLOW_DIR)/scripts/cts.tcl,$(SDC_FILES) $(REPORT_SCRIPT) $(BALANCE_SCRIPT)))
+PARTITION_CLOCK_SCRIPT := $(FLOW_DIR)/scripts/partition_clock.tcl
+$(eval $(call stage,4_cts,3_place.odb,$(FLOW_DIR)/scripts/cts.tcl,$(SDC_FILES) $(REPORT_SCRIPT) $(BALANCE_SCRIPT) \
+  $(PARTITION_CLOCK_SCRIPT)))
 $(eval $(call stage,5_1_grt,4_cts.odb,$(FLOW_DIR)/scripts/global_route.tcl,$(SDC_FILES) $(REPORT_SCRIPT) $(BALANCE_SCRIPT) \
   $(FLOW_DIR)/scripts/vt_swap.tcl))
 $(eval $(call stage,5_2_route,5_1_grt.odb,$(FLOW_DIR)/scripts/detail_route.tcl))
@@ -130,7 +132,7 @@ ROUTED := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
 export ROUTED
 eco: $(OUT)/5_3_eco.odb
 $(eval $(call stage,5_3_eco,5_2_route.odb,$(FLOW_DIR)/scripts/eco.tcl,$(SDC_FILES) $(ECO_SETTINGS) \
-  $(FLOW_DIR)/scripts/vt_swap.tcl))
+  $(FLOW_DIR)/scripts/vt_swap.tcl $(PARTITION_CLOCK_SCRIPT)))
 $(eval $(call stage,6_final,$(ROUTED).odb,$(FLOW_DIR)/scripts/final.tcl,$(SDC_FILES) $(REPORT_SCRIPT)))
 # The final stage writes these too. The recipe makes make look at them again,
 # so that the GDS follows a new DEF.

@@ -14,3 +14,8 @@ export ECO_PORT_SKEW_GUARD = 30
 # 320 ps limit at SS take a faster flavour (see eco.tcl).
 export ECO_SLEW_LIMIT = 320
 export ECO_SLEW_MARGIN = 10
+
+# Partitions' registers within 20 ps of the median (the clock budget), with
+# 5 ps kept in hand (see eco.tcl)
+export ECO_PARTITION_WINDOW = 20
+export ECO_PARTITION_GUARD = 5

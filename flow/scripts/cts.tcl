@@ -180,35 +180,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 # placed in the spine above its clock pin, and repair buffers the long wires
 # between them. The builder refused this net as a tree of its own
 # (CTS-0065, its delay tables out of range over 470 um).
-proc partition_insertion {master_name} {
-  foreach lib $::env(MACRO_LIBS_SLOW) {
-    if {[file tail $lib] eq "${master_name}_slow.lib"} {
-      set text [read [open $lib]]
-      if {[regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} $text -> value]} {
-        return $value
-      }
-    }
-  }
-  error "no insertion delay for $master_name in MACRO_LIBS_SLOW"
-}
-
-proc clock_latencies {} {
-  set block [ord::get_db_block]
-  set registers {}
-  set partitions [dict create]
-  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-    set latency [expr {[dict get $corners slow] * 1e12}]
-    set inst [$block findInst [file dirname [get_full_name $pin]]]
-    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-      dict set partitions [$inst getName] \
-        [expr {$latency + [partition_insertion [[$inst getMaster] getName]]}]
-    } else {
-      lappend registers $latency
-    }
-  }
-  set registers [lsort -real $registers]
-  list [lindex $registers [expr {[llength $registers] / 2}]] $partitions
-}
+source $::env(FLOW_DIR)/scripts/partition_clock.tcl
 
 if {$partition_clocks ne {}} {
   set port_net [lindex $partition_clocks 0 1]

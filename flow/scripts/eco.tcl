@@ -212,6 +212,75 @@ proc port_skew_swaps {guard} {
 port_skew_swaps [expr {[info exists ::env(ECO_PORT_SKEW_GUARD)] ? $::env(ECO_PORT_SKEW_GUARD) : 40.0}]
 hold_clock_swaps 2.0
 
+# Partitions' registers in the clock window
+# The tree stage meets the partitions' registers with the top's median on
+# placement parasitics; routed, top-37's own clock check found u_fe1's and
+# u_fe3's 22.1 and 35.0 ps after the median, against a window of 20 ps
+# (PDCCH pre-screener timing, section Clock budget). Where
+# ECO_PARTITION_WINDOW is set, each partition further than the window less
+# ECO_PARTITION_GUARD from the median has the buffers of its own branch
+# (those between the shared branch root and its pin) one flavour faster,
+# or slower if early; the swaps stay unless setup or hold gets worse.
+source $::env(FLOW_DIR)/scripts/partition_clock.tcl
+proc partition_branch {name} {
+  set net [[[$::block findInst $name] findITerm clk] getNet]
+  set buffers {}
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver getName] eq "clkbuf_partitions" ||
+        ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $buffers
+}
+proc partition_window_swaps {window guard} {
+  lassign [clock_latencies] median partitions
+  dict for {name value} $partitions {
+    set offset [expr {$value - $median}]
+    if {abs($offset) <= $window - $guard} {
+      puts [format "Partition %s: registers %+.1f ps from the median %.1f ps" $name $offset $median]
+      continue
+    }
+    set step [expr {$offset > 0 ? $::vt_faster : $::vt_slower}]
+    set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+    set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
+    set swaps {}
+    foreach inst [partition_branch $name] {
+      set master [flavour_of $inst $step]
+      if {$master ne "NULL"} {
+        lappend swaps [list $inst [$inst getMaster]]
+        $inst swapMaster $master
+      }
+    }
+    read_eco_parasitics
+    lassign [clock_latencies] new_median new_partitions
+    set new_offset [expr {[dict get $new_partitions $name] - $new_median}]
+    if {abs($new_offset) >= abs($offset) || [sta::worst_slack_cmd max] < $setup_floor ||
+        [sta::worst_slack_cmd min] < $hold_floor} {
+      foreach swap $swaps {
+        [lindex $swap 0] swapMaster [lindex $swap 1]
+      }
+      read_eco_parasitics
+      puts [format "Partition %s: registers %+.1f ps from the median; %d branch buffers swapped read %+.1f ps or cost slack, and were put back" \
+        $name $offset [llength $swaps] $new_offset]
+    } else {
+      puts [format "Partition %s: registers %+.1f ps from the median, %+.1f ps with %d branch buffers swapped" \
+        $name $offset $new_offset [llength $swaps]]
+    }
+  }
+}
+if {[info exists ::env(ECO_PARTITION_WINDOW)]} {
+  partition_window_swaps $::env(ECO_PARTITION_WINDOW) $::env(ECO_PARTITION_GUARD)
+}
+
 # Hold in the shift mode
 # Only the shift mode times the scan paths, and the faster cells of the
 # setup rounds can break their hold. Their cells are slowed with the same
