@@ -298,3 +298,58 @@ hold misses from the RE inputs of stream 2 into ``u_fe2``'s ingress
 their Liberty views, passes both, so the views are optimistic for these pins
 against the flat layout by up to about 100 ps (setup) and 13 ps (hold).
 Not yet traced further; this is open.
+
+IR drop: where top-37's drop came from
+--------------------------------------
+
+Sign-off's ir check on top-37 read 4.45% (VDD) and 4.22% (VSS), the worst
+node in each case a front end's supply terminal. Its voltage table gives
+each partition one terminal, at the partition's centre (``u_fe2`` at
+94.99, 50.37 um), and its current table shows each front end's 38 mA
+entering the partition's M6 pin stripes along that one line. Four solves of
+the same database, each with one group of layers at a quarter of its
+resistance (scratch runs of OpenROAD's solver on top-37's final database,
+with sign-off's power and sources), read:
+
+==============  ======
+Layers at 1/4   VDD
+==============  ======
+none            4.45%
+M6              2.25%
+M8 and M9       2.80%
+M7              3.98%
+V6, V7, V8      4.37%
+==============  ======
+
+so most of the drop lay in the partitions' own M6 pins, which carried the
+whole current to the centre, and the rest in the top's sparse M8 (1.6 um
+every 21.6 um a rail) and M9 (1.6 um under each bump column).
+
+A partition draws its current over its whole area. ``scripts/ir_partitions.tcl``
+(``make ir-check``, one of the project's own checks in ``make signoff``)
+solves the top's grid from the same bumps with the same solver and the kit's
+resistances, with each partition's power (from its own sign-off run) spread
+evenly over load points every 5.4 um along its M6 pin stripes; its
+``centre`` model loads each partition whole, as sign-off does, and gives
+sign-off's figures on top-37 (4.45% and 4.18%, against sign-off's 4.45% and
+4.22%). The spread model read worse on top-37, 6.74% (VDD) and 8.10% (VSS),
+all of it in the upper front ends' pin columns (47 to 57 mV at
+x = 9.3 um of ``u_fe0`` and ``u_fe1``, against about 11 mV over the lower
+front ends): the grid script kept M7 off those 52 um of the upper front
+ends, so their current ran along the partitions' M6 pins to the nearest M7
+strap. That failing result on top-37's database is the check's case of a
+bad input.
+
+The grid script now lays M8 at its widest (2.0 um) every 10.8 um a rail, M9
+at 8 um under each bump column (sign-off's sources: five points along each
+pad in three lines across the strap), and a VDD and VSS pair of M7 straps
+in a window every 32.4 um across the pin columns (about 5% of their tracks).
+On the new grid stage of top-39, with the partitions' power alone, the
+checks read (scratch runs, ``IR_POWER`` empty):
+
+=======  ===============  ===============
+Model    top-37's grid    top-39's grid
+=======  ===============  ===============
+centre   4.45% / 4.18%    2.50% / 1.86%
+spread   6.74% / 8.10%    0.88% / 0.98%
+=======  ===============  ===============

@@ -19,3 +19,6 @@ export ECO_SLEW_MARGIN = 10
 # 5 ps kept in hand (see eco.tcl)
 export ECO_PARTITION_WINDOW = 20
 export ECO_PARTITION_GUARD = 5
+
+# Nets at the router's last violations are routed again (see eco.tcl).
+export ECO_ROUTE_REPAIR = 1

@@ -400,6 +400,72 @@ if {[info exists ::env(ECO_PLAIN_NETS)]} {
   }
 }
 
+# Router violations left by detailed routing
+# Where ECO_ROUTE_REPAIR is set, the nets that the router's last report names
+# lose their wires and are routed again along their guides, the rest kept
+# (revb-8's route ended with 3 violations on M6 at the west front ends'
+# east edges after 64 iterations).
+proc route_violation_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    error "no router report $report"
+  }
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          lappend names [string range $source 4 end]
+        }
+      }
+    }
+  }
+  close $stream
+  lsort -unique $names
+}
+proc route_violations {report} {
+  set count 0
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $stream
+  return $count
+}
+if {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR)} {
+  set report $reports/route_drc.rpt
+  set names [route_violation_nets $report]
+  puts "Router violations before the ECO: [route_violations $report], on nets: [join $names {, }]"
+  if {$names ne {}} {
+    set guided 0
+    foreach net [$block getNets] {
+      if {[llength [$net getGuides]] > 0} {
+        set guided 1
+        break
+      }
+    }
+    if {!$guided} {
+      read_guides $out/route.guide
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "no net $name from the router's report"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+    puts "Router violations after the ECO's route: [route_violations $reports/eco_route_drc.rpt]"
+  }
+}
+
 puts "After the ECO:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
