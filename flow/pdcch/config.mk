@@ -122,8 +122,10 @@ export PDN_TOP_LAYER = M9
 # reaches into the southern strip. The grid's M9 straps run under every column.
 export BUMP_PITCH = 50.0
 export BUMP_SIZE = 16.0
-# Each column's M9 strap, centred under its pads (see pdn.tcl)
-export M9_STRAP_WIDTH = 8.0
+# Each column's M9 straps, under its pads: the rules' widest M9 (2 um), at
+# these offsets from the column's centre (see pdn.tcl)
+export M9_STRAP_WIDTH = 2.0
+export M9_STRAP_OFFSETS = -4.0 0.0 4.0
 export BUMP_VDD_X = 17.84
 export BUMP_VSS_X = 42.84
 export BUMP_COLUMNS = 9
@@ -171,6 +173,8 @@ export CTS_BUF_DISTANCE = 80
 # and the register tree is delayed at its root to meet their registers. With
 # them on the builder's tree, top-17's registers sat near 980 ps.
 export CTS_PARTITION_BRANCH = 1
+# Partition branches balanced with a correction read on a trial global route
+export CTS_PARTITION_ROUTED = 1
 # Gated and free branches kept to a similar depth, and axi_clk's tree, built
 # alone, brought to clk's latency at its root.
 export CTS_BALANCE_LEVELS = 1

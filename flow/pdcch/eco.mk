@@ -22,3 +22,4 @@ export ECO_PARTITION_GUARD = 5
 
 # Nets at the router's last violations are routed again (see eco.tcl).
 export ECO_ROUTE_REPAIR = 1
+export ECO_SLEW_RESIZE = 1

@@ -15,9 +15,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # sign-off read 4.45% of VDD drop at the front ends' supply terminals; with
 # M8 and M9 at a quarter of their resistance the same database read 2.80%.
 # M8 now takes its widest strap (the rules' 2.0 um) every 10.8 um a rail,
-# and M9 straps of 8 um, half the bump pad's width, under each column.
+# and M9 three such straps 4 um apart under each bump column. M9 straps of
+# 8 um broke the deck's widest M9 (M9.W.5, 2 um) in top-39's sign-off.
 set bump_pitch $::env(BUMP_PITCH)
 set m9_width $::env(M9_STRAP_WIDTH)
+set m9_offsets $::env(M9_STRAP_OFFSETS)
 set m8_width 2.0
 set m8_pitch 10.8
 # Horizontal stripes count from the die's south edge. Revision B's edge is
@@ -41,9 +43,14 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch /
 # told otherwise. Top-16's M9 had VSS under the VDD bumps and VDD 0.8 um
 # short of the VSS bumps, so sign-off's IR check found no VDD wire at its
 # sources.
-add_pdn_stripe -grid core -layer M9 -width $m9_width \
-  -spacing [expr {$::env(BUMP_VSS_X) - $::env(BUMP_VDD_X) - $m9_width}] \
-  -pitch $bump_pitch -offset $::env(BUMP_VDD_X) -starts_with POWER
+# Each column's straps are laid one net at a time, centred at the column's
+# x plus each of M9_STRAP_OFFSETS.
+foreach net {VDD VSS} {
+  foreach shift $m9_offsets {
+    add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
+      -offset [expr {$::env(BUMP_${net}_X) + $shift}] -nets $net
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -376,6 +376,69 @@ if {[info exists ::env(ECO_SLEW_MARGIN)]} {
   slew_swaps 2 $::env(ECO_SLEW_MARGIN)
 }
 
+# Drivers still over the slew limit
+# A driver that no flavour brings under the limit (top-39: one INVx1, SLVT
+# already, 0.342 ns at SS on a read address to a lower front end) takes the
+# next drive strength of its cell. Where ECO_SLEW_RESIZE is set, it is sized
+# up, legalized with every other cell locked, and its nets lose their wires
+# to be routed again below.
+set reroute {}
+proc next_drive {master} {
+  if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(SL|L|R)$} [$master getName] -> stem drive fast vt]} {
+    return NULL
+  }
+  for {set next [expr {$drive + 1}]} {$next <= 24} {incr next} {
+    foreach suffix [list $fast [expr {$fast eq "" ? "f" : ""}]] {
+      set bigger [[ord::get_db] findMaster ${stem}x$next${suffix}_ASAP7_75t_$vt]
+      if {$bigger ne "NULL"} {
+        return $bigger
+      }
+    }
+  }
+  return NULL
+}
+proc slew_resizes {} {
+  set resized {}
+  foreach name [slew_violators 0] {
+    set inst [$::block findInst $name]
+    set master [next_drive [$inst getMaster]]
+    if {$master eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    $inst swapMaster $master
+    lappend resized $inst
+  }
+  if {$resized eq {}} {
+    return {}
+  }
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact $resized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets {}
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  read_eco_parasitics
+  puts "Slew: [llength $resized] drivers sized up: [join [lmap inst $resized {list [$inst getName] [[$inst getMaster] getName]}] {, }]"
+  lsort -unique $nets
+}
+if {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE)} {
+  set reroute [slew_resizes]
+}
+
 # SLVT share
 set counts {SL 0 L 0 R 0}
 foreach inst [$block getInsts] {
@@ -412,11 +475,10 @@ proc route_violation_nets {report} {
   }
   set stream [open $report]
   while {[gets $stream line] >= 0} {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[string match net:* $source]} {
-          lappend names [string range $source 4 end]
-        }
+    # Names keep the report's escapes, which a Tcl list would drop.
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach source [regexp -all -inline {net:\S+} $line] {
+        lappend names [string range $source 4 end]
       }
     }
   }
@@ -438,6 +500,7 @@ if {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR)} {
   set report $reports/route_drc.rpt
   set names [route_violation_nets $report]
   puts "Router violations before the ECO: [route_violations $report], on nets: [join $names {, }]"
+  set names [lsort -unique [concat $names $reroute]]
   if {$names ne {}} {
     set guided 0
     foreach net [$block getNets] {
