@@ -173,8 +173,6 @@ export CTS_BUF_DISTANCE = 80
 # and the register tree is delayed at its root to meet their registers. With
 # them on the builder's tree, top-17's registers sat near 980 ps.
 export CTS_PARTITION_BRANCH = 1
-# Partition branches balanced with a correction read on a trial global route
-export CTS_PARTITION_ROUTED = 1
 # Gated and free branches kept to a similar depth, and axi_clk's tree, built
 # alone, brought to clk's latency at its root.
 export CTS_BALANCE_LEVELS = 1

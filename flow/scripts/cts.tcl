@@ -214,29 +214,6 @@ if {$partition_clocks ne {}} {
   repair_clock_nets -max_wire_length 120
   detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
 
-  # Branches on a trial global route
-  # Placement parasitics take each branch wire as its shortest path, but the
-  # wire to a lower front end's clock pin turns round the upper one's
-  # crowded M7: routed, top-39's u_fe3 registers came 44 ps after the median
-  # that this stage had met on placement parasitics. Where
-  # CTS_PARTITION_ROUTED is set, each partition's distance from the median
-  # is read once on a global route and on placement parasitics, and the
-  # difference corrects the placement figures below.
-  if {[info exists ::env(CTS_PARTITION_ROUTED)] && $::env(CTS_PARTITION_ROUTED)} {
-    estimate_parasitics -placement
-    lassign [clock_latencies] placed_median placed
-    global_routing_layers $::env(ROUTING_ADJUSTMENT)
-    global_route -allow_congestion -congestion_iterations 10
-    estimate_parasitics -global_routing
-    lassign [clock_latencies] routed_median routed
-    dict for {name value} $routed {
-      dict set ::partition_correction $name \
-        [expr {($value - $routed_median) - ([dict get $placed $name] - $placed_median)}]
-    }
-    puts [format "Partition branch on a global route: %s" \
-      [join [lmap {name value} $::partition_correction {format "%s %+.1f ps" $name $value}] ", "]]
-  }
-
   # Registers and partitions meet
   # The register tree is delayed at its root, ahead of everything but the
   # branch, until its median register reaches the latest partition's

@@ -16,11 +16,6 @@ proc partition_insertion {master_name} {
   error "no insertion delay for $master_name in MACRO_LIBS_SLOW"
 }
 
-# Correction of each partition's registers against the median (ps), where
-# a stage has measured how far its estimate falls short (see cts.tcl)
-if {![info exists ::partition_correction]} {
-  set ::partition_correction [dict create]
-}
 proc clock_latencies {} {
   set block [ord::get_db_block]
   set registers {}
@@ -29,10 +24,8 @@ proc clock_latencies {} {
     set latency [expr {[dict get $corners slow] * 1e12}]
     set inst [$block findInst [file dirname [get_full_name $pin]]]
     if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-      set correction [expr {[dict exists $::partition_correction [$inst getName]] ?
-        [dict get $::partition_correction [$inst getName]] : 0.0}]
       dict set partitions [$inst getName] \
-        [expr {$latency + [partition_insertion [[$inst getMaster] getName]] + $correction}]
+        [expr {$latency + [partition_insertion [[$inst getMaster] getName]]}]
     } else {
       lappend registers $latency
     }
