@@ -353,3 +353,62 @@ Model    top-37's grid    top-39's grid
 centre   4.45% / 4.18%    2.50% / 1.86%
 spread   6.74% / 8.10%    0.88% / 0.98%
 =======  ===============  ===============
+
+top-39
+------
+
+Flow of commits 3bfc604 to f3873b3 (the grid of 4a0c9c7, the ECO of
+f3873b3), six threads. Changes from top-37, each at its cause:
+
+* the grid above: M8 2.0 um every 10.8 um a rail, M9 8 um under each bump
+  column, M7 straps in windows over the upper front ends' pin columns;
+* the scan-enable repair of the tree and route stages frees ``scan_en`` by
+  ``unset_case_analysis``: reading the SDC again keeps its earlier case
+  analysis, so in top-37 that repair had read the nets as constant (0 of
+  42,427 nets repaired). Here it found 4 slew violations and added 21
+  buffers on 11 nets;
+* the route stage's electrical repair aims 30% under the limits
+  (``GLOBAL_ROUTE_SLEW_MARGIN``): 405 slew violations found, 274 cells
+  resized and 86 buffers added on 231 nets;
+* the ECO gives drivers within 10% of the slew limit on the extracted wires
+  the next faster flavour (123 and 4 in two rounds), and, with
+  ``ECO_PARTITION_WINDOW``, swaps the buffers of a partition's own clock
+  branch where its registers lie outside the clock window.
+
+Global route: no overflow, +1.1 ps setup and +1.3 ps hold. Detailed route:
+0 violations after 55 iterations (42 minutes beside revision B's route).
+ECO: -3.9 ps to +2.7 ps setup, hold +5.4 ps, SLVT 8.9%; ``u_fe3``'s
+registers +66.5 ps from the median, +47.5 ps with its two branch buffers in
+SLVT (the others within 15 ps). The run's sign-off (``--record``)::
+
+   SIGNOFF FAIL pdcch (not signed off): 25 passed; failed: routing, drc; open: ir, electrical
+
+* routing: no violation; it failed only because its pending row had
+  nothing left to cover (the row is removed);
+* drc: 16 markers of M9.W.5, the deck's widest M9 (2 um), on the 8 um
+  straps; the grid now lays three 2 um straps 4 um apart under each column;
+* ir: VDD 2.48% (17.3 mV at ``u_fe2``'s centre), VSS within 2%; the own
+  spread check (``make ir-check``'s recipe, run directly) read VDD 1.30% and
+  VSS 1.20%, the worst at the top's clock buffers below the north edge;
+* electrical: one output over the slew limit at SS (``_61258_``, INVx1 in
+  SLVT already, 0.342 ns against 0.32, on a read address to a lower front
+  end; the ECO now sizes such a driver up and routes its nets again), and
+  the tool item of the ports wired to partition pins;
+* setup +7.1 ps and hold +7.8 ps at sign-off, clocks (port registers'
+  window, clock-pin slew) and lvs pass; power 124.6 mW.
+
+The project's clock report on its final database (``make clock``'s recipe
+with the final SPEF): ``clk`` 545.7 to 682.2 ps, spread 47.2 ps against 45,
+and ``u_fe3``'s registers +44.2 ps from the median against a window of
+20 ps. The branch to ``u_fe3``'s clock pin runs from the spine round
+``u_fe1``: its last buffer drives 32 fF where placement parasitics had
+counted the straight 87 um. A correction of each branch read on a trial
+global route at the tree stage was tried at the start of top-40 and
+dropped: it read every partition 22 to 44 ps earlier against the median
+than placement parasitics did (``u_fe3`` -44.4 ps), the opposite of what
+top-39's route gave, so the trial route does not foresee the routed branch.
+
+Flat timing on top-39's final netlists (``scripts/flat_timing.tcl``, SS):
+-110.5 ps setup (TNS -268.0 ps, against -1,767.5 on top-37), hold -3.8 ps,
+the worst still from the register file into ``u_fe2``'s configuration
+inputs, where two of the partition's hold buffers read 459.7 and 206.2 ps.
