@@ -125,7 +125,7 @@ export BUMP_SIZE = 16.0
 # Each column's M9 straps, under its pads: the rules' widest M9 (2 um), at
 # these offsets from the column's centre (see pdn.tcl)
 export M9_STRAP_WIDTH = 2.0
-export M9_STRAP_OFFSETS = -4.0 0.0 4.0
+export M9_STRAP_OFFSETS = -4.0 4.0
 export BUMP_VDD_X = 17.84
 export BUMP_VSS_X = 42.84
 export BUMP_COLUMNS = 9

@@ -15,8 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # sign-off read 4.45% of VDD drop at the front ends' supply terminals; with
 # M8 and M9 at a quarter of their resistance the same database read 2.80%.
 # M8 now takes its widest strap (the rules' 2.0 um) every 10.8 um a rail,
-# and M9 three such straps 4 um apart under each bump column. M9 straps of
-# 8 um broke the deck's widest M9 (M9.W.5, 2 um) in top-39's sign-off.
+# and M9 two such straps 8 um apart under each bump column. M9 straps of
+# 8 um broke the deck's widest M9 (M9.W.5, 2 um) in top-39's sign-off, and
+# of three straps 4 um apart pdngen laid only the outer two (top-40's grid
+# stage).
 set bump_pitch $::env(BUMP_PITCH)
 set m9_width $::env(M9_STRAP_WIDTH)
 set m9_offsets $::env(M9_STRAP_OFFSETS)
