@@ -86,7 +86,9 @@ top-36      pdcch         final      +6.8      0.0       +0.3      0         3  
 revb-6      pdcch_revb    grt        +0.1      0.0       -7.5      0         not run  n/a
 revb-7      pdcch_revb    grt        +0.9      0.0       +10.4     0         not run  n/a
 top-37      pdcch         final      +0.4      0.0       -9.6      0         5        n/a
-top-38      pdcch         grt        +1.9      0.0       +5.5      0         not run  n/a
+top-38      pdcch         route      +1.9      0.0       +5.5      0         5        n/a
+revb-8      pdcch_revb    route      +0.8      0.0       +0.8      0         3        n/a
+top-39      pdcch         final      -10.3     -74.1     -16.5     0         0        n/a
 ==========  ============  =========  ========  ========  ========  ========  =======  ===========
 
 From fe-5 on, Stage names the last stage that ran; "tree" figures are the
@@ -150,8 +152,14 @@ their router's violation counts; top-35's area is its sign-off's cell area.
 revb-6 ran on top-35's flow and was stopped in its detailed route, revb-7 on
 top-36's (commit 9a0743d), stopped after its global route when the flow
 changed again. top-37's row is its final stage's report, with both corners
-loaded (its sign-off read no setup or hold miss); top-38 was still routing
-at the end of the session.
+loaded (its sign-off read no setup or hold miss); top-38's row gives its
+global route's timing and the router's count after 41 iterations, when it
+was stopped at the end of a session. revb-8 (flow of commit 3bfc604 to
+f3873b3) gives its global route's timing and the router's count after 64
+iterations; its ECO stopped on an error in the new route repair (a net name
+read without its escapes). top-39's row is its final stage's report (both
+corners loaded together); its sign-off read +7.1 ps of setup and +7.8 ps of
+hold.
 
 Records
 -------
