@@ -255,9 +255,10 @@ run yet.
        overflow and 0.0 ps of setup, and its detailed route ended with no
        violation. top-36's left three at ``u_fe0``'s east pins, from repair
        buffers in the tie strips, and top-37's five shorts against the
-       partitions' edges, where the grid's M6 straps came closer; the flow
-       now fills the strips and keeps M6 a full halo away (not routed yet).
-       Open.
+       partitions' edges, where the grid's M6 straps came closer; with the
+       strips filled and M6 a full halo away, top-39's global route had no
+       overflow (+1.1 ps) and its detailed route no violation, and its
+       sign-off passed routing. Closed (top-39).
    * - P4
      - Eleven items of top-16's full sign-off failed with no pending row and
        no cause in the run records.
@@ -303,7 +304,14 @@ run yet.
        terminals, and 21.0% on VSS, on one rail above ``u_fe1`` that had no
        via to the straps. With that rail's vias (top-37) VSS read 4.22% and
        VDD 4.45%, both at the front ends' terminals, against the top's 2%.
-       Open (pending row).
+       Sign-off draws each partition's current at its centre; at a quarter
+       of their resistance M6 (the partitions' pins) took that to 2.25%
+       and M8 with M9 to 2.80%. The project's check with the current spread
+       over the partitions' pins (``scripts/ir_partitions.tcl``) read 6.74%
+       and 8.10% on top-37, in the upper front ends' pin columns, which had
+       no M7. With M7 pairs over those columns, M8 of 2.0 um every 10.8 um
+       and wider M9, top-39 read 2.48% on VDD in sign-off and 1.30% and
+       1.20% in the spread check. Open on a ``tool:`` pending row.
    * - P9
      - Port registers of axi_clk lay up to 158 ps from the mean clock
        arrival and those of clk up to 75 ps; re0_ready missed output hold

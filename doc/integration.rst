@@ -286,10 +286,11 @@ M5      vertical    0.12        5.4         outside the partitions
 M6      horizontal  0.288       5.4         outside the partitions, and not west or east of
                                             them, where the M6 pins lie
 M7      vertical    0.544       10.8        over everything and joined to the partitions'
-                                            M6 grids, except over the upper front ends'
-                                            north pin columns
-M8      horizontal  1.6         21.6
-M9      vertical    1.6         50          one strap under every bump column
+                                            M6 grids; over the upper front ends' north pin
+                                            columns only one pair in a window every 32.4 um
+M8      horizontal  2.0         10.8
+M9      vertical    2.0         50          two straps under every bump column, 4 um each
+                                            side of its centre
 ======  ==========  ==========  ==========  ==============================================
 
 Horizontal straps are placed from y = 0, so they stand at the same heights in
@@ -298,8 +299,15 @@ split as 2% for the top and 1% inside each partition (*PDCCH candidate
 pre-screener*, section Power and IR drop). Both partitions pass sign-off's IR
 check (fe-18 and scorer-10), with 26.98 mW for each front end and 7.88 mW for
 the scorer at the workload's activity (the power figures of those sign-off
-runs, estimates because the SRAM view is typical only). The top's own power
-and its IR drop have not been measured yet.
+runs, estimates because the SRAM view is typical only). The whole block
+draws 124.6 mW at that activity (top-39's sign-off). Sign-off's IR check
+loads each partition as one instance whose current enters at its centre;
+on top-39 it read 2.48% on VDD there, over the top's 2%. The project's own
+check (``scripts/ir_partitions.tcl``, ``make ir-check``) spreads each
+partition's power over its M6 pin stripes and read 1.30% (VDD) and 1.20%
+(VSS) on the same database, the worst at the top's own cells below the
+north edge; a chip team that models the partitions as distributed loads
+should find the latter.
 
 Keep-out, strip and revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -340,22 +348,28 @@ Known limits
 ~~~~~~~~~~~~
 
 The block is not signed off. Every row of ``signoff/pending`` concerns the
-top, with the figures of top-37's sign-off run:
+top, with the figures of top-39's sign-off run:
 
 ======================  ============================================================================
 Row                     Figure and cause
 ======================  ============================================================================
-``pdcch:routing``       five shorts on M6 against ``u_fe0``'s and ``u_fe2``'s edges, where the
-                        grid's M6 straps came to 0.54 um of the partitions
-``pdcch:ir``            VDD 4.45% and VSS 4.22% at the front ends' supply terminals, against the
-                        top's 2%
-``pdcch:electrical``    263 pins over the slew limit at SS, the worst on test enables; and, as a
-                        tool item, the 1,295 ports wired straight to partition pins, whose buffers
-                        lie inside the partitions
+``pdcch:ir``            ``tool:`` VDD 2.48% at ``u_fe2``'s centre, where sign-off draws each
+                        partition's whole current; 1.30% and 1.20% with the current spread over
+                        the partitions' pins (the project's check), against the top's 2%
+``pdcch:electrical``    ``tool:`` the 1,295 ports wired straight to partition pins, whose buffers
+                        lie inside the partitions; and one output over the slew limit at SS
+                        (0.342 ns against 0.32), which the ECO now sizes up
 ======================  ============================================================================
 
+top-39's sign-off also failed drc on its 8 um M9 straps (the deck allows
+2 um), which the grid now lays as two 2 um straps under each bump column.
+Other limits measured by the project: ``u_fe3``'s registers 44.2 ps after
+the top's median against a window of 20 ps, and flat timing across the
+hierarchy -110.5 ps (setup, SS) and -14.3 ps (hold, FF) at the front ends'
+inputs, which sign-off passes on the partitions' views (``runs/top_closure.rst``).
+
 Rows of *Design review* that are still open: R9 (the floorplan check on
-revision B), P3 (the top's route), P8 (IR drop of the top) and R11 (the
+revision B), P8 (IR drop of the top, on its ``tool:`` row) and R11 (the
 same).
 
 The testbench leaves three points unreached and two mutants surviving, both
