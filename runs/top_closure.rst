@@ -412,3 +412,11 @@ Flat timing on top-39's final netlists (``scripts/flat_timing.tcl``, SS):
 -110.5 ps setup (TNS -268.0 ps, against -1,767.5 on top-37), hold -3.8 ps,
 the worst still from the register file into ``u_fe2``'s configuration
 inputs, where two of the partition's hold buffers read 459.7 and 206.2 ps.
+
+On top-39's final netlist with fe-18's and scorer-10's (``make signoff``'s
+own checks, run directly on copies): the scan-shift simulation
+(``SCANSHIFT pdcch PASS``, 43 s to build, 1 s to shift), the four-state
+reset check (``XCHECK pdcch PASS``) and the floorplan check on its final
+database (outline 2.008 to 1, SLVT 10.4% of 44,529 cells, 1,432 pins on
+their sides and layers, six chains stitching all 5,373 scan flops, each on
+one clock) pass.

@@ -43,7 +43,7 @@ sizing such a driver up, were running when this was written.
 | Gather latency | at most 11 cycles | 11 | same |
 | Ranked list | one compare and insert per cycle | single cycle, with RTL assertions | `rtl/pdcch_rank_list.sv` |
 | Line and branch coverage | 90% at every level | front end 100% / 100%, scorer 100% / 100%, top 99.5% / 98.7% | `scripts/coverage.sh`, commit c3ead04 |
-| SLVT share | at most 32% of cells | front end 13.7% (fe-18 final), scorer 10.8% (scorer-10 final), top 10.4% (top-35 final) | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells | front end 13.7% (fe-18 final), scorer 10.8% (scorer-10 final), top 10.4% (top-39 final) | `scripts/check_floorplan.tcl` |
 | Utilization | front end 54%, scorer 52% at the start | 54.0% and 52.0% at floorplan; 61% and 58% routed, fill aside | runs fe-18, scorer-10 |
 | Channels between partitions | at most 12 um | 11.8 um between columns, 11.9 um west of the scorer, 5.1 um between rows | floorplan of top-36 |
 | Outline | about twice as wide as tall | 444.5 x 221.4 um, 2.008 to 1, 98,418 um2 (goal 100,000 um2); revision B 444.5 x 210.3 um, 2.113 to 1 | floorplan of top-36 and of revision B (revb-6) |
@@ -131,8 +131,10 @@ Open:
   on top-37) from the register file into `u_fe2`'s configuration inputs,
   through two of the partition's hold buffers, and -14.3 ps of hold at FF
   on stream 2's RE inputs, both of which sign-off passes on the partitions'
-  Liberty views; the gate-level own checks of `make signoff` on the top's
-  final database not run on this outline; the floorplan check passes on it;
+  Liberty views; on top-39's final netlist and database the scan-shift
+  simulation through every chain, the four-state reset check and the
+  floorplan check (SLVT 10.4% of 44,529 cells) pass (run directly, as
+  `make signoff` runs them);
 * revision B: revb-8 routed with 3 router violations on M6 at the west
   front ends' east edges, which the ECO now routes again; revb-9 was
   running; no sign-off yet;
