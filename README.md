@@ -9,7 +9,7 @@ one top level (`pdcch`) with two hardened partitions: the antenna front end
 `pdcch_fe`, placed four times, with four 256x64 SRAMs each, and the scorer
 `pdcch_scorer` with two.
 
-![Top routed, run top-35: the four front ends and the scorer (blue), the top's own cells in the spine, the tie strips in the column channel and the scorer's clock band east of the keep-out](runs/pdcch_6_final.png)
+![Top routed, run top-40: the four front ends and the scorer (blue), the top's own cells in the spine, the tie strips in the column channel and the scorer's clock band east of the keep-out](runs/pdcch_6_final.png)
 
 ![Front end routed, run fe-18: four SRAMs (blue) along the north edge, the feed-through chain's columns (green) and the logic below](runs/pdcch_fe_6_final.png)
 
