@@ -420,3 +420,52 @@ reset check (``XCHECK pdcch PASS``) and the floorplan check on its final
 database (outline 2.008 to 1, SLVT 10.4% of 44,529 cells, 1,432 pins on
 their sides and layers, six chains stitching all 5,373 scan flops, each on
 one clock) pass.
+
+top-40
+------
+
+Flow of commit a5f1f91 (its ECO as committed in 9375f6d), six threads,
+beside revision B's revb-9. Changes from top-39: M9 as two 2 um straps
+under each bump column, 4 um each side of its centre (three 4 um apart
+were asked for, and pdngen laid only the outer two; the bump sources
+follow), and the ECO's drivers that stay over the slew limit after the
+flavour swaps are sized up, legalized with every other cell locked and
+their nets routed again (``ECO_SLEW_RESIZE``, ``ECO_ROUTE_REPAIR``). A
+correction of the partition branches read on a trial global route was
+tried on its tree stage and dropped (top-39's section).
+
+Global route as top-39's (no overflow, +1.1 ps, +1.3 ps). Detailed route:
+0 violations after 56 iterations. ECO: setup -3.9 to +2.7 ps, hold +5.3 ps;
+124 and 4 drivers made faster for slew, then five sized up (``_61258_`` to
+INVx2, four BUFx2 to BUFx3 or BUFx4) and their nets routed again, 0
+violations after; ``u_fe3``'s registers +66.9 ps from the median, +47.9 ps
+with its branch in SLVT. The run's sign-off (``--record``,
+``pdcch_signoff.txt``)::
+
+   SIGNOFF OPEN pdcch (not signed off): 27 passed; open: ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+with drc, routing, lvs, clocks and slack passing, setup +16.6 ps and hold
++5.9 ps at sign-off, 124.6 mW. What is open is on its two ``tool:`` rows:
+
+==========  ===============================================================
+Check       Finding
+==========  ===============================================================
+ir          VDD 2.61% (18.3 mV at ``u_fe2``'s centre, where sign-off draws
+            the partition's whole current), VSS within 2%; the project's
+            check with each partition's power spread over its pins reads
+            VDD 1.36% and VSS 1.26% (``make ir-check``'s recipe, run
+            directly), the worst at the top's clock buffers below the north
+            edge
+electrical  only ``port_buffers``: the 1,295 ports wired straight to
+            partition pins; every slew and capacitance item passes
+==========  ===============================================================
+
+Own checks on top-40's final database and netlists (run directly, as
+``make signoff`` runs them): the floorplan check passes (SLVT 10.4% of
+44,529 cells, 1,432 pins on their sides and layers, all 5,373 scan flops in
+six chains); the clock report reads ``clk`` 537.2 to 675.1 ps, spread
+43.3 ps (budget 720 and 45), with ``u_fe3``'s registers +46.2 ps from the
+median against a window of 20 ps (the others within 13.2 ps); flat timing
+reads -101.0 ps of setup at SS (TNS -218.2 ps) into ``u_fe2``'s
+configuration inputs and -14.1 ps of hold at FF on stream 2's RE inputs
+(typical: +158.7 ps and -9.8 ps).

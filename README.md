@@ -20,35 +20,34 @@ are signed off on it from the committed flow: the front end (run fe-18,
 SIGNOFF PASS, 28 checks) and the scorer (run scorer-10, SIGNOFF PASS, 28
 checks, last run at commit 9a0743d). Their databases are those the flow
 builds: later flow changes were checked not to reach them and their stage
-hashes brought up to date. The top's latest complete sign-off is top-39's
-(flow of commits 3bfc604 to f3873b3, `runs/top_closure.rst`): routing clean
-for the first time since the outline changed, setup +7.1 ps, hold +7.8 ps,
-clocks and lvs passing; it failed drc on the M9 straps' width (16 markers
-of M9.W.5, the deck's 2 um maximum), and is open on IR (VDD 2.48% at
-`u_fe2`'s centre, where sign-off draws a partition's whole current; the
-project's own check with each partition's power spread over its pins reads
-1.30% and 1.20%) and electrical (one output at 0.342 ns against 0.32, and
-the ports wired to partition pins, a `tool:` item). top-40 and revision B's
-revb-9, with M9 as two 2 um straps under each bump column and the ECO
-sizing such a driver up, were running when this was written.
+hashes brought up to date. The top's latest sign-off is top-40's (flow of commit a5f1f91,
+`runs/pdcch_signoff.txt`, `runs/top_closure.rst`): SIGNOFF OPEN, 27 checks
+passed, drc, routing, lvs, clocks and slack among them (setup +16.6 ps,
+hold +5.9 ps at every corner and mode), and the two open checks are on
+`tool:` pending rows: IR (sign-off draws each partition's whole current at
+its centre and reads VDD 2.61%; the project's own check with that current
+spread over the partitions' pins reads 1.36% and 1.26% against the top's
+2%) and electrical (only the ports wired straight to partition pins, whose
+buffers lie inside the partitions). Revision B's revb-9 was in its ECO when
+this was written.
 
 ## Targets and results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +0.5 ps, scorer +42.8 ps, top +7.1 ps (sign-off, extracted, every mode) | sign-off of fe-18, scorer-10 and top-39 |
-| Hold, both corners | WNS >= 0 | front end +1.2 ps; scorer +15.0 ps; top +7.8 ps | same |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +0.5 ps, scorer +42.8 ps, top +16.6 ps (sign-off, extracted, every mode) | sign-off of fe-18, scorer-10 and top-40 |
+| Hold, both corners | WNS >= 0 | front end +1.2 ps; scorer +15.0 ps; top +5.9 ps | same |
 | REG intake | 100 cycles per 100 REGs per antenna | 100 | bench `workload`, sign-off of scorer-10 |
 | Gather throughput | 200 cycles per 100 CCEs | 200 | same |
 | Gather latency | at most 11 cycles | 11 | same |
 | Ranked list | one compare and insert per cycle | single cycle, with RTL assertions | `rtl/pdcch_rank_list.sv` |
 | Line and branch coverage | 90% at every level | front end 100% / 100%, scorer 100% / 100%, top 99.5% / 98.7% | `scripts/coverage.sh`, commit c3ead04 |
-| SLVT share | at most 32% of cells | front end 13.7% (fe-18 final), scorer 10.8% (scorer-10 final), top 10.4% (top-39 final) | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells | front end 13.7% (fe-18 final), scorer 10.8% (scorer-10 final), top 10.4% (top-40 final) | `scripts/check_floorplan.tcl` |
 | Utilization | front end 54%, scorer 52% at the start | 54.0% and 52.0% at floorplan; 61% and 58% routed, fill aside | runs fe-18, scorer-10 |
 | Channels between partitions | at most 12 um | 11.8 um between columns, 11.9 um west of the scorer, 5.1 um between rows | floorplan of top-36 |
 | Outline | about twice as wide as tall | 444.5 x 221.4 um, 2.008 to 1, 98,418 um2 (goal 100,000 um2); revision B 444.5 x 210.3 um, 2.113 to 1 | floorplan of top-36 and of revision B (revb-6) |
 | Cells | 21,000 / 19,000 / 13,000 (estimates) | front end 43,701 placed (fill aside), scorer 24,932; top 37,672 synthesized, within sign-off's size bar | fe-18 and scorer-10 final, sign-off of top-36 |
-| Static IR drop | 3% per rail (1% in each partition, 2% in the top) | partitions pass sign-off's `ir`; top: sign-off 2.48% on VDD (VSS within 2%) with each partition's current drawn at its centre (pending, `tool:`), the project's check with it spread over the partitions' pins 1.30% (VDD) and 1.20% (VSS) | sign-off of fe-18, scorer-10 and top-39; `make ir-check` on top-39 |
+| Static IR drop | 3% per rail (1% in each partition, 2% in the top) | partitions pass sign-off's `ir`; top: sign-off 2.61% on VDD (VSS within 2%) with each partition's current drawn at its centre (pending, `tool:`), the project's check with it spread over the partitions' pins 1.36% (VDD) and 1.26% (VSS) | sign-off of fe-18, scorer-10 and top-40; `make ir-check`'s recipe on top-40 |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | partitions within M6, top within M7 (sign-off `routing`, floorplan check) | fe-18, scorer-10, top-35 |
 
 The SRAM view is typical only, so every SRAM-bound figure is an estimate.
@@ -75,18 +74,23 @@ Closed:
   and `u_fe3`, a band for the scorer's clock branch, a 5 um row channel and
   revision B's tracks kept on revision A's grid;
 * the top's global route without overflow and its detailed route without
-  violation (top-35, and top-39 with the M6 straps a full halo from the
-  partitions), after the corner of the column channel was traced to 608
+  violation (top-35, and top-39 and top-40 with the M6 straps a full halo
+  from the partitions), after the corner of the column channel was traced to 608
   tie-cell wires (`runs/top_closure.rst`); setup and hold at every corner
   and mode in sign-off (top-35 to top-39), with `cand_ready` holding at FF
   without a delay cell;
-* in top-39's sign-off also: routing, clocks (port registers' window,
-  clock-pin slew), size, structure, equiv, rtl, crossings, gatesim, power,
-  parasitics, lvs, placement, grid, macros, sdc, constrained, exceptions,
-  corners, coverage, mutants and bench;
-* the scan-enable repair of the tree and route stages, which had read the
-  enable nets as constant (the SDC read again keeps its case analysis): 263
-  pins over the slew limit in top-37, one in top-39;
+* in top-40's sign-off (SIGNOFF OPEN, 27 passed): drc, routing, lvs,
+  slack, clocks (port registers' window, clock-pin slew), size, structure,
+  equiv, rtl, crossings, gatesim, power, parasitics, placement, grid,
+  macros, sdc, constrained, exceptions, corners, coverage, mutants, bench,
+  levels and goals; electrical but for its `tool:` item;
+* slew at the top: the scan-enable repair of the tree and route stages had
+  read the enable nets as constant (the SDC read again keeps its case
+  analysis), and global routes read lighter than the extracted wires; with
+  both fixed and the ECO's flavour swaps and resizes on extracted wires,
+  263 pins over the limit in top-37, one in top-39, none in top-40;
+* the top's grid (P8): M7 pairs over the upper front ends' pin columns, M8
+  of 2.0 um every 10.8 um, M9 as two 2 um straps under each bump column;
 * the scorer, signed off on the new outline from the committed flow (run
   scorer-10, SIGNOFF PASS);
 * the front end on the new outline (run fe-18): no global-route overflow,
@@ -108,36 +112,34 @@ Closed:
 
 Open:
 
-* the top's sign-off, from top-39's run (`runs/top_closure.rst`): drc on the
-  8 um M9 straps (M9.W.5, 2 um at most), now two 2 um straps under each
-  bump column; IR, on a `tool:` pending row: sign-off draws each partition's
-  whole current at its centre, through the partition's own M6 pins, and
-  reads VDD 2.48%, while the project's check (`scripts/ir_partitions.tcl`,
-  `make ir-check`) with the current spread over those pins reads 1.30% and
-  1.20% against the top's 2%; electrical: one output over the slew limit
-  (0.342 ns against 0.32 on an INVx1 already in SLVT, which the ECO now
-  sizes up) and, as a `tool:` item, the 1,295 ports wired straight to
+* the top's sign-off (top-40) on two `tool:` pending rows: IR, where
+  sign-off draws each partition's whole current at its centre, through the
+  partition's own M6 pins, and reads VDD 2.61%, while the project's check
+  (`scripts/ir_partitions.tcl`, `make ir-check`) with that current spread
+  over those pins reads 1.36% and 1.26% against the top's 2%; and
+  electrical's port-buffer item, the 1,295 ports wired straight to
   partition pins, which sign-off reads as unbuffered because the
   partitions' own buffers are inside them (`scripts/port_buffers.py` checks
-  those buffers, in `make signoff`); top-40, with both changes, was running;
-* the project's clock budget on top-39's final database: `u_fe3`'s
-  registers 44.2 ps after the median against a window of 20 ps, and the
-  5% to 95% spread 47.2 ps against 45: the branch to `u_fe3`'s clock pin
-  turns round `u_fe1`, which placement parasitics do not see; the ECO's
-  swaps on that branch took 19 ps of it, and a correction read on a trial
-  global route was tried and dropped (it pointed the other way);
-* flat timing across the hierarchy on top-39 (the recipe of `make flat`,
-  run directly): -110.5 ps of setup at SS (TNS -268.0 ps, against -1,767.5
+  those buffers, in `make signoff`);
+* the project's clock budget on top-40's final database: `u_fe3`'s
+  registers 46.2 ps after the median against a window of 20 ps (latest
+  register 675.1 ps against 720, spread 43.3 ps against 45): the branch to
+  `u_fe3`'s clock pin turns round `u_fe1`, which placement parasitics do
+  not see; the ECO's swaps on that branch take 19 ps of it, and a
+  correction read on a trial global route was tried and dropped (it
+  pointed the other way);
+* flat timing across the hierarchy on top-40 (the recipe of `make flat`,
+  run directly): -101.0 ps of setup at SS (TNS -218.2 ps, against -1,767.5
   on top-37) from the register file into `u_fe2`'s configuration inputs,
-  through two of the partition's hold buffers, and -14.3 ps of hold at FF
+  through two of the partition's hold buffers, and -14.1 ps of hold at FF
   on stream 2's RE inputs, both of which sign-off passes on the partitions'
-  Liberty views; on top-39's final netlist and database the scan-shift
-  simulation through every chain, the four-state reset check and the
-  floorplan check (SLVT 10.4% of 44,529 cells) pass (run directly, as
-  `make signoff` runs them);
-* revision B: revb-8 routed with 3 router violations on M6 at the west
-  front ends' east edges, which the ECO now routes again; revb-9 was
-  running; no sign-off yet;
+  Liberty views; on top-40's final netlist and database the scan-shift
+  simulation through every chain and the floorplan check (SLVT 10.4% of
+  44,529 cells) pass, as the four-state reset check did on top-39's (run
+  directly, as `make signoff` runs them);
+* revision B: revb-9 (same flow) routed with 3 router violations at the
+  west front ends' east edges, which its ECO routes again; its sign-off
+  was not run when this was written;
 * hand-off views of the top (the target runs on both partitions), the
   integration notes' final top figures and release 1.0.
 
