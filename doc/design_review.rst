@@ -311,7 +311,9 @@ run yet.
        and 8.10% on top-37, in the upper front ends' pin columns, which had
        no M7. With M7 pairs over those columns, M8 of 2.0 um every 10.8 um
        and wider M9, top-39 read 2.48% on VDD in sign-off and 1.30% and
-       1.20% in the spread check. Open on a ``tool:`` pending row.
+       1.20% in the spread check; with M9 as two 2 um straps a column (the
+       deck's widest), top-40 read 2.61% and 1.36% / 1.26%. Open on a
+       ``tool:`` pending row.
    * - P9
      - Port registers of axi_clk lay up to 158 ps from the mean clock
        arrival and those of clk up to 75 ps; re0_ready missed output hold

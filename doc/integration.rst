@@ -300,11 +300,11 @@ pre-screener*, section Power and IR drop). Both partitions pass sign-off's IR
 check (fe-18 and scorer-10), with 26.98 mW for each front end and 7.88 mW for
 the scorer at the workload's activity (the power figures of those sign-off
 runs, estimates because the SRAM view is typical only). The whole block
-draws 124.6 mW at that activity (top-39's sign-off). Sign-off's IR check
+draws 124.6 mW at that activity (top-40's sign-off). Sign-off's IR check
 loads each partition as one instance whose current enters at its centre;
-on top-39 it read 2.48% on VDD there, over the top's 2%. The project's own
+on top-40 it read 2.61% on VDD there, over the top's 2%. The project's own
 check (``scripts/ir_partitions.tcl``, ``make ir-check``) spreads each
-partition's power over its M6 pin stripes and read 1.30% (VDD) and 1.20%
+partition's power over its M6 pin stripes and read 1.36% (VDD) and 1.26%
 (VSS) on the same database, the worst at the top's own cells below the
 north edge; a chip team that models the partitions as distributed loads
 should find the latter.
@@ -348,24 +348,24 @@ Known limits
 ~~~~~~~~~~~~
 
 The block is not signed off. Every row of ``signoff/pending`` concerns the
-top, with the figures of top-39's sign-off run:
+top, with the figures of top-40's sign-off run (SIGNOFF OPEN, 27 checks
+passed):
 
-======================  ============================================================================
-Row                     Figure and cause
-======================  ============================================================================
-``pdcch:ir``            ``tool:`` VDD 2.48% at ``u_fe2``'s centre, where sign-off draws each
-                        partition's whole current; 1.30% and 1.20% with the current spread over
-                        the partitions' pins (the project's check), against the top's 2%
-``pdcch:electrical``    ``tool:`` the 1,295 ports wired straight to partition pins, whose buffers
-                        lie inside the partitions; and one output over the slew limit at SS
-                        (0.342 ns against 0.32), which the ECO now sizes up
-======================  ============================================================================
+=========================  =========================================================================
+Row                        Figure and cause
+=========================  =========================================================================
+``pdcch:ir``               ``tool:`` VDD 2.61% at ``u_fe2``'s centre, where sign-off draws each
+                           partition's whole current; 1.36% and 1.26% with the current spread over
+                           the partitions' pins (the project's check), against the top's 2%
+``pdcch:electrical``       ``tool:`` the 1,295 ports wired straight to partition pins, whose buffers
+                           lie inside the partitions
+``pdcch_revb:ir``,         the same items for revision B
+``pdcch_revb:electrical``
+=========================  =========================================================================
 
-top-39's sign-off also failed drc on its 8 um M9 straps (the deck allows
-2 um), which the grid now lays as two 2 um straps under each bump column.
-Other limits measured by the project: ``u_fe3``'s registers 44.2 ps after
+Other limits measured by the project: ``u_fe3``'s registers 46.2 ps after
 the top's median against a window of 20 ps, and flat timing across the
-hierarchy -110.5 ps (setup, SS) and -14.3 ps (hold, FF) at the front ends'
+hierarchy -101.0 ps (setup, SS) and -14.1 ps (hold, FF) at the front ends'
 inputs, which sign-off passes on the partitions' views (``runs/top_closure.rst``).
 
 Rows of *Design review* that are still open: R9 (the floorplan check on

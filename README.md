@@ -159,7 +159,10 @@ the top), the coverage script, the front end through global placement with
 ends with a line `N passed, N failed`.
 
 `make` builds every level to GDS, and `make signoff` runs the tool's full
-sign-off of every level and then the project's own checks. `make views`
+sign-off of every level and then the project's own checks, among them
+`make ir-check`: the top's IR drop with each partition's power spread over
+its pins (`scripts/ir_partitions.tcl`), which stands in for sign-off's `ir`
+on the top, where sign-off draws a partition's current at its centre. `make views`
 writes the hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF,
 netlist, DEF, SPEF, the SDC of each mode) to `build/views`, with a manifest
 of their hashes, and `make pin-tables` writes the top's pin tables of both
