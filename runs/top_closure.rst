@@ -461,7 +461,10 @@ electrical  only ``port_buffers``: the 1,295 ports wired straight to
 ==========  ===============================================================
 
 Own checks on top-40's final database and netlists (run directly, as
-``make signoff`` runs them): the floorplan check passes (SLVT 10.4% of
+``make signoff`` runs them): the scan-shift simulation (``SCANSHIFT pdcch
+PASS``), the four-state reset check (``XCHECK pdcch PASS``) and the port
+buffer check (``PORT BUFFERS PASS``, 1,295 pins each with one buffer behind
+it) pass; the floorplan check passes (SLVT 10.4% of
 44,529 cells, 1,432 pins on their sides and layers, all 5,373 scan flops in
 six chains); the clock report reads ``clk`` 537.2 to 675.1 ps, spread
 43.3 ps (budget 720 and 45), with ``u_fe3``'s registers +46.2 ps from the

@@ -134,9 +134,9 @@ Open:
   through two of the partition's hold buffers, and -14.1 ps of hold at FF
   on stream 2's RE inputs, both of which sign-off passes on the partitions'
   Liberty views; on top-40's final netlist and database the scan-shift
-  simulation through every chain and the floorplan check (SLVT 10.4% of
-  44,529 cells) pass, as the four-state reset check did on top-39's (run
-  directly, as `make signoff` runs them);
+  simulation through every chain, the four-state reset check, the port
+  buffer check and the floorplan check (SLVT 10.4% of 44,529 cells) pass
+  (run directly, as `make signoff` runs them);
 * revision B: revb-9 (same flow) routed with 3 router violations at the
   west front ends' east edges, which its ECO routes again; its sign-off
   was not run when this was written;
