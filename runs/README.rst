@@ -89,6 +89,8 @@ top-37      pdcch         final      +0.4      0.0       -9.6      0         5  
 top-38      pdcch         route      +1.9      0.0       +5.5      0         5        n/a
 revb-8      pdcch_revb    route      +0.8      0.0       +0.8      0         3        n/a
 top-39      pdcch         final      -10.3     -74.1     -16.5     0         0        n/a
+top-40      pdcch         final      -11.2     -91.5     -17.2     0         0        n/a
+revb-9      pdcch_revb    final      -42.1     -3,468.8  -32.8     0         1        n/a
 ==========  ============  =========  ========  ========  ========  ========  =======  ===========
 
 From fe-5 on, Stage names the last stage that ran; "tree" figures are the
@@ -159,7 +161,10 @@ f3873b3) gives its global route's timing and the router's count after 64
 iterations; its ECO stopped on an error in the new route repair (a net name
 read without its escapes). top-39's row is its final stage's report (both
 corners loaded together); its sign-off read +7.1 ps of setup and +7.8 ps of
-hold.
+hold. top-40's and revb-9's rows are their final stages' reports too (both
+corners loaded together; their sign-off passed setup and hold at every
+corner and mode), and revb-9's DRC is the violation that its ECO's second
+route left.
 
 Records
 -------

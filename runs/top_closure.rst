@@ -472,3 +472,45 @@ median against a window of 20 ps (the others within 13.2 ps); flat timing
 reads -101.0 ps of setup at SS (TNS -218.2 ps) into ``u_fe2``'s
 configuration inputs and -14.1 ps of hold at FF on stream 2's RE inputs
 (typical: +158.7 ps and -9.8 ps).
+
+revb-9
+------
+
+Revision B on the same flow as top-40 (commit a5f1f91), six threads beside
+it, from revision A's synthesized netlist. Global route: no overflow,
++0.8 ps setup and +0.8 ps hold. Detailed route: 3 violations after 64
+iterations (shorts and spacing on M6 at the west front ends' east edges,
+``thru2_data[92]`` and ``net12361``; revb-8 ended at the same three). ECO:
+setup -2.3 to +3.1 ps, hold +4.6 ps; 138 and 1 drivers made faster for
+slew, six sized up; ``u_fe3``'s registers +52.1 ps from the median, +32.7 ps
+with its branch in SLVT. Its second route of the nets at the router's
+violations (with the six resized drivers' nets) left one: a short between
+``u_fe2``'s east edge and ``thru2_data[92]`` at (183.83, 26.96) um.
+
+Its sign-off (without ``--record``, ``build/signoff/pdcch_revb``) failed
+or left open, as far as it had run when this was written:
+
+==========  ===============================================================
+Check       Finding
+==========  ===============================================================
+frozen      logic: 5,143 changes against revision A's final netlist
+            (``core_rst_n``, ``partition_rst_n[0]`` and so on: a cell or
+            an input differs). Traced: 5,137 of the 5,373 scan flops have
+            another scan predecessor than in revision A, since revision B
+            stitches its chains by its own placement. ports, pins and
+            pin_order pass. The flow must take revision A's chain order
+            for revision B.
+routing     the one short above
+electrical  one input over the slew limit at SS (``place6276/A``,
+            0.343 ns against 0.32) on a long wire that a partition's output
+            drives, where the ECO's resize has no cell of the top's to size;
+            and the port-buffer ``tool:`` item
+ir          VDD 2.68% (18.8 mV at ``u_fe2``'s centre), VSS within 2%, on
+            the ``tool:`` row as revision A's
+==========  ===============================================================
+
+setup and hold (slack, 30 items), clocks, equiv against revision A's
+synthesized netlist, gatesim, power and the other checks that had run
+passed; lvs and drc had not finished. A scratch route of the short's net with its 13
+neighbours' wires removed (``detailed_route`` on a copy of the ECO's
+database) was still in its first pass when this was written.

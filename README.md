@@ -28,8 +28,11 @@ hold +5.9 ps at every corner and mode), and the two open checks are on
 its centre and reads VDD 2.61%; the project's own check with that current
 spread over the partitions' pins reads 1.36% and 1.26% against the top's
 2%) and electrical (only the ports wired straight to partition pins, whose
-buffers lie inside the partitions). Revision B's revb-9 was in its ECO when
-this was written.
+buffers lie inside the partitions). Revision B's revb-9 on the same flow
+routed with one short left, and its sign-off fails `frozen` (its scan
+chains are stitched by its own placement, so 5,137 of 5,373 scan flops
+have another scan predecessor than in revision A) and `routing` (that
+short), with equiv, slack and clocks passing (`runs/top_closure.rst`).
 
 ## Targets and results
 
@@ -137,9 +140,15 @@ Open:
   simulation through every chain, the four-state reset check, the port
   buffer check and the floorplan check (SLVT 10.4% of 44,529 cells) pass
   (run directly, as `make signoff` runs them);
-* revision B: revb-9 (same flow) routed with 3 router violations at the
-  west front ends' east edges, which its ECO routes again; its sign-off
-  was not run when this was written;
+* revision B (revb-9, flow of a5f1f91), on pending rows with their
+  figures: `frozen` logic against revision A's final netlist (5,143
+  changes: revision B stitches its scan chains by its own placement; the
+  flow must take revision A's chain order), `routing` (one short on M6 at
+  `u_fe2`'s east edge, which the ECO's second route left), one slew pin at
+  the end of a long wire that a partition's output drives (0.343 ns
+  against 0.32), and the IR and port-buffer `tool:` items as revision A's;
+  setup, hold, clocks, equiv and the revision check's comparisons of pins
+  and pin order pass;
 * hand-off views of the top (the target runs on both partitions), the
   integration notes' final top figures and release 1.0.
 
