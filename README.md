@@ -147,8 +147,8 @@ Open:
   `u_fe2`'s east edge, which the ECO's second route left), one slew pin at
   the end of a long wire that a partition's output drives (0.343 ns
   against 0.32), and the IR and port-buffer `tool:` items as revision A's;
-  setup, hold, clocks, equiv and the revision check's comparisons of pins
-  and pin order pass;
+  setup, hold, clocks, equiv, and `frozen`'s ports, pins and pin order
+  against revision A's final database pass;
 * hand-off views of the top (the target runs on both partitions), the
   integration notes' final top figures and release 1.0.
 
