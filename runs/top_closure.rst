@@ -487,8 +487,14 @@ with its branch in SLVT. Its second route of the nets at the router's
 violations (with the six resized drivers' nets) left one: a short between
 ``u_fe2``'s east edge and ``thru2_data[92]`` at (183.83, 26.96) um.
 
-Its sign-off (without ``--record``, ``build/signoff/pdcch_revb``) failed
-or left open, as far as it had run when this was written:
+Its sign-off (without ``--record``, ``pdcch_revb_signoff.txt``)::
+
+   SIGNOFF FAIL pdcch_revb (not signed off): 26 passed; failed: frozen, routing, record; open: ir, electrical; not applicable: antenna, rebuilt, faults
+
+with drc and lvs passing, setup +11.2 ps and hold +7.3 ps, 124.6 mW, and
+these findings (frozen's and routing's pending rows were added while it
+ran; record failed because ``signoff.csv`` has no row for revision B yet,
+which a run with ``--record`` writes):
 
 ==========  ===============================================================
 Check       Finding
@@ -510,7 +516,7 @@ ir          VDD 2.68% (18.8 mV at ``u_fe2``'s centre), VSS within 2%, on
 ==========  ===============================================================
 
 setup and hold (slack, 30 items), clocks, equiv against revision A's
-synthesized netlist, gatesim, power and the other checks that had run
-passed; lvs and drc had not finished. A scratch route of the short's net with its 13
-neighbours' wires removed (``detailed_route`` on a copy of the ECO's
-database) was still in its first pass when this was written.
+synthesized netlist, gatesim, power, lvs, drc and the rest passed. A
+scratch route of the short's net with its 13 neighbours' wires removed
+(``detailed_route`` on a copy of the ECO's database) stood at 61 violations
+after its first pass and was not used.

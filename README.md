@@ -29,7 +29,8 @@ its centre and reads VDD 2.61%; the project's own check with that current
 spread over the partitions' pins reads 1.36% and 1.26% against the top's
 2%) and electrical (only the ports wired straight to partition pins, whose
 buffers lie inside the partitions). Revision B's revb-9 on the same flow
-routed with one short left, and its sign-off fails `frozen` (its scan
+routed with one short left, and its sign-off (SIGNOFF FAIL, 26 passed, drc
+and lvs among them, setup +11.2 ps, hold +7.3 ps) fails `frozen` (its scan
 chains are stitched by its own placement, so 5,137 of 5,373 scan flops
 have another scan predecessor than in revision A) and `routing` (that
 short), with equiv, slack and clocks passing (`runs/top_closure.rst`).
@@ -147,8 +148,9 @@ Open:
   `u_fe2`'s east edge, which the ECO's second route left), one slew pin at
   the end of a long wire that a partition's output drives (0.343 ns
   against 0.32), and the IR and port-buffer `tool:` items as revision A's;
-  setup, hold, clocks, equiv, and `frozen`'s ports, pins and pin order
-  against revision A's final database pass;
+  setup, hold, clocks, equiv, drc, lvs, and `frozen`'s ports, pins and pin
+  order against revision A's final database pass; its `record` check
+  failed for want of a row in `runs/signoff.csv` (no `--record` run yet);
 * hand-off views of the top (the target runs on both partitions), the
   integration notes' final top figures and release 1.0.
 
