@@ -52,7 +52,7 @@ short), with equiv, slack and clocks passing (`runs/top_closure.rst`).
 | Outline | about twice as wide as tall | 444.5 x 221.4 um, 2.008 to 1, 98,418 um2 (goal 100,000 um2); revision B 444.5 x 210.3 um, 2.113 to 1 | floorplan of top-36 and of revision B (revb-6) |
 | Cells | 21,000 / 19,000 / 13,000 (estimates) | front end 43,701 placed (fill aside), scorer 24,932; top 37,672 synthesized, within sign-off's size bar | fe-18 and scorer-10 final, sign-off of top-36 |
 | Static IR drop | 3% per rail (1% in each partition, 2% in the top) | partitions pass sign-off's `ir`; top: sign-off 2.61% on VDD (VSS within 2%) with each partition's current drawn at its centre (pending, `tool:`), the project's check with it spread over the partitions' pins 1.36% (VDD) and 1.26% (VSS) | sign-off of fe-18, scorer-10 and top-40; `make ir-check`'s recipe on top-40 |
-| Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | partitions within M6, top within M7 (sign-off `routing`, floorplan check) | fe-18, scorer-10, top-35 |
+| Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | partitions within M6, top within M7, supplies within M9 (sign-off `routing`, floorplan check) | fe-18, scorer-10, top-40 |
 
 The SRAM view is typical only, so every SRAM-bound figure is an estimate.
 
