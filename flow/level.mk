@@ -142,10 +142,12 @@ $(eval $(call stage,5_2_route,5_1_grt.odb,$(FLOW_DIR)/scripts/detail_route.tcl))
 # this stage on, so that its settings do not place and route again.
 ECO_SETTINGS := $(wildcard $(FLOW_DIR)/$(LEVEL)/eco.mk)
 -include $(ECO_SETTINGS)
+# A revision's eco.mk includes its parent level's, which counts too.
+ECO_INPUTS := $(ECO_SETTINGS) $(if $(SYNTH_FROM),$(wildcard $(FLOW_DIR)/$(SYNTH_FROM)/eco.mk))
 ROUTED := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
 export ROUTED
 eco: $(OUT)/5_3_eco.odb
-$(eval $(call stage,5_3_eco,5_2_route.odb,$(FLOW_DIR)/scripts/eco.tcl,$(SDC_FILES) $(ECO_SETTINGS) \
+$(eval $(call stage,5_3_eco,5_2_route.odb,$(FLOW_DIR)/scripts/eco.tcl,$(SDC_FILES) $(ECO_INPUTS) \
   $(FLOW_DIR)/scripts/vt_swap.tcl $(PARTITION_CLOCK_SCRIPT)))
 $(eval $(call stage,6_final,$(ROUTED).odb,$(FLOW_DIR)/scripts/final.tcl,$(SDC_FILES) $(REPORT_SCRIPT)))
 # The final stage writes these too. The recipe makes make look at them again,

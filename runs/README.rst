@@ -225,25 +225,28 @@ Records
   inputs' clock leaves, the global-route stage and the ECO stage (fe-17),
   with the trial runs fe-14 to fe-16.
 * ``pdcch_signoff_quick.txt``: the failing items of top-16's partial sign-off
-  run (slack, clocks and electrical).
-* ``pdcch_signoff.txt``: the verdict lines of top-16's full sign-off run
-  (SIGNOFF FAIL: 9 checks passed, the others failed on pending rows, on rows
-  of checks that now pass, or on structure and crossings), and its first
-  routing violations, which lie where the lower front ends' buses turn into
-  the column channel and the row channel.
+  run (slack, clocks and electrical), kept as the first top record.
+* ``pdcch_signoff.txt``: the verdict lines of top-43's full sign-off run
+  (SIGNOFF OPEN, 27 passed; open only on pending rows).
+* ``pdcch_revb_signoff.txt``: the verdict lines of revb-13's full sign-off
+  run (SIGNOFF OPEN, 28 passed; open only on pending rows).
 * ``pdcch_fe_signoff.txt`` and ``pdcch_scorer_signoff.txt``: the verdict
-  lines of the full sign-off runs of fe-13 (SIGNOFF OPEN) and scorer-8
-  (SIGNOFF PASS).
-* ``signoff.csv``: figures that ``signoff run --record`` wrote, for fe-13 and
-  scorer-8.
+  lines of the full sign-off runs of fe-18 and scorer-10 (both SIGNOFF
+  PASS).
+* ``signoff.csv``: figures that ``signoff run --record`` wrote, one line
+  for each level and figure, from the last recorded run of each level.
+* ``own_measurements.rst``: the project's own measurements on the final
+  databases, which sign-off does not make (outline, channels, clock budget,
+  scan shift, reset, port buffers, IR with spread partition currents).
+* ``views_manifest.txt``: the files and hashes that ``make views`` wrote.
 
 Pictures
 --------
 
-``pdcch_fe_6_final.png`` (fe-13) and ``pdcch_scorer_6_final.png`` (scorer-8)
-show the routed partitions, each cell as a box coloured by kind: SRAMs blue,
-flops and clock gates orange, buffers green, other logic grey.
-``pdcch_3_place.png`` is the placed top of run top-10, with the partitions
-drawn from their LEF outlines (blue) and the spine's cells west of the
-keep-out. ``pdcch_place.png`` is the placed top of run top-4, drawn by the
-older script with cells as outlines.
+``pdcch_6_final.png`` (top-43), ``pdcch_revb_6_final.png`` (revb-13),
+``pdcch_fe_6_final.png`` (fe-18) and ``pdcch_scorer_6_final.png`` (scorer-10) show the
+routed levels, each cell as a box coloured by kind: SRAMs blue, flops and
+clock gates orange, buffers green, other logic grey; at the top the
+partitions are drawn from their LEF outlines. ``pdcch_3_place.png`` is the
+placed top of run top-31. ``pdcch_place.png`` is the placed top of run
+top-4, drawn by the older script with cells as outlines.

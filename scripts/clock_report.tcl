@@ -20,15 +20,44 @@ if {[info exists ::env(CLOCK_SPEF)]} {
   estimate_parasitics -placement
 }
 
-# Longest insertion delay of a partition's view
-proc view_insertion {master_name} {
+# Longest insertion delay of a partition's view, at its clock pin's edge
+# A view written over input edges (flow/views.mk) gives it as a table over
+# the clock pin's transition (index_1, ps), read here by linear
+# interpolation between the two edges around the pin's slew, the end
+# segments extended; an older view gives one value. A table whose index and
+# values differ in length, or a view without the figure, stops the report.
+proc view_insertion {master_name slew} {
   foreach lib $::env(MACRO_LIBS_SLOW) {
-    if {[file tail $lib] eq "${master_name}_slow.lib"} {
-      set text [read [open $lib]]
-      if {[regexp {max_clock_tree_path;.*?values\("([0-9.]+)"\)} $text -> value]} {
-        return $value
-      }
+    if {[file tail $lib] ne "${master_name}_slow.lib"} {
+      continue
     }
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\) \{([^\}]*)\}} $text -> table] ||
+        ![regexp {values\("([^"]*)"\)} $table -> values]} {
+      break
+    }
+    set values [lmap value [split $values ,] {string trim $value}]
+    if {![regexp {index_1\("([^"]*)"\)} $table -> index]} {
+      if {[llength $values] != 1} {
+        error "insertion delay of $master_name: [llength $values] values and no index"
+      }
+      return [lindex $values 0]
+    }
+    set index [lmap edge [split $index ,] {string trim $edge}]
+    if {[llength $index] != [llength $values] || [llength $index] < 2} {
+      error "insertion delay of $master_name: [llength $index] edges for [llength $values] values"
+    }
+    set i 0
+    while {$i < [llength $index] - 2 && $slew > [lindex $index [expr {$i + 1}]]} {
+      incr i
+    }
+    set x0 [lindex $index $i]
+    set x1 [lindex $index [expr {$i + 1}]]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values [expr {$i + 1}]]
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / double($x1 - $x0)}]
   }
   error "no insertion delay for $master_name in the slow views"
 }
@@ -59,7 +88,8 @@ dict for {clock pins} $latencies {
     set latency [expr {[dict get $corners slow] * 1e12}]
     set inst [$block findInst [file dirname [get_full_name $pin]]]
     if {$inst ne "NULL" && [[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
-      set insertion [view_insertion [[$inst getMaster] getName]]
+      set slew [get_property [get_pins [get_full_name $pin]] slew_max]
+      set insertion [view_insertion [[$inst getMaster] getName] $slew]
       lappend partitions [list [$inst getName] $latency [expr {$latency + $insertion}]]
     } else {
       lappend registers $latency

@@ -45,3 +45,12 @@ export ECO_PLAIN_KEPT = 1
 export ECO_HOLD_INSERT_MARGIN = 12
 export ECO_HOLD_INSERT_PORT_MARGIN = 20
 export ECO_HOLD_INSERT_SETUP = 100
+
+# The SDC is read again with the parasitics, so that the port budgets'
+# reference register is the one sign-off takes on the extracted wires, and
+# partitions' clock branches are made earlier for hold at their inputs (see
+# eco.tcl): top-44's sign-off read cand_ready into u_scorer at -0.2 ps of
+# hold at FF, which this stage had read at +20.9 ps on a reference chosen
+# before the parasitics were in.
+export ECO_SDC_WITH_PARASITICS = 1
+export ECO_HOLD_CLOCK_PARTITIONS = 1

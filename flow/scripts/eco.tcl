@@ -17,9 +17,23 @@ puts $extract "write_spef $out/5_3_eco.spef"
 close $extract
 exec openroad -no_init -no_splash -exit $out/5_3_extract.tcl > $out/logs/5_3_extract.log 2>@1
 file delete $out/5_3_extract.tcl
+# Port budgets on the extracted wires
+# The port budgets follow the tree: the SDC takes as their reference the
+# register nearest the clock's mean arrival. Read before any parasitics,
+# as above, that choice rests on cell delays alone; on top-44's routed
+# database it fell on a register 21.2 ps later at FF than the one sign-off
+# picks on the extracted wires, and this stage read cand_ready into
+# u_scorer at +20.9 ps of hold where sign-off read -0.2 ps (the 9.3 ps by
+# which sign-off read top-42's s_axi_awaddr[5] worse, below, has the same
+# cause). Where ECO_SDC_WITH_PARASITICS is 1, the SDC is read again each
+# time the parasitics are, so that every round measures the budgets on the
+# wires and cells as they then stand.
 proc read_eco_parasitics {} {
   foreach corner $::corners {
     read_spef -corner $corner $::out/5_3_eco.spef
+  }
+  if {[info exists ::env(ECO_SDC_WITH_PARASITICS)] && $::env(ECO_SDC_WITH_PARASITICS)} {
+    read_sdc $::env(FUNC_SDC)
   }
 }
 read_eco_parasitics
@@ -62,7 +76,17 @@ proc hold_clock_swaps {margin} {
     if {[catch {sta::sta_to_db_inst [[get_property $path endpoint] instance]} inst] || $inst eq "NULL"} {
       continue
     }
-    set clock_pin [$inst findITerm CLK]
+    # Where ECO_HOLD_CLOCK_PARTITIONS is 1, a partition's clock pin too:
+    # hold at a partition's input hangs on the partition's own clock branch
+    # (top-44's sign-off read cand_ready into u_scorer at -0.2 ps at FF).
+    set clock_name CLK
+    if {[[$inst getMaster] isBlock]} {
+      if {![info exists ::env(ECO_HOLD_CLOCK_PARTITIONS)] || !$::env(ECO_HOLD_CLOCK_PARTITIONS)} {
+        continue
+      }
+      set clock_name clk
+    }
+    set clock_pin [$inst findITerm $clock_name]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
       continue
     }

@@ -54,10 +54,13 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 write_spef $out/6_final.spef
 
 # Reports on extracted parasitics
+# The SDC is read after the parasitics, so that its port budgets take the
+# reference register that sign-off takes on the extracted wires (the ECO
+# stage, Port budgets).
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 foreach corner $corners {
   read_spef -corner $corner $out/6_final.spef
 }
+read_sdc $::env(FUNC_SDC)
 source $::env(FLOW_DIR)/scripts/report.tcl
 report_stage final

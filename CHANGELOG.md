@@ -1,0 +1,60 @@
+# Release notes
+
+## 1.0 (not yet released)
+
+Release 1.0 is not tagged: its clean-checkout build and sign-off
+(`make`, then `make signoff`, from an empty `build/`) has not run, and
+`signoff run --release` has not passed on the top, whose pending rows are
+listed in the README (Status). This section lists what the release
+candidate holds at the commit the README names.
+
+### Design
+
+- RTL of every level at full size: the top `pdcch` (reset synchronizers,
+  AXI4-Lite slave, register file with shadow, pending and active sets, slot
+  and pass controller, address generator, four gathers, combiner with
+  twelve squarers, register copies per antenna gather), the antenna front
+  end `pdcch_fe` (RE ingress with a skid buffer, DMRS correlation, four
+  256x64 SRAM banks, feed-through of the neighbouring stream) and the
+  scorer `pdcch_scorer` (CCE store, noise estimate, CCE tree walk, ranked
+  list of `LIST_DEPTH` = 8 with one compare and insert per cycle).
+- The specification (*PDCCH candidate pre-screener*, *PDCCH pre-screener
+  interface*, *Partition interfaces* with the hand-off notes, *PDCCH
+  pre-screener timing*) and the review table (*Design review*, rows R1 to
+  R16, C1 to C4 and P1 to P14).
+- A bit-exact reference model in Python with its generated cases, and the
+  exhaustive bank-map check.
+
+### Verification
+
+- The self-checking testbench of every level against the model's cases,
+  mutants at both bars, line and branch coverage above 90% at every level,
+  all in `make ci`.
+- Gate-level checks of the final netlists: scan-shift simulation of every
+  chain and four-state reset, both revisions (`tb/gate_level.md`).
+
+### Implementation
+
+- A flow per level on OpenROAD-flow-scripts' stages (`flow/level.mk`):
+  synthesis with inferred clock gates, floorplan, macro placement, taps,
+  power grid to M9, scan insertion and stitching by location, placement,
+  clock tree with partition-branch balancing, global route with repair,
+  detailed route, a scripted ECO stage on the routed database, fill, GDS and
+  each partition's views at SS, TT and FF written one corner to a session,
+  with arcs tabled over the input edge.
+- Constraints by mode (`func`, `shift`) for every level, each exception with
+  its reason.
+- Revision B (`pdcch_revb`): the southern strip of 11.07 um ceded, the
+  partitions' files frozen, pins, partitions and keep-out at revision A's
+  coordinates, logic kept by sign-off's `frozen` and `equiv`.
+- The project's own checks that sign-off does not make, in `make signoff`:
+  floorplan and outline, clock budget, scan shift, reset, port buffers, IR
+  with spread partition currents, revision check and flat timing.
+- `make views`: the hand-off views of every level with a manifest of their
+  hashes.
+
+### Known limits
+
+The README's Status and the hand-off notes (*Partition interfaces*, section
+Hand-off, Known limits) list every pending row, listed miss and surviving
+mutant.
