@@ -2,19 +2,19 @@ name,figure,value
 pdcch,bench_gather_cycles_per_100_cce,200
 pdcch,bench_gather_latency_cycles,11
 pdcch,bench_re_cycles_per_100_reg,100
-pdcch,cell_area_um2,6628.33
+pdcch,cell_area_um2,6390.55
 pdcch,core_area_um2,98418.5
 pdcch,die_area_um2,98418.5
 pdcch,excepted_endpoints,8
 pdcch,exceptions,10
-pdcch,hold_slack_ns,0.010368
+pdcch,hold_slack_ns,0.003375
 pdcch,max_delays_ns,3
 pdcch,period_ns,1
-pdcch,power_mw,124.686
-pdcch,setup_slack_ns,0.005097
+pdcch,power_mw,124.675
+pdcch,setup_slack_ns,0.009751
 pdcch,synth_cells,37672
 pdcch,timed_endpoints,28322
-pdcch,wire_length_um,552492
+pdcch,wire_length_um,525033
 pdcch_fe,bench_gather_cycles_per_100_cce,200
 pdcch_fe,bench_gather_latency_cycles,11
 pdcch_fe,bench_re_cycles_per_100_reg,100
