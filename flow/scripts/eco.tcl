@@ -464,6 +464,96 @@ if {[info exists ::env(ECO_PARTITION_WINDOW)]} {
   partition_window_swaps $::env(ECO_PARTITION_WINDOW) $::env(ECO_PARTITION_GUARD)
 }
 
+# Partition inputs' hold by their branch buffers' drive
+# A port wired straight to a partition pin has no top cell on its net, so
+# only the partition's clock can mend its hold: revb-15's sign-off read
+# cand_ready into u_scorer at -1.1 ps at FF after the capture-clock swaps
+# had made every buffer of the scorer's branch SLVT. Where
+# ECO_PARTITION_HOLD_RESIZE is set (ps), each partition with an input pin
+# on a hold path within it has the buffers of its own branch, nearest the
+# pin first, one drive smaller in their flavour (BUFx8 to BUFx6f: narrower,
+# so each stays where it stands, and 4 ps faster at FF into the light load
+# of the next buffer or the pin). A resize stays if those pins' hold gets
+# better, setup and the worst hold no worse, and the partition's registers
+# stay within ECO_PARTITION_WINDOW of the median; the nets on both sides of
+# a kept resize are routed again below.
+set ::branch_nets {}
+proc smaller_drive {master} {
+  if {![regexp {^BUFx(\d+)(f?)_ASAP7_75t_(SL|L|R)$} [$master getName] -> drive fast vt]} {
+    return NULL
+  }
+  for {set next [expr {$drive - 1}]} {$next >= 2} {incr next -1} {
+    foreach suffix [list f ""] {
+      set smaller [[ord::get_db] findMaster BUFx$next${suffix}_ASAP7_75t_$vt]
+      if {$smaller ne "NULL"} {
+        return $smaller
+      }
+    }
+  }
+  return NULL
+}
+proc pins_hold {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc partition_hold_resizes {margin window} {
+  # the partition pins first, before any other timing query
+  set found {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1] {
+    lappend found [get_property $path endpoint]
+  }
+  set pins [dict create]
+  foreach pin $found {
+    if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL" || ![[$inst getMaster] isBlock] ||
+        [string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict lappend pins [$inst getName] $pin
+  }
+  dict for {name partition_pins} $pins {
+    foreach inst [partition_branch $name] {
+      set old [$inst getMaster]
+      set master [smaller_drive $old]
+      if {$master eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+      set hold_floor [sta::worst_slack_cmd min]
+      set before [pins_hold $partition_pins]
+      $inst swapMaster $master
+      read_eco_parasitics
+      lassign [clock_latencies] median partitions
+      set offset [expr {[dict get $partitions $name] - $median}]
+      set after [pins_hold $partition_pins]
+      if {$after <= $before || [sta::worst_slack_cmd max] < $setup_floor ||
+          [sta::worst_slack_cmd min] < $hold_floor || abs($offset) > $window} {
+        $inst swapMaster $old
+        read_eco_parasitics
+        puts [format "Partition hold: %s %s to %s read %.1f ps from %.1f ps at its inputs, %+.1f ps from the median; put back" \
+          $name [$inst getName] [$master getName] $after $before $offset]
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend ::branch_nets [$net getName]
+        }
+      }
+      puts [format "Partition hold: %s %s to %s, its inputs %.1f ps from %.1f ps, %+.1f ps from the median" \
+        $name [$inst getName] [$master getName] $after $before $offset]
+    }
+  }
+}
+if {[info exists ::env(ECO_PARTITION_HOLD_RESIZE)]} {
+  partition_hold_resizes $::env(ECO_PARTITION_HOLD_RESIZE) $::env(ECO_PARTITION_WINDOW)
+}
+
 # Hold in the shift mode
 # Only the shift mode times the scan paths, and the faster cells of the
 # setup rounds can break their hold. Their cells are slowed with the same
@@ -617,11 +707,16 @@ proc next_drive {master} {
 # BUFx24), the grown cells were legalized into the spine's west end, where
 # the ECO's route stood at 489 violations after 64 iterations and at 1,514
 # in its next round, and was stopped.
+# Where ECO_SLEW_RESIZE_PARTITIONS is 1, drivers over a partition input's
+# limit are sized up too: revb-15's sign-off found two partition inputs
+# over the views' 280 ps at SS (u_fe2/rd_addr[11] 311.7 ps,
+# u_scorer/cfg_cs_cces[16] 290.2 ps) whose drivers were SLVT already.
 proc slew_resizes {} {
   set resized {}
+  set partition_pins [expr {[info exists ::env(ECO_SLEW_RESIZE_PARTITIONS)] && $::env(ECO_SLEW_RESIZE_PARTITIONS)}]
   for {set step 1} {$step <= 4} {incr step} {
     set grown 0
-    foreach name [slew_violators 0 0] {
+    foreach name [slew_violators 0 $partition_pins] {
       set inst [$::block findInst $name]
       set master [next_drive [$inst getMaster]]
       if {$master eq "NULL" || [$inst isDoNotTouch]} {
@@ -730,7 +825,7 @@ if {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR)} {
   set report $reports/route_drc.rpt
   set names [route_violation_nets $report]
   puts "Router violations before the ECO: [route_violations $report], on nets: [join $names {, }]"
-  set names [lsort -unique [concat $names $reroute]]
+  set names [lsort -unique [concat $names $reroute $::branch_nets]]
   if {$names ne {} || $::eco_new_nets ne {}} {
     # Kept wires without their double spacing
     # The tree's root nets carry a rule of double spacing, which the router
