@@ -8,8 +8,8 @@ design's own hazards. Only faults that a case could show were kept. Rows R1 to
 R16 come from that review, rows C1 to C4 from a later reading of the plan
 against the same cases, rows P1 to P9 from reading the first full pass of
 layout and sign-off (runs top-16 to top-20, fe-13 to fe-17, scorer-9), and
-rows P10 to P12 from the project's own checks on top-40 and revb-9, and rows P13 and P14 from
-reading top-42's and revb-11's ECO routes and partition inputs. Every finding has a row, with its severity, the fix now
+rows P10 to P12 from the project's own checks on top-40 and revb-9, rows P13 and P14 from
+reading top-42's and revb-11's ECO routes and partition inputs, and row P15 from top-44's sign-off. Every finding has a row, with its severity, the fix now
 in the plan or in *PDCCH pre-screener interface* (or the reason for none), and
 the test or run that covers it. A run that does not exist yet is marked as not
 run yet.
@@ -360,10 +360,14 @@ run yet.
        (``flow/scripts/balance.tcl``).
      - top-42's and top-43's clock reports on their final databases: every
        partition within 15.1 ps of the median, ``u_fe3`` -7.1 ps; budget
-       met. Revision B misses it: revb-13's report reads ``u_fe1``,
-       ``u_fe3`` and ``u_scorer`` 26.7, 21.1 and 39.7 ps before the median
-       and a spread of 46.6 ps (its tree stage; the ECO's branch swaps for
-       the first two cost setup or hold); open.
+       met. revb-13 missed it (``u_fe1``, ``u_fe3`` and ``u_scorer`` 26.7,
+       21.1 and 39.7 ps before the median, spread 46.6 ps). top-45 and
+       revb-15 (tree stage on the tabled views): every partition within
+       the window in both (-7.9 to +12.2 ps and -7.0 to +16.5 ps), spreads
+       43.3 and 39.8 ps; the window is closed. Both miss the budget's
+       latest register instead (734.8 and 776.5 ps against 720 ps, a few
+       registers behind distant leaf buffers; ``runs/own_measurements.rst``);
+       open.
    * - P12
      - The partitions' Liberty views gave their inputs no transition limit,
        so the top repaired no slew at partition pins: on top-40, 587 of
@@ -384,7 +388,12 @@ run yet.
        the input edge (``VIEW_EDGES``) and a limit that keeps the first
        cells within 320 ps (``VIEW_MAX_TRANSITION``) are in the flow and
        were checked on top-42's database (``runs/top_closure.rst``) and set
-       at commit 6944659 for top-44 and revb-14, which have not ended; open.
+       at commit 6944659. top-45, the first run on them: sign-off's slew
+       passes at every corner, with no partition input over the 280 ps
+       limit; flat timing still reads -16.6 ps of setup at SS (into
+       ``u_fe2``'s ``enable_q[0]``, through the partition's hold buffer
+       ``hold4942``, 251.8 ps behind a slow edge) and hold -5.5 ps at TT and
+       -15.6 ps at FF, so the tabled views do not close the gap; open.
    * - P13
      - Every ECO route of top-42 and revb-11 began with violations on nets
        that the ECO had not touched, 91 and 108 at the router's first pass:
@@ -417,7 +426,29 @@ run yet.
      - moderate
      - Once the strips are closed, their tie cells are fixed with the fill
        (``TIE_STRIPS_FIRM``, ``flow/scripts/detail_place.tcl``).
-     - Not run to the end: set at commit 6944659. top-44 and revb-14 fixed
-       all 608 tie cells beside their pins; their tree stages then stopped
-       on check_placement's padding check at those cells, which now keep
-       no padding (``flow/scripts/padding.tcl``), and were started again.
+     - top-44 and revb-14 fixed all 608 tie cells beside their pins; their
+       tree stages first stopped on check_placement's padding check at
+       those cells, which now keep no padding (``flow/scripts/padding.tcl``).
+       top-45's sign-off finds no partition input over the views' limit at
+       any corner, ``u_fe3``'s tied inputs among them.
+   * - P15
+     - top-44's sign-off read the input port ``cand_ready``, wired straight
+       to ``u_scorer``, 0.24 ps short of hold at FF, where the ECO had read
+       +20.9 ps. The port budgets take as reference the register nearest
+       the clock's mean arrival; the ECO read its SDC before any
+       parasitics, when that was a register 21.2 ps later at FF than the
+       one sign-off picks on the extracted wires. top-42's
+       ``s_axi_awaddr[5]``, which sign-off read 9.3 ps worse than the ECO,
+       had the same cause. No top cell stands on such a net.
+     - serious
+     - The ECO reads the SDC again with the parasitics
+       (``ECO_SDC_WITH_PARASITICS``) and its capture-clock swaps take a
+       partition's own clock branch too (``ECO_HOLD_CLOCK_PARTITIONS``);
+       the final stage reads the SDC after the SPEF. Where the branch is
+       all SLVT already, its buffers take a smaller drive
+       (``ECO_PARTITION_HOLD_RESIZE``, revision B).
+     - top-45: the ECO read -5.2 ps before its swaps, moved ``u_scorer``
+       from +8.2 to -3.3 ps from the median, and sign-off reads hold
+       +3.4 ps at FF. revb-15: -1.1 ps at FF with the scorer's branch all
+       SLVT; revb-16 (smaller drives) had not ended at this writing; open
+       on revision B.

@@ -116,9 +116,10 @@ This section is for a chip team that integrates either revision of
 ``pdcch``. Both revisions are the same netlist with the same constraints and
 the same signal pins. Revision B only gives up the southern strip. The
 partitions are signed off (runs fe-18 and scorer-10). The top's latest
-finished runs are top-43 (revision A) and revb-13 (revision B)
-(``runs/top_closure.rst``), neither signed off (section Known limits), and
-each figure below names its run or the file of the flow it comes from.
+finished runs are top-45 (revision A, SIGNOFF OPEN on two ``tool:`` rows)
+and revb-15 (revision B, SIGNOFF FAIL on one hold endpoint and six slew
+pins) (``runs/top_closure.rst``; section Known limits), and each figure
+below names its run or the file of the flow it comes from.
 
 Pins
 ~~~~
@@ -129,7 +130,8 @@ floorplan databases, since pins do not move after the floorplan. Every signal
 row of the two tables is the same. The revision check
 (``scripts/compare_revisions.tcl``, which ``make signoff`` runs) passed on
 the two floorplans that the tables were generated from, and again on the
-final databases of top-43 and revb-13, with the same line::
+final databases of top-43 and revb-13, and of top-45 and revb-15, with the
+same line::
 
    REVISIONS PASS: 1434 pins, 5 partitions and the keep-out as in revision A, outline 444.528 x 210.330 um
 
@@ -170,24 +172,25 @@ Level             Run                 Registers (ps)      5% to 95% (ps)
 ================  ==================  ==================  ==================
 ``pdcch_fe``      fe-18, final        277.7 to 349.1      289.0 to 317.3
 ``pdcch_scorer``  scorer-10, final    245.4 to 290.2      249.0 to 269.2
-``pdcch``, clk     top-43, final       547.4 to 695.9      568.8 to 609.6
-``pdcch``,        top-43, final       585.1 to 623.9      592.9 to 608.8
+``pdcch``, clk     top-45, final       568.9 to 734.8      580.7 to 624.0
+``pdcch``,        top-45, final       595.9 to 624.3      596.1 to 617.6
 axi_clk
 ================  ==================  ==================  ==================
 
 The top's budget (``flow/pdcch/clock_budget.txt``) is a latest register of
 720 ps and a 5% to 95% spread of 45 ps on both clocks, with every partition's
 registers within 20 ps of the top's median. The partitions' registers lie
-from 15.1 ps (``u_scorer``) to 4.5 ps (``u_fe2``) before the median on
-top-43's final database, within that window, with their clock pins at
-253.6 to 302.0 ps (``make signoff`` runs the report); on revb-13's,
-``u_fe1``, ``u_fe3`` and ``u_scorer`` lie 26.7, 21.1 and 39.7 ps before it,
-outside the window. The top's sign-off holds the port registers within
+from 7.9 ps before (``u_scorer``) to 12.2 ps after (``u_fe0``) the median
+on top-45's final database, within that window, with their clock pins at
+265.9 to 315.9 ps (``make signoff`` runs the report); on revb-15's from
+-7.0 to +16.5 ps, within it too. Two of top-45's registers arrive at
+734.8 ps and one of revb-15's at 776.5 ps, over the latest-register
+budget (``runs/own_measurements.rst``). The top's sign-off holds the port registers within
 50 ps of their clock's mean. A lower front end's clock pin is reached from
 the spine over 86 um of M7, and its edge there is slower than an upper
-one's (``u_fe2`` 136.4 ps at SS on top-42, against 31.4 ps for ``u_fe0``),
-which its view, taken at a sharp edge, does not show (section Partition
-views).
+one's (``u_fe2`` 136.4 ps at SS on top-42, against 31.4 ps for ``u_fe0``);
+the views give the partitions' insertion delay over that edge (section
+Partition views).
 
 Input and output budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,7 +274,8 @@ Shift runs at 100 MHz (10 ns) on both clock pins with aligned edges, with
 (``flow/constraints/pdcch_shift.sdc``). The trace above was run for this
 hand-off. The shift simulation through every chain (``scripts/scan_shift.sh``)
 and the four-state reset check pass on the final netlists of both revisions
-(top-43 and revb-13, with fe-18's and scorer-10's).
+(top-43 and revb-13, and again top-45 and revb-15, with fe-18's and
+scorer-10's).
 
 Power
 ~~~~~
@@ -312,14 +316,14 @@ pre-screener*, section Power and IR drop). Both partitions pass sign-off's IR
 check (fe-18 and scorer-10), with 26.98 mW for each front end and 7.88 mW for
 the scorer at the workload's activity (the power figures of those sign-off
 runs, estimates because the SRAM view is typical only). The whole block
-draws 124.6 mW at that activity (top-40's sign-off). Sign-off's IR check
+draws 124.7 mW at that activity (top-45's sign-off). Sign-off's IR check
 loads each partition as one instance whose current enters at its centre;
-on top-40 it read 2.61% on VDD there, over the top's 2%. The project's own
+on top-45 it read 2.61% on VDD there, over the top's 2%. The project's own
 check (``scripts/ir_partitions.tcl``, ``make ir-check``) spreads each
-partition's power over its M6 pin stripes and read 1.36% (VDD) and 1.26%
-(VSS) on the same database, the worst at the top's own cells below the
-north edge; a chip team that models the partitions as distributed loads
-should find the latter.
+partition's power over its M6 pin stripes and read 1.45% (VDD) and 1.19%
+(VSS) on the same database, the worst at the top's own clock buffers below
+the north edge; a chip team that models the partitions as distributed
+loads should find the latter.
 
 Keep-out, strip and revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,70 +358,75 @@ flow settings               ``flow/pdcch``                               ``flow/
 Revision B's pin order gives the strobe's place as fractions of its shorter
 east edge, chosen so that it lands at revision A's coordinate. It takes
 revision A's scan chains flop for flop (section Scan chains). Its latest
-run, revb-13, is routed and signed off on pending rows (section Known
-limits): sign-off's ``frozen`` check keeps revision A's logic and ports
-(against top-43's final netlist) and its pins and pin order (against
-top-43's final database), and ``equiv`` holds its netlist to revision A's
-synthesized one. What it cost against revision A (top-43), from the
-project's own checks on both final databases (``runs/own_measurements.rst``):
+finished run, revb-15, is routed; its sign-off fails on one hold endpoint
+and six slew pins (section Known limits), while its ``frozen`` check keeps
+revision A's logic and ports (against top-45's final netlist) and its pins
+and pin order (against top-45's final database), and ``equiv`` holds its
+netlist to revision A's synthesized one. What it cost against revision A
+(top-45), from sign-off and the project's own checks on both final
+databases (``runs/own_measurements.rst``):
 
 =============================  ===================  ===================
-Item                           Revision A (top-43)  Revision B (revb-13)
+Item                           Revision A (top-45)  Revision B (revb-15)
 =============================  ===================  ===================
-utilization of the top         74.6%                78.6%
-placed cells, fill aside       48,446               48,490
-repair / hold buffers          4,946 / 5,360        5,157 / 5,249
-signal wire                    552,490 um           602,320 um
-setup / hold at sign-off       +5.1 / +10.4 ps      +2.3 / +8.5 ps
-``clk`` spread, 5% to 95%      40.8 ps              46.6 ps
-partitions from the median     -15.1 to -4.5 ps     -39.7 to -5.0 ps
-IR, sign-off / spread check    2.61% / 1.25%        2.68% / 1.36%
+utilization of the top         74.4%                78.3%
+placed cells, fill aside       47,643               47,532
+repair / hold buffers          4,269 / 5,247        4,473 / 4,970
+global route's wire            608,803 um           658,097 um
+setup / hold at sign-off       +9.75 / +3.4 ps      +0.19 / -1.1 ps
+slew at SS                     passes               six pins over
+``clk`` spread, 5% to 95%      43.3 ps              39.8 ps
+partitions from the median     -7.9 to +12.2 ps     -7.0 to +16.5 ps
+IR, sign-off / spread check    2.61% / 1.45%        2.68% / 1.44%
 =============================  ===================  ===================
 
 Revision B is placed, clocked and routed anew on its own die from revision
 A's netlist and chains. Its rows, partitions, pins and keep-out are revision
 A's (the strip held no row in revision A), so the differences are the
 placer's, the tree builder's and the router's own: its global route had no
-overflow either (revb-11), its signal wire is 9.0% longer, and its tree
-stage balanced the partitions worse (its routed database read
-``u_scorer`` 56.8 ps before the median), which its ECO could mend only in
-part, so it misses the project's clock budget.
+overflow either (revb-14), its global route's wire is 8.1% longer, and its
+setup slack is thinner; the drivers of its six slew pins and the scorer's
+clock branch have no faster flavour left.
 
 Known limits
 ~~~~~~~~~~~~
 
 The block is not signed off at its top level. Both partitions are (fe-18
 and scorer-10, SIGNOFF PASS). Every row of ``signoff/pending`` concerns the
-top, with the figures of top-43's sign-off (SIGNOFF OPEN, 27 checks passed)
-for revision A and of revb-13's (SIGNOFF OPEN, 28 checks passed) for
+top, with the figures of top-45's sign-off (SIGNOFF OPEN, 27 checks passed)
+for revision A and of revb-15's (SIGNOFF FAIL, 26 checks passed) for
 revision B:
 
 ==========================  =========================================================================
 Row                         Figure and cause
 ==========================  =========================================================================
 ``pdcch:ir``                ``tool:`` VDD 2.61% at ``u_fe2``'s centre, where sign-off draws each
-                            partition's whole current; 1.25% and 1.17% with the current spread over
+                            partition's whole current; 1.45% and 1.19% with the current spread over
                             the partitions' pins (the project's check), against the top's 2%
-``pdcch:electrical``        56 partition inputs over the views' 160 ps at SS (worst 0.232 ns): the
-                            lower front ends' north pins, ``u_fe3``'s tied feed-through inputs and
-                            the scorer's west pins; and ``tool:`` the 1,295 ports wired straight to
-                            partition pins, whose buffers lie inside the partitions
-``pdcch_revb:ir``           ``tool:`` as revision A's, 2.68% on VDD; 1.13% and 1.36% spread
-``pdcch_revb:electrical``   71 partition inputs over 160 ps at SS (worst 0.248 ns, ``u_fe3``'s
-                            feed-through inputs), the same kinds of net; and the same ``tool:`` item
+``pdcch:electrical``        ``tool:`` the 1,295 ports wired straight to partition pins, whose
+                            buffers lie inside the partitions; slew, capacitance and fanout pass
+``pdcch_revb:ir``           ``tool:`` as revision A's, 2.68% on VDD; 1.25% and 1.44% spread
+``pdcch_revb:electrical``   the same ``tool:`` item, and the slew misses below, which this row
+                            does not cover
 ==========================  =========================================================================
 
+revb-15 fails two items that no pending row covers: hold at FF, -1.1 ps
+on the input ``cand_ready`` into ``u_scorer`` (a port wired straight to the
+partition, whose clock branch is all SLVT), and slew at SS on six pins
+(``u_fe2/rd_addr[11]`` 311.7 ps and ``u_scorer/cfg_cs_cces[16]`` 290.2 ps
+against the views' 280 ps, four top cells' inputs up to 348.6 ps against
+320 ps). Its next ECO (branch buffers one drive smaller, drivers sized up)
+had not ended when this was written.
+
 Other limits measured by the project: flat timing across the hierarchy on
-top-43 reads -11.6 ps (setup, SS) and -16.5 ps (hold, FF) at the front
+top-45 reads -16.6 ps (setup, SS) and -15.6 ps (hold, FF) at the front
 ends' inputs, which sign-off passes on the partitions' views (section
-Partition views, ``runs/top_closure.rst``); revision B misses the
-project's clock budget (spread 46.6 ps against 45, ``u_fe1``, ``u_fe3`` and
-``u_scorer`` 26.7, 21.1 and 39.7 ps before the median against 20).
+Partition views, ``runs/top_closure.rst``); both revisions miss the
+project's latest-register budget (734.8 and 776.5 ps against 720 ps).
 
 Rows of *Design review* that are still open: P8 and R11 (IR drop of the
-top, on its ``tool:`` row), P11 on revision B (its clock budget), P12 (the
-views' sharp edges) and P14 (the tie cells moved by the tree stage's
-legalization, fixed in the flow for the next run).
+top, on its ``tool:`` row), P11 (the latest register), P12 (flat timing
+against the views) and P15 on revision B.
 
 The testbench leaves three points unreached and two mutants surviving, both
 listed in *Top-level testbench*:
@@ -440,30 +449,29 @@ Partition views
 ~~~~~~~~~~~~~~~
 
 The partitions' Liberty views are written by ``write_timing_model``, one
-corner a session (``flow/scripts/abstract.tcl``). Their arcs are scalars,
-taken at a sharp edge on every input and on the clock pin, and every input
-carries a transition limit of 160 ps, which the top's repair and sign-off
-hold. Flat timing across the hierarchy (``scripts/flat_timing.tcl``) shows
+corner a session (``flow/scripts/abstract.tcl``), from an SDC without
+driving cells. Each is written at every pair of edges at the clock pin and
+the data pins (0 to 280 ps, ``VIEW_EDGES`` in ``flow/views.mk``) and merged
+into tables over them (``flow/scripts/view_tables.py``); every data input
+carries a 280 ps limit, which keeps the partitions' first cells within the
+kit's 320 ps (checked as each view is written), and the clock pin 160 ps.
+The top's repair and sign-off hold those limits; top-45's sign-off finds
+no input over them. Views of the older kind, scalars at a sharp edge with
+160 ps on every input, served top-43 and revb-13. Flat timing across the hierarchy (``scripts/flat_timing.tcl``) shows
 what the views leave out: a partition's first cells on its inputs are
 mostly hold buffers, whose delay follows the input edge, and its clock
 root buffer takes a slow edge at the pin as a later clock. On top-42's
 final database flat timing read -11.6 ps of setup at SS and -16.2 ps of
 hold at FF where sign-off on the views passes (``runs/top_closure.rst``,
-section top-42; top-43 reads -11.6 and -16.5 ps). A chip team that reads
-the partitions through these views should leave that margin, or time the
-block flat.
-
-The flow can now write views whose arcs follow the input edge
-(``VIEW_EDGES`` in ``flow/views.mk``): each view is written at every pair
-of edges at the clock pin and the data pins and merged into tables
-(``flow/scripts/view_tables.py``), and a data input's limit can be raised
-to 280 ps, which keeps the partitions' first cells within the kit's 320 ps
-(checked as each view is written). They are set at commit 6944659 for the
-next runs of the top, which have not ended; the views that ``make views``
-wrote (manifest below) are the sharp-edge ones above.
+section top-42; top-43 reads -11.6 and -16.5 ps). The tabled views did
+not close the gap: top-45 reads -16.6 ps of setup at SS and -15.6 ps of
+hold at FF flat. A chip team that reads the partitions through these views
+should leave that margin, or time the block flat.
 
 ``make views`` wrote the hand-off views of all four levels from the
-databases of fe-18, scorer-10, top-43 and revb-13 (``scripts/views.sh``):
+databases of fe-18, scorer-10, top-43 and revb-13 (``scripts/views.sh``),
+before the partitions' views were tabled; those of top-45 and of revision
+B's next run are not written yet:
 for each, GDS, LEF, Liberty at SS, TT and FF, the final netlist and DEF,
 SPEF for each corner and the SDC of both modes, with a manifest of their
 hashes (``runs/views_manifest.txt``, 48 files). The top's own Liberty views

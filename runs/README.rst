@@ -98,8 +98,10 @@ revb-11     pdcch_revb    route      +0.2      0.0       -3.0      0         1  
 top-43      pdcch         final      -16.0     -247.2    -4.6      0         0        n/a
 revb-12     pdcch_revb    final      +2.3      0.0       +13.9     0         0        n/a
 revb-13     pdcch_revb    final      +2.3      0.0       +8.4      0         0        n/a
-top-44      pdcch         placed     -44.7     -8,098.8  -164.9    n/a       not run  n/a
-revb-14     pdcch_revb    placed     -44.7     -8,102.3  -164.9    n/a       not run  n/a
+top-44      pdcch         final      +9.8      0.0       +13.2     0         1        n/a
+revb-14     pdcch_revb    route      +0.1      0.0       -1.1      0         0        n/a
+top-45      pdcch         final      +9.8      0.0       +2.8      0         0        n/a
+revb-15     pdcch_revb    final      +0.2      0.0       -2.4      0         0        n/a
 ==========  ============  =========  ========  ========  ========  ========  =======  ===========
 
 From fe-5 on, Stage names the last stage that ran; "tree" figures are the
@@ -188,10 +190,16 @@ and hold at every corner and mode (revb-12). revb-13 is revb-11's routed
 database with the ECO of commit 513584b; its sign-off read setup +2.3 ps
 and hold +8.5 ps. top-44 and revb-14 are the first runs with the views'
 tables and limits and the fixed tie cells (commit 6944659), from the
-partitions' views on; their rows are their placement reports (ideal
-clocks, hold before the tree), and both were in the tree stage's hold
-repair when this table was written (``top_closure.rst``, section top-44 and
-revb-14).
+partitions' views on (``top_closure.rst``, section top-44 and revb-14).
+top-44's row is its final stage's report (both corners loaded together)
+and its detailed route's count (one short, which its ECO's route removed);
+its sign-off read setup +9.75 ps and hold -0.24 ps at FF on one endpoint.
+revb-14's row gives its global route's timing and its detailed route's
+count. top-45 and revb-15 are top-44's and revb-14's routed databases with
+the ECO of commit 33179cb; their rows are their final stages' reports
+(both corners loaded, the SDC read after the SPEF). top-45's sign-off read
+setup +9.75 ps and hold +3.4 ps; revb-15's setup +0.19 ps and hold -1.1 ps
+at FF on one endpoint.
 
 Records
 -------
@@ -226,8 +234,8 @@ Records
   with the trial runs fe-14 to fe-16.
 * ``pdcch_signoff_quick.txt``: the failing items of top-16's partial sign-off
   run (slack, clocks and electrical), kept as the first top record.
-* ``pdcch_signoff.txt``: the verdict lines of top-43's full sign-off run
-  (SIGNOFF OPEN, 27 passed; open only on pending rows).
+* ``pdcch_signoff.txt``: the output of top-45's full sign-off run
+  (SIGNOFF OPEN, 27 passed; open only on its two ``tool:`` rows).
 * ``pdcch_revb_signoff.txt``: the verdict lines of revb-13's full sign-off
   run (SIGNOFF OPEN, 28 passed; open only on pending rows).
 * ``pdcch_fe_signoff.txt`` and ``pdcch_scorer_signoff.txt``: the verdict
@@ -243,7 +251,7 @@ Records
 Pictures
 --------
 
-``pdcch_6_final.png`` (top-43), ``pdcch_revb_6_final.png`` (revb-13),
+``pdcch_6_final.png`` (top-45), ``pdcch_revb_6_final.png`` (revb-13),
 ``pdcch_fe_6_final.png`` (fe-18) and ``pdcch_scorer_6_final.png`` (scorer-10) show the
 routed levels, each cell as a box coloured by kind: SRAMs blue, flops and
 clock gates orange, buffers green, other logic grey; at the top the

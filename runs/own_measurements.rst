@@ -3,13 +3,14 @@ Own measurements
 
 The figures that sign-off does not measure, from the project's own scripts,
 on the final databases and netlists named in each column. Revision A's top
-is run top-43 (top-42's routed database with the ECO of commit 84b48db),
-revision B's is run revb-13 (revb-11's routed database with the ECO of
-commit 513584b); the partitions are the same files in both (runs fe-18 and
-scorer-10). The scripts: ``scripts/check_floorplan.tcl`` (outline,
-utilization, SLVT share, pins, chains), ``scripts/clock_report.tcl``
-(clock arrival at the registers at SS, extracted, against
-``flow/pdcch/clock_budget.txt``), ``scripts/cell_kinds.tcl``,
+is run top-45 (top-44's routed database with the ECO of commit 33179cb),
+revision B's is run revb-15 (revb-14's routed database with the same ECO);
+the partitions are the same files in both (runs fe-18 and scorer-10). The
+scripts: ``scripts/check_floorplan.tcl`` (outline, utilization, SLVT share,
+pins, chains), ``scripts/clock_report.tcl`` (clock arrival at the
+registers at SS, extracted, against ``flow/pdcch/clock_budget.txt``; it
+reads the views' tabled insertion delay at each partition's clock pin
+slew from commit 33179cb on), ``scripts/cell_kinds.tcl``,
 ``scripts/scan_shift.sh``, ``scripts/xcheck.sh``,
 ``scripts/port_buffers.py``, ``scripts/ir_partitions.tcl`` (the recipe of
 ``make ir-check``), ``scripts/flat_timing.tcl`` and ``scripts/coverage.sh``
@@ -19,7 +20,7 @@ Outline and floorplan
 ---------------------
 
 ==================================  ============================  ============================
-Measurement                         Revision A (top-43)           Revision B (revb-13)
+Measurement                         Revision A (top-45)           Revision B (revb-15)
 ==================================  ============================  ============================
 outline                             444.528 x 221.400 um          444.528 x 210.330 um
 aspect ratio (goal 1.8 to 2.2)      2.008 to 1                    2.113 to 1
@@ -27,12 +28,12 @@ die area (goal at most 100,000)     98,418 um2                    93,498 um2
 widest channel (limit 12 um)        11.8 um between the columns,  the same: the partitions
                                     11.9 um west of the scorer,   stand where they stand in
                                     5.1 um between the rows       revision A
-top's database utilization          74.6% (cells, taps, macros;   78.6%
+top's database utilization          74.4% (cells, taps, macros;   78.3%
                                     fill and decap aside)
 pins on their sides and layers      1,432, none in the southern   1,432, the same
                                     5% of the west and east
                                     edges
-SLVT share (limit 32%)              10.2% of 46,083 cells         10.4% of 46,127 cells
+SLVT share (limit 32%)              10.3% of 45,280 cells         10.2% of 45,169 cells
 ==================================  ============================  ============================
 
 The partitions: the front end starts at 54.0% and reads 61.2% routed
@@ -43,29 +44,34 @@ Clocks at SS, extracted
 -----------------------
 
 ==========================  ============================  ============================
-Measurement                 Revision A (top-43)           Revision B (revb-13)
+Measurement                 Revision A (top-45)           Revision B (revb-15)
 ==========================  ============================  ============================
-``clk``, registers          547.4 to 695.9 ps             564.1 to 714.8 ps
-``clk``, 5% / median / 95%  568.8 / 583.5 / 609.6 ps      571.0 / 587.4 / 617.6 ps
-``clk``, 5% to 95% spread   40.8 ps (budget 45)           46.6 ps, over the budget
-partitions from the median  ``u_fe0`` -14.5, ``u_fe1``    ``u_fe0`` -11.9, ``u_fe1``
-(window 20 ps)              -14.7, ``u_fe2`` -4.5,        -26.7, ``u_fe2`` -5.0,
-                            ``u_fe3`` -7.2, ``u_scorer``  ``u_fe3`` -21.1,
-                            -15.1 ps                      ``u_scorer`` -39.7 ps: three
-                                                          outside the window
-``axi_clk``, registers      585.1 to 623.9 ps, spread     574.2 to 599.9 ps, spread
-                            15.9 ps                       25.0 ps
-clock budget                met                           four failures
+``clk``, registers          568.9 to 734.8 ps, over the   593.2 to 776.5 ps, over the
+                            budget of 720 ps              budget of 720 ps
+``clk``, 5% / median / 95%  580.7 / 595.6 / 624.0 ps      600.8 / 615.1 / 640.5 ps
+``clk``, 5% to 95% spread   43.3 ps (budget 45)           39.8 ps
+partitions from the median  ``u_fe0`` +12.2, ``u_fe1``    ``u_fe0`` -7.0, ``u_fe1``
+(window 20 ps)              -1.7, ``u_fe2`` +9.7,         +11.9, ``u_fe2`` +9.4,
+                            ``u_fe3`` +7.4, ``u_scorer``  ``u_fe3`` +16.5,
+                            -7.9 ps                       ``u_scorer`` -4.9 ps
+``axi_clk``, registers      595.9 to 624.3 ps, spread     620.5 to 640.4 ps, spread
+                            21.5 ps                       14.7 ps
+clock budget                one failure (latest register) one failure (latest register)
 ==========================  ============================  ============================
 
-Inside the partitions the registers' clocks arrive at 277.7 to 349.1 ps
-(front end, 5% to 95% 289.0 to 317.3 ps) and 245.4 to 290.2 ps (scorer,
-249.0 to 269.2 ps). Revision B's ECO tried to bring ``u_fe1``, ``u_fe3``
-and ``u_scorer`` into the window by their own branch buffers' flavours:
-the first two swaps cost setup or hold and were put back, and the
-scorer's moved it from -56.8 to -35.9 ps in the ECO's session
-(``top_closure.rst``, section revb-13). Revision B's tree stage is where
-the miss must be mended.
+Both revisions now keep every partition within the window and the spread
+within its budget (revb-13 had three partitions outside and a spread of
+46.6 ps), and both miss the latest-register budget. In revision A two
+registers (``u_addr_gen.column[2][0]``, ``u_regfile.act_cs_base[4]``)
+arrive at 734.8 ps, 20 ps after the next, behind a leaf buffer placed
+60 to 85 um west of them (``top_closure.rst``, section top-44 and
+revb-14); in revision B ``u_combiner.stat_data[51]`` arrives at 776.5 ps
+and six more of the combiner's statistics registers after 740 ps. The
+tree stage's leaf clustering is where that must be mended. Inside the
+partitions the registers' clocks arrive at 277.7 to 349.1 ps (front end,
+5% to 95% 289.0 to 317.3 ps) and 245.4 to 290.2 ps (scorer, 249.0 to
+269.2 ps). The report was seen failing on a view whose insertion-delay
+table had four edges for five values.
 
 Cells by kind
 -------------
@@ -74,17 +80,17 @@ Placed cells, fill and the macros aside (``scripts/cell_kinds.tcl``; the
 ECO's delay cells count as logic):
 
 ==================  ===================  ===================
-Kind                Revision A (top-43)  Revision B (revb-13)
+Kind                Revision A (top-45)  Revision B (revb-15)
 ==================  ===================  ===================
-logic               28,952               28,922
+logic               28,945               28,920
 flops               5,373                5,373
 clock gates         401                  401
-clock buffers       328                  302
-repair buffers      4,946                5,157
-hold buffers        5,360                5,249
+clock buffers       322                  309
+repair buffers      4,269                4,473
+hold buffers        5,247                4,970
 ties                723                  723
 taps                2,363                2,363
-total               48,446               48,490
+total               47,643               47,532
 ==================  ===================  ===================
 
 The partitions' counts are in ``cell_counts.rst`` (front end 43,701, scorer
@@ -94,17 +100,17 @@ Gate level, IR, flat timing and coverage
 ----------------------------------------
 
 ==================================  ============================  ============================
-Measurement                         Revision A (top-43)           Revision B (revb-13)
+Measurement                         Revision A (top-45)           Revision B (revb-15)
 ==================================  ============================  ============================
 scan shift through every chain      ``SCANSHIFT pdcch PASS``      ``SCANSHIFT pdcch PASS``
 four-state reset                    ``XCHECK pdcch PASS``         ``XCHECK pdcch PASS``
-port buffers behind partition pins  ``PORT BUFFERS PASS``, 1,293  the same
+port buffers behind partition pins  ``PORT BUFFERS PASS``, 1,295  the same
                                     pins
-IR with the partitions' current     VDD 1.25%, VSS 1.17% (limit   VDD 1.13%, VSS 1.36%
+IR with the partitions' current     VDD 1.45%, VSS 1.19% (limit   VDD 1.25%, VSS 1.44%
 spread over their pins              2%)
-flat timing across the hierarchy    setup -11.6 ps (SS); hold     not run: the script reads
-                                    -4.4 (SS), -11.1 (TT),        revision A's databases
-                                    -16.5 ps (FF)
+flat timing across the hierarchy    setup -16.6 ps (SS); hold     not run: the script reads
+                                    +0.1 (SS), -5.5 (TT),         revision A's databases
+                                    -15.6 ps (FF)
 ==================================  ============================  ============================
 
 Line and branch coverage (CI, every level, bars of 90%): front end 100.0% and
