@@ -394,7 +394,7 @@ Known limits
 The block is not signed off at its top level. Both partitions are (fe-18
 and scorer-10, SIGNOFF PASS). Every row of ``signoff/pending`` concerns the
 top, with the figures of top-45's sign-off (SIGNOFF OPEN, 27 checks passed)
-for revision A and of revb-15's (SIGNOFF FAIL, 26 checks passed) for
+for revision A and of revb-15's (SIGNOFF FAIL, 27 checks passed) for
 revision B:
 
 ==========================  =========================================================================

@@ -236,8 +236,8 @@ Records
   run (slack, clocks and electrical), kept as the first top record.
 * ``pdcch_signoff.txt``: the output of top-45's full sign-off run
   (SIGNOFF OPEN, 27 passed; open only on its two ``tool:`` rows).
-* ``pdcch_revb_signoff.txt``: the verdict lines of revb-13's full sign-off
-  run (SIGNOFF OPEN, 28 passed; open only on pending rows).
+* ``pdcch_revb_signoff.txt``: the output of revb-15's full sign-off
+  run (SIGNOFF FAIL, 27 passed; failed: slack; open: ir, electrical).
 * ``pdcch_fe_signoff.txt`` and ``pdcch_scorer_signoff.txt``: the verdict
   lines of the full sign-off runs of fe-18 and scorer-10 (both SIGNOFF
   PASS).

@@ -38,7 +38,7 @@ Sign-off (`signoff run`, the installed command, version 1.6d):
 | `pdcch_fe` | fe-18 | SIGNOFF PASS, 28 checks | none |
 | `pdcch_scorer` | scorer-10 | SIGNOFF PASS, 28 checks | none |
 | `pdcch` (revision A) | top-45 | SIGNOFF OPEN, 27 checks passed (drc, lvs, routing, slack, clocks, equiv, gatesim, mutants among them) | ir and electrical, each on a `tool:` row |
-| `pdcch_revb` (revision B) | revb-15 | SIGNOFF FAIL, 26 checks passed (drc, lvs, routing, clocks, frozen, equiv, gatesim among them) | slack (hold -1.1 ps at FF), electrical (six pins over their slew limits at SS; and the `tool:` item), ir (`tool:`) |
+| `pdcch_revb` (revision B) | revb-15 | SIGNOFF FAIL, 27 checks passed (drc, lvs, routing, clocks, frozen, equiv, gatesim among them) | slack (hold -1.1 ps at FF), electrical (six pins over their slew limits at SS; and the `tool:` item), ir (`tool:`) |
 
 Revision A's top meets setup by +9.75 ps and hold by +3.4 ps at every
 corner and mode (top-45's sign-off). Its two open checks are on rows whose
