@@ -444,9 +444,11 @@ run yet.
      - The ECO reads the SDC again with the parasitics
        (``ECO_SDC_WITH_PARASITICS``) and its capture-clock swaps take a
        partition's own clock branch too (``ECO_HOLD_CLOCK_PARTITIONS``);
-       the final stage reads the SDC after the SPEF. Where the branch is
-       all SLVT already, its buffers take a smaller drive
-       (``ECO_PARTITION_HOLD_RESIZE``, revision B).
+       the final stage reads the SDC after the SPEF. A partition's branch
+       buffers may also take a smaller drive, which is faster into their
+       light loads, where its inputs are within a margin of hold
+       (``ECO_PARTITION_HOLD_RESIZE``, revision B, whose scorer branch was
+       all SLVT after the swaps).
      - top-45: the ECO read -5.2 ps before its swaps, moved ``u_scorer``
        from +8.2 to -3.3 ps from the median, and sign-off reads hold
        +3.4 ps at FF. revb-15: -1.1 ps at FF with the scorer's branch all
