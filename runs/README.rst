@@ -251,7 +251,7 @@ Records
 Pictures
 --------
 
-``pdcch_6_final.png`` (top-45), ``pdcch_revb_6_final.png`` (revb-13),
+``pdcch_6_final.png`` (top-45), ``pdcch_revb_6_final.png`` (revb-16),
 ``pdcch_fe_6_final.png`` (fe-18) and ``pdcch_scorer_6_final.png`` (scorer-10) show the
 routed levels, each cell as a box coloured by kind: SRAMs blue, flops and
 clock gates orange, buffers green, other logic grey; at the top the

@@ -14,7 +14,7 @@ No release has been made: release 1.0 is open (see Status).
 
 ![Revision A routed, run top-45: the four front ends and the scorer (blue), the top's own cells in the spine, the tie strips in the column channel and the scorer's clock band east of the keep-out](runs/pdcch_6_final.png)
 
-![Revision B routed, run revb-13: the same partitions at the same coordinates on a die 11.07 um shorter](runs/pdcch_revb_6_final.png)
+![Revision B routed, run revb-16: the same partitions at the same coordinates on a die 11.07 um shorter](runs/pdcch_revb_6_final.png)
 
 ![Front end routed, run fe-18: four SRAMs (blue) along the north edge, the feed-through chain's columns (green) and the logic below](runs/pdcch_fe_6_final.png)
 
