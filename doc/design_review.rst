@@ -452,5 +452,7 @@ run yet.
      - top-45: the ECO read -5.2 ps before its swaps, moved ``u_scorer``
        from +8.2 to -3.3 ps from the median, and sign-off reads hold
        +3.4 ps at FF. revb-15: -1.1 ps at FF with the scorer's branch all
-       SLVT; revb-16 (smaller drives) had not ended at this writing; open
-       on revision B.
+       SLVT. revb-16: three of the scorer's branch buffers a drive smaller
+       (its inputs from -2.8 to +8.6 ps in the ECO's session, the scorer
+       -19.8 ps from the median in the clock report) and three of
+       ``u_fe2``'s; sign-off reads hold +10.4 ps at FF.

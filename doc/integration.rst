@@ -117,8 +117,8 @@ This section is for a chip team that integrates either revision of
 the same signal pins. Revision B only gives up the southern strip. The
 partitions are signed off (runs fe-18 and scorer-10). The top's latest
 finished runs are top-45 (revision A, SIGNOFF OPEN on two ``tool:`` rows)
-and revb-15 (revision B, SIGNOFF FAIL on one hold endpoint and six slew
-pins) (``runs/top_closure.rst``; section Known limits), and each figure
+and revb-16 (revision B, SIGNOFF OPEN on those rows and on four slew pins)
+(``runs/top_closure.rst``; section Known limits), and each figure
 below names its run or the file of the flow it comes from.
 
 Pins
@@ -130,7 +130,7 @@ floorplan databases, since pins do not move after the floorplan. Every signal
 row of the two tables is the same. The revision check
 (``scripts/compare_revisions.tcl``, which ``make signoff`` runs) passed on
 the two floorplans that the tables were generated from, and again on the
-final databases of top-43 and revb-13, and of top-45 and revb-15, with the
+final databases of top-43 and revb-13, and of top-45 with revb-15 and revb-16, with the
 same line::
 
    REVISIONS PASS: 1434 pins, 5 partitions and the keep-out as in revision A, outline 444.528 x 210.330 um
@@ -182,9 +182,9 @@ The top's budget (``flow/pdcch/clock_budget.txt``) is a latest register of
 registers within 20 ps of the top's median. The partitions' registers lie
 from 7.9 ps before (``u_scorer``) to 12.2 ps after (``u_fe0``) the median
 on top-45's final database, within that window, with their clock pins at
-265.9 to 315.9 ps (``make signoff`` runs the report); on revb-15's from
--7.0 to +16.5 ps, within it too. Two of top-45's registers arrive at
-734.8 ps and one of revb-15's at 776.5 ps, over the latest-register
+265.9 to 315.9 ps (``make signoff`` runs the report); on revb-16's from
+-19.8 to +16.5 ps, within it too. Two of top-45's registers arrive at
+734.8 ps and one of revb-16's at 776.5 ps, over the latest-register
 budget (``runs/own_measurements.rst``). The top's sign-off holds the port registers within
 50 ps of their clock's mean. A lower front end's clock pin is reached from
 the spine over 86 um of M7, and its edge there is slower than an upper
@@ -274,7 +274,7 @@ Shift runs at 100 MHz (10 ns) on both clock pins with aligned edges, with
 (``flow/constraints/pdcch_shift.sdc``). The trace above was run for this
 hand-off. The shift simulation through every chain (``scripts/scan_shift.sh``)
 and the four-state reset check pass on the final netlists of both revisions
-(top-43 and revb-13, and again top-45 and revb-15, with fe-18's and
+(top-43 and revb-13, and again top-45, revb-15 and revb-16, with fe-18's and
 scorer-10's).
 
 Power
@@ -358,8 +358,8 @@ flow settings               ``flow/pdcch``                               ``flow/
 Revision B's pin order gives the strobe's place as fractions of its shorter
 east edge, chosen so that it lands at revision A's coordinate. It takes
 revision A's scan chains flop for flop (section Scan chains). Its latest
-finished run, revb-15, is routed; its sign-off fails on one hold endpoint
-and six slew pins (section Known limits), while its ``frozen`` check keeps
+run, revb-16, is routed and signed off on pending rows (section Known
+limits): its ``frozen`` check keeps
 revision A's logic and ports (against top-45's final netlist) and its pins
 and pin order (against top-45's final database), and ``equiv`` holds its
 netlist to revision A's synthesized one. What it cost against revision A
@@ -367,16 +367,16 @@ netlist to revision A's synthesized one. What it cost against revision A
 databases (``runs/own_measurements.rst``):
 
 =============================  ===================  ===================
-Item                           Revision A (top-45)  Revision B (revb-15)
+Item                           Revision A (top-45)  Revision B (revb-16)
 =============================  ===================  ===================
 utilization of the top         74.4%                78.3%
 placed cells, fill aside       47,643               47,532
 repair / hold buffers          4,269 / 5,247        4,473 / 4,970
 global route's wire            608,803 um           658,097 um
-setup / hold at sign-off       +9.75 / +3.4 ps      +0.19 / -1.1 ps
-slew at SS                     passes               six pins over
+setup / hold at sign-off       +9.75 / +3.4 ps      +0.19 / +10.4 ps
+slew at SS                     passes               four pins over
 ``clk`` spread, 5% to 95%      43.3 ps              39.8 ps
-partitions from the median     -7.9 to +12.2 ps     -7.0 to +16.5 ps
+partitions from the median     -7.9 to +12.2 ps     -19.8 to +16.5 ps
 IR, sign-off / spread check    2.61% / 1.45%        2.68% / 1.44%
 =============================  ===================  ===================
 
@@ -385,8 +385,10 @@ A's netlist and chains. Its rows, partitions, pins and keep-out are revision
 A's (the strip held no row in revision A), so the differences are the
 placer's, the tree builder's and the router's own: its global route had no
 overflow either (revb-14), its global route's wire is 8.1% longer, and its
-setup slack is thinner; the drivers of its six slew pins and the scorer's
-clock branch have no faster flavour left.
+setup slack is thinner. Its ECO made the scorer's and ``u_fe2``'s clock
+branches a drive smaller for hold at their inputs, and sized up two
+drivers of partition inputs; the four pins still over their slew limit
+are driven by the lower front ends' own outputs.
 
 Known limits
 ~~~~~~~~~~~~
@@ -394,7 +396,7 @@ Known limits
 The block is not signed off at its top level. Both partitions are (fe-18
 and scorer-10, SIGNOFF PASS). Every row of ``signoff/pending`` concerns the
 top, with the figures of top-45's sign-off (SIGNOFF OPEN, 27 checks passed)
-for revision A and of revb-15's (SIGNOFF FAIL, 27 checks passed) for
+for revision A and of revb-16's (SIGNOFF OPEN, 28 checks passed) for
 revision B:
 
 ==========================  =========================================================================
@@ -406,17 +408,14 @@ Row                         Figure and cause
 ``pdcch:electrical``        ``tool:`` the 1,295 ports wired straight to partition pins, whose
                             buffers lie inside the partitions; slew, capacitance and fanout pass
 ``pdcch_revb:ir``           ``tool:`` as revision A's, 2.68% on VDD; 1.25% and 1.44% spread
-``pdcch_revb:electrical``   the same ``tool:`` item, and the slew misses below, which this row
-                            does not cover
+``pdcch_revb:electrical``   four top cells' inputs over 320 ps at SS (worst 348.6 ps), each the
+                            first buffer behind a lower front end's read-data output, which the
+                            top reaches only over the column channel; and the same ``tool:`` item
 ==========================  =========================================================================
 
-revb-15 fails two items that no pending row covers: hold at FF, -1.1 ps
-on the input ``cand_ready`` into ``u_scorer`` (a port wired straight to the
-partition, whose clock branch is all SLVT), and slew at SS on six pins
-(``u_fe2/rd_addr[11]`` 311.7 ps and ``u_scorer/cfg_cs_cces[16]`` 290.2 ps
-against the views' 280 ps, four top cells' inputs up to 348.6 ps against
-320 ps). Its next ECO (branch buffers one drive smaller, drivers sized up)
-had not ended when this was written.
+revb-15 (the ECO before revb-16's) missed hold by 1.1 ps at FF on the
+input ``cand_ready`` into ``u_scorer`` and slew on two partition inputs;
+revb-16 mends both (*Design review*, row P15).
 
 Other limits measured by the project: flat timing across the hierarchy on
 top-45 reads -16.6 ps (setup, SS) and -15.6 ps (hold, FF) at the front
@@ -425,8 +424,8 @@ Partition views, ``runs/top_closure.rst``); both revisions miss the
 project's latest-register budget (734.8 and 776.5 ps against 720 ps).
 
 Rows of *Design review* that are still open: P8 and R11 (IR drop of the
-top, on its ``tool:`` row), P11 (the latest register), P12 (flat timing
-against the views) and P15 on revision B.
+top, on its ``tool:`` row), P11 (the latest register) and P12 (flat timing
+against the views).
 
 The testbench leaves three points unreached and two mutants surviving, both
 listed in *Top-level testbench*:

@@ -102,6 +102,7 @@ top-44      pdcch         final      +9.8      0.0       +13.2     0         1  
 revb-14     pdcch_revb    route      +0.1      0.0       -1.1      0         0        n/a
 top-45      pdcch         final      +9.8      0.0       +2.8      0         0        n/a
 revb-15     pdcch_revb    final      +0.2      0.0       -2.4      0         0        n/a
+revb-16     pdcch_revb    final      +0.2      0.0       +9.0      0         0        n/a
 ==========  ============  =========  ========  ========  ========  ========  =======  ===========
 
 From fe-5 on, Stage names the last stage that ran; "tree" figures are the
@@ -199,7 +200,9 @@ count. top-45 and revb-15 are top-44's and revb-14's routed databases with
 the ECO of commit 33179cb; their rows are their final stages' reports
 (both corners loaded, the SDC read after the SPEF). top-45's sign-off read
 setup +9.75 ps and hold +3.4 ps; revb-15's setup +0.19 ps and hold -1.1 ps
-at FF on one endpoint.
+at FF on one endpoint. revb-16 is revb-14's routed database with the ECO
+of commit 4a6dba5 and revision B's settings; its row is its final stage's
+report, and its sign-off read setup +0.19 ps and hold +10.4 ps.
 
 Records
 -------
@@ -236,8 +239,8 @@ Records
   run (slack, clocks and electrical), kept as the first top record.
 * ``pdcch_signoff.txt``: the output of top-45's full sign-off run
   (SIGNOFF OPEN, 27 passed; open only on its two ``tool:`` rows).
-* ``pdcch_revb_signoff.txt``: the output of revb-15's full sign-off
-  run (SIGNOFF FAIL, 27 passed; failed: slack; open: ir, electrical).
+* ``pdcch_revb_signoff.txt``: the output of revb-16's full sign-off
+  run (SIGNOFF OPEN, 28 passed; open: ir, electrical, on their pending rows).
 * ``pdcch_fe_signoff.txt`` and ``pdcch_scorer_signoff.txt``: the verdict
   lines of the full sign-off runs of fe-18 and scorer-10 (both SIGNOFF
   PASS).

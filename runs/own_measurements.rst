@@ -4,7 +4,9 @@ Own measurements
 The figures that sign-off does not measure, from the project's own scripts,
 on the final databases and netlists named in each column. Revision A's top
 is run top-45 (top-44's routed database with the ECO of commit 33179cb),
-revision B's is run revb-15 (revb-14's routed database with the same ECO);
+revision B's is run revb-16 (revb-14's routed database with the ECO of
+commit 4a6dba5 and revision B's settings; revb-15, with the ECO of
+33179cb, gave the same figures but for two partitions' offsets);
 the partitions are the same files in both (runs fe-18 and scorer-10). The
 scripts: ``scripts/check_floorplan.tcl`` (outline, utilization, SLVT share,
 pins, chains), ``scripts/clock_report.tcl`` (clock arrival at the
@@ -20,7 +22,7 @@ Outline and floorplan
 ---------------------
 
 ==================================  ============================  ============================
-Measurement                         Revision A (top-45)           Revision B (revb-15)
+Measurement                         Revision A (top-45)           Revision B (revb-16)
 ==================================  ============================  ============================
 outline                             444.528 x 221.400 um          444.528 x 210.330 um
 aspect ratio (goal 1.8 to 2.2)      2.008 to 1                    2.113 to 1
@@ -44,16 +46,18 @@ Clocks at SS, extracted
 -----------------------
 
 ==========================  ============================  ============================
-Measurement                 Revision A (top-45)           Revision B (revb-15)
+Measurement                 Revision A (top-45)           Revision B (revb-16)
 ==========================  ============================  ============================
 ``clk``, registers          568.9 to 734.8 ps, over the   593.2 to 776.5 ps, over the
                             budget of 720 ps              budget of 720 ps
 ``clk``, 5% / median / 95%  580.7 / 595.6 / 624.0 ps      600.8 / 615.1 / 640.5 ps
 ``clk``, 5% to 95% spread   43.3 ps (budget 45)           39.8 ps
 partitions from the median  ``u_fe0`` +12.2, ``u_fe1``    ``u_fe0`` -7.0, ``u_fe1``
-(window 20 ps)              -1.7, ``u_fe2`` +9.7,         +11.9, ``u_fe2`` +9.4,
+(window 20 ps)              -1.7, ``u_fe2`` +9.7,         +11.9, ``u_fe2`` -5.3,
                             ``u_fe3`` +7.4, ``u_scorer``  ``u_fe3`` +16.5,
-                            -7.9 ps                       ``u_scorer`` -4.9 ps
+                            -7.9 ps                       ``u_scorer`` -19.8 ps (revb-15:
+                                                          ``u_fe2`` +9.4, ``u_scorer``
+                                                          -4.9 ps)
 ``axi_clk``, registers      595.9 to 624.3 ps, spread     620.5 to 640.4 ps, spread
                             21.5 ps                       14.7 ps
 clock budget                one failure (latest register) one failure (latest register)
@@ -80,7 +84,7 @@ Placed cells, fill and the macros aside (``scripts/cell_kinds.tcl``; the
 ECO's delay cells count as logic):
 
 ==================  ===================  ===================
-Kind                Revision A (top-45)  Revision B (revb-15)
+Kind                Revision A (top-45)  Revision B (revb-16)
 ==================  ===================  ===================
 logic               28,945               28,920
 flops               5,373                5,373
@@ -100,7 +104,7 @@ Gate level, IR, flat timing and coverage
 ----------------------------------------
 
 ==================================  ============================  ============================
-Measurement                         Revision A (top-45)           Revision B (revb-15)
+Measurement                         Revision A (top-45)           Revision B (revb-16)
 ==================================  ============================  ============================
 scan shift through every chain      ``SCANSHIFT pdcch PASS``      ``SCANSHIFT pdcch PASS``
 four-state reset                    ``XCHECK pdcch PASS``         ``XCHECK pdcch PASS``

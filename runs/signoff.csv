@@ -33,15 +33,15 @@ pdcch_fe,wire_length_um,284990
 pdcch_revb,bench_gather_cycles_per_100_cce,200
 pdcch_revb,bench_gather_latency_cycles,11
 pdcch_revb,bench_re_cycles_per_100_reg,100
-pdcch_revb,cell_area_um2,6367.38
+pdcch_revb,cell_area_um2,6367.23
 pdcch_revb,core_area_um2,93497.6
 pdcch_revb,die_area_um2,93497.6
 pdcch_revb,excepted_endpoints,8
 pdcch_revb,exceptions,10
-pdcch_revb,hold_slack_ns,-0.001076
+pdcch_revb,hold_slack_ns,0.010365
 pdcch_revb,max_delays_ns,3
 pdcch_revb,period_ns,1
-pdcch_revb,power_mw,124.596
+pdcch_revb,power_mw,124.585
 pdcch_revb,setup_slack_ns,0.000189
 pdcch_revb,synth_cells,37672
 pdcch_revb,timed_endpoints,28322

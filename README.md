@@ -25,9 +25,9 @@ their stage hashes brought up to date. Revision A's top, run top-45, was
 built by the flow of commit 6c25546 through detailed routing (top-44) and
 by that of commit 33179cb in its ECO and final stages; commit 4a6dba5 added
 ECO steps that only revision B's settings turn on, so the flow of this
-commit rebuilds top-45. Revision B's run revb-15 is revb-14's route with the
-ECO of commit 33179cb; its next ECO (revb-16, commit 4a6dba5) is described
-under Status. The outline is 444.5 x 221.4 um (2.008 to 1, 98,418 um2
+commit rebuilds top-45. Revision B's run revb-16 is revb-14's route (flow
+of commit 6c25546) with the ECO of commit 4a6dba5 and revision B's own ECO
+settings, so this commit's flow rebuilds it too. The outline is 444.5 x 221.4 um (2.008 to 1, 98,418 um2
 against the goal of 100,000 um2); revision B's is 444.5 x 210.3 um (2.113
 to 1).
 
@@ -38,7 +38,7 @@ Sign-off (`signoff run`, the installed command, version 1.6d):
 | `pdcch_fe` | fe-18 | SIGNOFF PASS, 28 checks | none |
 | `pdcch_scorer` | scorer-10 | SIGNOFF PASS, 28 checks | none |
 | `pdcch` (revision A) | top-45 | SIGNOFF OPEN, 27 checks passed (drc, lvs, routing, slack, clocks, equiv, gatesim, mutants among them) | ir and electrical, each on a `tool:` row |
-| `pdcch_revb` (revision B) | revb-15 | SIGNOFF FAIL, 27 checks passed (drc, lvs, routing, clocks, frozen, equiv, gatesim among them) | slack (hold -1.1 ps at FF), electrical (six pins over their slew limits at SS; and the `tool:` item), ir (`tool:`) |
+| `pdcch_revb` (revision B) | revb-16 | SIGNOFF OPEN, 28 checks passed (drc, lvs, routing, slack, clocks, frozen, equiv, gatesim among them) | electrical (four top inputs over 320 ps at SS behind the lower front ends' read-data outputs, pending; and the `tool:` item), ir (`tool:`) |
 
 Revision A's top meets setup by +9.75 ps and hold by +3.4 ps at every
 corner and mode (top-45's sign-off). Its two open checks are on rows whose
@@ -48,9 +48,12 @@ current spread over the partitions' pins reads 1.45% and 1.19% against the
 top's 2%), and electrical's port-buffer item, which sign-off cannot judge
 through a partition; slew and capacitance pass at every corner now that
 the views carry arcs over the input edge and a 280 ps input limit, and the
-strips' tie cells stay beside their pins. Revision B's run revb-15 misses
-hold by 1.1 ps on one port wired straight to the scorer and slew on six
-pins; its next ECO was running at this landing. Flat timing across the
+strips' tie cells stay beside their pins. Revision B meets setup by
++0.19 ps and hold by +10.4 ps (revb-16); its electrical row lists four top
+cells' inputs over their 320 ps limit at SS (worst 348.6 ps), each the
+first buffer behind a lower front end's read-data output, which neither a
+flavour swap nor sizing up can reach, since the drivers are the frozen
+partitions' outputs. Flat timing across the
 hierarchy, the project's own check, still misses on top-45 (setup -16.6 ps
 at SS, hold -15.6 ps at FF).
 
@@ -58,23 +61,23 @@ at SS, hold -15.6 ps at FF).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +0.5 ps, scorer +42.8 ps; top +9.75 ps (revision A, top-45), +0.19 ps (revision B, revb-15); sign-off, extracted, every mode | sign-off of fe-18, scorer-10, top-45 and revb-15 |
-| Hold, every corner | WNS >= 0 | front end +1.2 ps, scorer +15.0 ps; top +3.4 ps (A); B misses by 1.1 ps at FF on one port path into the scorer (revb-15) | same |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +0.5 ps, scorer +42.8 ps; top +9.75 ps (revision A, top-45), +0.19 ps (revision B, revb-16); sign-off, extracted, every mode | sign-off of fe-18, scorer-10, top-45 and revb-16 |
+| Hold, every corner | WNS >= 0 | front end +1.2 ps, scorer +15.0 ps; top +3.4 ps (A), +10.4 ps (B; revb-15 missed by 1.1 ps at FF on one port path into the scorer) | same |
 | REG intake | 100 cycles per 100 REGs per antenna | 100 | bench `workload`, sign-off of scorer-10 and top-45 |
 | Gather throughput | 200 cycles per 100 CCEs | 200 | same |
 | Gather latency | at most 11 cycles | 11 | same |
 | Ranked list | one compare and insert per cycle | single cycle, with RTL assertions | `rtl/pdcch_rank_list.sv` |
 | Line and branch coverage | 90% at every level | front end 100% / 100%, scorer 100% / 100%, top 99.5% / 98.7% | `scripts/coverage.sh`, in CI |
-| SLVT share | at most 32% of cells | front end 13.7%, scorer 10.8%, top 10.3% (A), 10.2% (B) | `scripts/check_floorplan.tcl` on fe-18, scorer-10, top-45 and revb-15 |
+| SLVT share | at most 32% of cells | front end 13.7%, scorer 10.8%, top 10.3% (A), 10.2% (B) | `scripts/check_floorplan.tcl` on fe-18, scorer-10, top-45 and revb-16 |
 | Utilization | front end 54%, scorer 52% at the start | 54.0% and 52.0% at floorplan; 61.2% and 58.0% routed, fill aside | runs fe-18, scorer-10 |
 | Channels between partitions | at most 12 um | 11.8 um between columns, 11.9 um west of the scorer, 5.1 um between rows, in both revisions | floorplan of top-36 on |
-| Outline | about twice as wide as tall | 444.5 x 221.4 um, 2.008 to 1, 98,418 um2 (goal 100,000 um2); revision B 444.5 x 210.3 um, 2.113 to 1 | `scripts/check_floorplan.tcl` on top-45 and revb-15 |
+| Outline | about twice as wide as tall | 444.5 x 221.4 um, 2.008 to 1, 98,418 um2 (goal 100,000 um2); revision B 444.5 x 210.3 um, 2.113 to 1 | `scripts/check_floorplan.tcl` on top-45 and revb-16 |
 | Cells | 21,000 / 19,000 / 13,000 (estimates) | front end 43,701 placed (fill aside), scorer 24,932; top 47,643 placed (A), 47,532 (B), 37,672 synthesized, within sign-off's size bar | `runs/cell_counts.rst`, `runs/own_measurements.rst`, sign-off of top-45 |
-| Static IR drop | 3% per rail (1% in each partition, 2% in the top) | partitions pass sign-off's `ir`; top: sign-off 2.61% (A) and 2.68% (B) on VDD, VSS within 2%, with each partition's current drawn at its centre (`tool:` row); the project's check with it spread over the partitions' pins 1.45% / 1.19% (A) and 1.25% / 1.44% (B) | sign-off of fe-18, scorer-10, top-45 and revb-15; `make ir-check`'s recipe on top-45 and revb-15 |
-| Slew and capacitance | the cells' and views' limits | partitions pass; top: pass at every corner (A); B: six pins over at SS, worst `u_fe2/rd_addr[11]` 311.7 ps against the view's 280 ps | sign-off of top-45 and revb-15 |
-| Clock budget (*PDCCH pre-screener timing*) | latest register 720 ps, spread 45 ps, partitions within 20 ps of the median | spread and partitions met in both revisions (A 43.3 ps, -7.9 to +12.2 ps; B 39.8 ps, -7.0 to +16.5 ps); latest register missed: A 734.8 ps (two registers), B 776.5 ps | `scripts/clock_report.tcl` on top-45 and revb-15 |
-| Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | partitions within M6, top within M7, supplies within M9 (sign-off `routing`, floorplan check) | fe-18, scorer-10, top-45, revb-15 |
-| Revision B | strip ceded, pins, partitions and keep-out unchanged, logic proven against revision A | strip free of cells, pins and partitions; sign-off's `frozen` keeps revision A's logic, ports, pins and pin order; `equiv` against revision A's synthesized netlist | sign-off of revb-15 |
+| Static IR drop | 3% per rail (1% in each partition, 2% in the top) | partitions pass sign-off's `ir`; top: sign-off 2.61% (A) and 2.68% (B) on VDD, VSS within 2%, with each partition's current drawn at its centre (`tool:` row); the project's check with it spread over the partitions' pins 1.45% / 1.19% (A) and 1.25% / 1.44% (B) | sign-off of fe-18, scorer-10, top-45 and revb-16; `make ir-check`'s recipe on top-45 and revb-16 |
+| Slew and capacitance | the cells' and views' limits | partitions pass; top: pass at every corner (A); B: four top inputs over 320 ps at SS, worst 348.6 ps, behind the lower front ends' outputs (pending) | sign-off of top-45 and revb-16 |
+| Clock budget (*PDCCH pre-screener timing*) | latest register 720 ps, spread 45 ps, partitions within 20 ps of the median | spread and partitions met in both revisions (A 43.3 ps, -7.9 to +12.2 ps; B 39.8 ps, -19.8 to +16.5 ps); latest register missed: A 734.8 ps (two registers), B 776.5 ps | `scripts/clock_report.tcl` on top-45 and revb-16 |
+| Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | partitions within M6, top within M7, supplies within M9 (sign-off `routing`, floorplan check) | fe-18, scorer-10, top-45, revb-16 |
+| Revision B | strip ceded, pins, partitions and keep-out unchanged, logic proven against revision A | strip free of cells, pins and partitions; sign-off's `frozen` keeps revision A's logic, ports, pins and pin order; `equiv` against revision A's synthesized netlist | sign-off of revb-16 |
 
 The SRAM view is typical only, so every SRAM-bound figure is an estimate.
 
@@ -116,13 +119,18 @@ Closed:
   top-44's sign-off found on `cand_ready` (-0.24 ps at FF) came from the
   ECO's port-budget reference register, picked before the parasitics were
   read (P15), and is mended;
+* revision B's top, revb-16 (SIGNOFF OPEN, 28 passed): slack (setup
+  +0.19 ps, hold +10.4 ps), drc, lvs, routing, clocks, frozen, equiv,
+  gatesim and every other check but electrical and ir, which are on their
+  pending rows; revb-15's hold miss on `cand_ready` (-1.1 ps at FF, the
+  scorer's branch all SLVT) is mended by the branch buffers' smaller
+  drives (P15), and its two partition inputs over 280 ps by sizing up
+  their drivers;
 * revision B's frozen logic, ports, pins and pin order (P10): sign-off's
-  `frozen` passes on revb-15 against top-45's final netlist and database,
+  `frozen` passes on revb-15 and revb-16 against top-45's final netlist and database,
   one `[frozen]` start serving all four, so the project's own revision
   check (`scripts/compare_revisions.tcl`, pins, partitions, keep-out and
-  outline) only stands beside it, and passes on both final databases; in
-  revb-15's sign-off drc, lvs, routing, clocks, equiv, gatesim, power and
-  every other check but slack, electrical and ir pass;
+  outline) only stands beside it, and passes on both final databases;
 * the top's grid (P8): M7 pairs over the upper front ends' pin columns, M8
   of 2.0 um every 10.8 um, M9 as two 2 um straps under each bump column;
 * the project's own checks that sign-off does not make, run by `make signoff`
@@ -135,28 +143,27 @@ Closed:
   (`scripts/cell_kinds.tcl`), the IR check with the partitions' current
   spread over their pins (`scripts/ir_partitions.tcl`), revision B against
   revision A (`scripts/compare_revisions.tcl`) and the bump sources of
-  sign-off (`scripts/bump_sources.py`, in CI); on top-45 and revb-15 all
+  sign-off (`scripts/bump_sources.py`, in CI); on top-45 and revb-16 all
   pass but flat timing (A) and the clock budget's latest register (both),
   and their figures for both revisions are in `runs/own_measurements.rst`;
 * the clock budget's spread and partition window (P11) on both
   revisions: top-45 43.3 ps with every partition within -7.9 to +12.2 ps
-  of the median, revb-15 39.8 ps and -7.0 to +16.5 ps.
+  of the median, revb-16 39.8 ps and -19.8 to +16.5 ps.
 
 Open:
 
-* revision B's sign-off: revb-15 ends SIGNOFF FAIL on slack (hold -1.1 ps
-  at FF on `cand_ready` into `u_scorer`, with every buffer of the scorer's
-  clock branch SLVT already) and on electrical's slew (six pins over at
-  SS: `u_fe2/rd_addr[11]` 311.7 ps and `u_scorer/cfg_cs_cces[16]` 290.2 ps
-  against the views' 280 ps, four top cells' inputs up to 348.6 ps against
-  320 ps, all with SLVT drivers). Its next ECO, revb-16 on the same routed
-  database with the branch buffers one drive smaller and those drivers
-  sized up (commit 4a6dba5), was running at this landing;
+* revision B's electrical row: revb-16's sign-off reads four top cells'
+  inputs over 320 ps at SS (348.6, 332.0, 328.3 and 324.0 ps), each the
+  first buffer behind a lower front end's read-data output, placed up to
+  123 um from the partition's pin near the north edge; the drivers are the
+  partitions' own outputs, so the ECO's swaps (revb-15) and sizing up
+  (revb-16) cannot reach them, and moving those buffers to the spine's
+  southern rows is the next attempt;
 * the `tool:` rows, on both revisions: IR, where sign-off draws each
   partition's whole current at its centre and reads VDD 2.61% (A) and
-  2.68% (B), tried again with signoff 1.6d on top-45 and revb-15, while the
-  project's check with that current spread over the partitions' pins reads
-  1.45% and 1.19% (top-45) and 1.25% and 1.44% (revb-15) against the top's
+  2.68% (B), tried again with signoff 1.6d on top-45, revb-15 and revb-16,
+  while the project's check with that current spread over the partitions'
+  pins reads 1.45% and 1.19% (top-45) and 1.25% and 1.44% (revb-16) against the top's
   2%; and electrical's port-buffer item, the 1,295 ports wired straight to
   partition pins, whose buffers lie inside the partitions
   (`scripts/port_buffers.py`, in `make signoff`);
@@ -166,7 +173,7 @@ Open:
   +0.1 ps (SS), -5.5 ps (TT) and -15.6 ps (FF), where sign-off on the
   views passes: the views with arcs over the input edge did not close it;
 * the clock budget's latest register (P11): top-45 734.8 ps (two
-  registers behind a leaf buffer 60 to 85 um away), revb-15 776.5 ps
+  registers behind a leaf buffer 60 to 85 um away), revb-16 776.5 ps
   (the combiner's statistics registers), against 720 ps: the tree stage's
   leaf clustering;
 * hand-off views: `make views`'s script wrote every level's views from

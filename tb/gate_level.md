@@ -43,12 +43,13 @@ Every chain prints `SCANSHIFT LEVEL chain I length L PASS`, and the last line is
 
 ## Last results
 
-On the final netlists of runs top-45 (revision A) and revb-15 (revision B), and before them top-43 and revb-13, each with fe-18's and scorer-10's final netlists, both checks pass (the commands of `make signoff`'s own checks, run by hand on those databases):
+On the final netlists of runs top-45 (revision A), revb-15 and revb-16 (revision B), and before them top-43 and revb-13, each with fe-18's and scorer-10's final netlists, both checks pass (the commands of `make signoff`'s own checks, run by hand on those databases):
 
 | Netlist | Reset check | Scan shift |
 |---|---|---|
 | top-45 `6_final.v` | `XCHECK pdcch PASS` (32 s to build, 22 s to run) | `SCANSHIFT pdcch PASS` (54 s to trace and build, 1 s to shift) |
 | revb-15 `6_final.v` | `XCHECK pdcch PASS` (37 s to build, 29 s to run) | `SCANSHIFT pdcch PASS` (73 s to trace and build, 1 s to shift) |
+| revb-16 `6_final.v` | `XCHECK pdcch PASS` (24 s to build, 20 s to run) | `SCANSHIFT pdcch PASS` (54 s to trace and build, 1 s to shift) |
 | top-43 `6_final.v` | `XCHECK pdcch PASS` (37 s to build, 31 s to run) | `SCANSHIFT pdcch PASS` (72 s to trace and build, 1 s to shift) |
 | revb-13 `6_final.v` | `XCHECK pdcch PASS` (30 s to build, 27 s to run) | `SCANSHIFT pdcch PASS` (52 s to trace and build, 1 s to shift) |
 
