@@ -23,5 +23,9 @@ export VIEW_EDGES = 0 70 140 210 280
 # up to 219.2 ps at SS in top-42, against the 160 ps that the sharp-edge
 # views needed. A clock pin keeps 160 ps, since its edge reaches every
 # register of the partition.
-export VIEW_MAX_TRANSITION = 280
+# The top's own view (both revisions) keeps 160 ps: at 280 ps on every
+# input, the first pins behind its scan inputs (u_fe3/scan_in[1], a
+# partition pin wired straight to the port) read 350.1 ps at SS on top-45's
+# final database, and the view was refused; at 160 ps they read 243.3 ps.
+export VIEW_MAX_TRANSITION = $(if $(filter pdcch pdcch_revb,$(LEVEL)),160,280)
 export VIEW_CLOCK_MAX_TRANSITION = 160
