@@ -468,11 +468,16 @@ hold at FF flat. A chip team that reads the partitions through these views
 should leave that margin, or time the block flat.
 
 ``make views`` wrote the hand-off views of all four levels from the
-databases of fe-18, scorer-10, top-43 and revb-13 (``scripts/views.sh``),
-before the partitions' views were tabled; those of top-45 and of revision
-B's next run are not written yet:
-for each, GDS, LEF, Liberty at SS, TT and FF, the final netlist and DEF,
-SPEF for each corner and the SDC of both modes, with a manifest of their
-hashes (``runs/views_manifest.txt``, 48 files). The top's own Liberty views
-come from ``write_timing_model`` on the routed top with the partitions by
-their views, one corner a session, as the partitions' do.
+databases of fe-18, scorer-10, top-45 and revb-16 (``scripts/views.sh``,
+commit 03a0d00): for each, GDS, LEF, Liberty at SS, TT and FF, the final
+netlist and DEF, SPEF for each corner and the SDC of both modes, with a
+manifest of their hashes (``runs/views_manifest.txt``, 48 files). The
+top's own Liberty views come from ``write_timing_model`` on the routed top
+with the partitions by their views, one corner a session, as the
+partitions' do, tabled over the same edges, with a 160 ps limit on every
+input: at 280 ps the view check refused them, since the first pins behind
+the scan inputs (``u_fe3/scan_in[1]``, wired straight from the port) read
+350.1 ps at SS on top-45. That check holds such partition pins to the
+cells' 320 ps, not to their views' 280 ps, so revision B's view passed
+with ``u_fe3/scan_in[1]`` at 315.5 ps at 160 ps on every input; a chip
+team should drive the scan inputs with edges well under 160 ps.

@@ -177,10 +177,13 @@ Open:
   (the combiner's statistics registers), against 720 ps: the tree stage's
   leaf clustering;
 * hand-off views: `make views`'s script wrote every level's views from
-  fe-18, scorer-10, top-43 and revb-13 (manifest in
-  `runs/views_manifest.txt`); those of top-45 and revision B's final run
-  are not written yet, and the release build's views are open with the
-  release;
+  fe-18, scorer-10, top-45 and revb-16 at commit 03a0d00 (manifest in
+  `runs/views_manifest.txt`, 48 files); the top's own views carry a 160 ps
+  input limit, since at 280 ps the view check refused them (its first pins
+  behind the scan inputs read 350.1 ps at SS); that check holds partition
+  pins to the cells' 320 ps rather than their views' 280 ps, so revision
+  B's view passed with `u_fe3/scan_in[1]` at 315.5 ps, a weakness of the
+  check; the release build's views are open with the release;
 * release 1.0: no clean-checkout `make` and `make signoff` of both
   revisions has run, no `signoff run --release`, no tag; release notes are
   drafted in `CHANGELOG.md`.
