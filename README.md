@@ -186,7 +186,11 @@ Open:
   check; the release build's views are open with the release;
 * release 1.0: no clean-checkout `make` and `make signoff` of both
   revisions has run, no `signoff run --release`, no tag; release notes are
-  drafted in `CHANGELOG.md`.
+  drafted in `CHANGELOG.md`. A clean clone rebuilt both partitions byte
+  for byte as fe-18 and scorer-10 (final netlists, DEF, views); the top's
+  synthesized net names follow the checkout's path, so the release build
+  must run at the checkout's own path (`runs/top_closure.rst`, section
+  Partitions rebuilt from a clean clone).
 
 ## Use
 
