@@ -19,10 +19,16 @@ $(LEVELS): %: %-gds
 $(addprefix pdcch-,$(filter-out synth,$(STAGES))): pdcch_fe-abstract pdcch_scorer-abstract
 $(addprefix pdcch_revb-,$(filter-out synth,$(STAGES))): pdcch_fe-abstract pdcch_scorer-abstract
 pdcch_revb-synth: pdcch-synth
-# Its scan chains follow revision A's placed database.
+# Its scan chains follow revision A's placed database. Revision A's later
+# stages wait for that database too, so that a parallel make (make -j2)
+# never runs two makes of revision A's early stages at once.
 $(addprefix pdcch_revb-,global place cts grt route final gds): pdcch-global
+$(addprefix pdcch-,place cts grt route final gds): pdcch-global
 pdcch-gds pdcch_revb-gds: pdcch_fe-gds pdcch_scorer-gds
 
+# A level's views come from its final database, so that a parallel make
+# never builds one level in two makes at once.
+$(addsuffix -abstract,$(LEVELS)): %-abstract: %-gds
 pdcch_fe-abstract pdcch_scorer-abstract pdcch-abstract pdcch_revb-abstract pdcch_fe-check pdcch_scorer-check pdcch-check pdcch_revb-check:
 	$(LEVEL_MAKE) LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
 

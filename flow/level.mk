@@ -60,11 +60,12 @@ $(OUT)/.$(1).hash: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# OpenROAD stage: name, input stage, script
+# OpenROAD stage: name, input stage, script, further inputs, and a command
+# that the stage runs under (a lock)
 define stage
 $(call stamp,$(1),$(OUT)/$(2) $(3) $(SETTINGS) $(VIEWS) $(4),$(FUNC_SDC))
 $(OUT)/$(1).odb: $(OUT)/.$(1).hash
-	$(OPENROAD) $(3) > $(OUT)/logs/$(1).log 2>&1 || { tail -20 $(OUT)/logs/$(1).log; exit 1; }
+	$(5) $(OPENROAD) $(3) > $(OUT)/logs/$(1).log 2>&1 || { tail -20 $(OUT)/logs/$(1).log; exit 1; }
 	@grep -h "^\[ERROR\|^Error" $(OUT)/logs/$(1).log || true
 endef
 
@@ -134,7 +135,14 @@ $(eval $(call stage,4_cts,3_place.odb,$(FLOW_DIR)/scripts/cts.tcl,$(SDC_FILES) $
   $(PARTITION_CLOCK_SCRIPT) $(PADDING_SCRIPT)))
 $(eval $(call stage,5_1_grt,4_cts.odb,$(FLOW_DIR)/scripts/global_route.tcl,$(SDC_FILES) $(REPORT_SCRIPT) $(BALANCE_SCRIPT) \
   $(FLOW_DIR)/scripts/vt_swap.tcl $(PADDING_SCRIPT)))
-$(eval $(call stage,5_2_route,5_1_grt.odb,$(FLOW_DIR)/scripts/detail_route.tcl))
+# Memory: a top's detailed route takes about 19 GB, and the detailed route
+# inside its ECO up to 35 GB (revb-16), on a machine of 48 GB. Routes of
+# several levels run side by side under a shared lock, and an ECO alone
+# under the same lock held exclusively, so that a parallel make (make -j2)
+# never runs an ECO beside another route. The lock lies outside the build
+# folder, so that every build on the machine shares it.
+ROUTE_LOCK ?= /tmp/pdcch-route.lock
+$(eval $(call stage,5_2_route,5_1_grt.odb,$(FLOW_DIR)/scripts/detail_route.tcl,,flock -s $(ROUTE_LOCK)))
 
 # ECO on the routed database
 # A level with an eco.mk that sets ECO to 1 mends its routed database on
@@ -148,7 +156,7 @@ ROUTED := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
 export ROUTED
 eco: $(OUT)/5_3_eco.odb
 $(eval $(call stage,5_3_eco,5_2_route.odb,$(FLOW_DIR)/scripts/eco.tcl,$(SDC_FILES) $(ECO_INPUTS) \
-  $(FLOW_DIR)/scripts/vt_swap.tcl $(PARTITION_CLOCK_SCRIPT)))
+  $(FLOW_DIR)/scripts/vt_swap.tcl $(PARTITION_CLOCK_SCRIPT),flock -x $(ROUTE_LOCK)))
 $(eval $(call stage,6_final,$(ROUTED).odb,$(FLOW_DIR)/scripts/final.tcl,$(SDC_FILES) $(REPORT_SCRIPT)))
 # The final stage writes these too. The recipe makes make look at them again,
 # so that the GDS follows a new DEF.
