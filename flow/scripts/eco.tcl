@@ -764,6 +764,225 @@ if {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE)} {
   set reroute [slew_resizes]
 }
 
+# Loads behind a partition's output
+# A cell input over the slew limit whose net a partition drives is out of
+# reach of swaps and sizing: its driver is the frozen partition's own
+# output. revb-16's sign-off found four at SS (worst place7426/A 348.6 ps),
+# each the buffer behind a lower front end's read data, whose route runs
+# some 86 um north through a column channel on M3 and then up to 36 um on
+# through the spine, where placement had put the buffer beside the gather
+# register it drives. Where ECO_SLEW_MOVE is 1, each such load within
+# ECO_SLEW_MARGIN of the limit moves along its input's route, to the
+# global-route cell with a row within 4 um that lies nearest
+# ECO_SLEW_MOVE_SHARE of the way from the pin to the load (half by default,
+# so that the partition's output and the moved cell each drive about half
+# the wire), measured along the route's cells. Only a cell with that one
+# input moves, and only if it comes 5 um nearer, legalized with every other
+# cell locked. Its input net keeps its guides, its output net takes them as
+# well, since they run on from the new spot to the old one; both get a
+# guide over the cell and that route cell on M1 to M3, and lose their
+# wires, so that the router lays them along the old path.
+proc cell_over_rows {rows x0 y0 x1 y1} {
+  # the centre of the first row's overlap with the cell, or nothing
+  foreach row $rows {
+    set ox0 [expr {max($x0, [$row xMin])}]
+    set oy0 [expr {max($y0, [$row yMin])}]
+    set ox1 [expr {min($x1, [$row xMax])}]
+    set oy1 [expr {min($y1, [$row yMax])}]
+    if {$ox1 > $ox0 && $oy1 > $oy0} {
+      return [list [expr {($ox0 + $ox1) / 2}] [expr {($oy0 + $oy1) / 2}]]
+    }
+  }
+  return {}
+}
+# The global-route cells of a net's guides, on every layer, as "ix,iy"
+proc route_cells {net step} {
+  set cells [dict create]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
+      for {set y [$box yMin]} {$y < [$box yMax]} {incr y $step} {
+        dict set cells [expr {$x / $step}],[expr {$y / $step}] 1
+      }
+    }
+  }
+  return $cells
+}
+proc nearest_cell {cells x y step} {
+  set best {}
+  foreach cell [dict keys $cells] {
+    lassign [split $cell ,] ix iy
+    set distance [expr {abs(($ix + 0.5) * $step - $x) + abs(($iy + 0.5) * $step - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $cell]
+    }
+  }
+  if {$best eq {}} {
+    error "slew move: a net without guides"
+  }
+  lindex $best 1
+}
+# Steps from one cell to every cell of the route, along the route
+proc route_distances {cells from} {
+  set distances [dict create $from 0]
+  set queue [list $from]
+  while {$queue ne {}} {
+    set queue [lassign $queue cell]
+    lassign [split $cell ,] ix iy
+    set hops [dict get $distances $cell]
+    foreach {dx dy} {1 0 -1 0 0 1 0 -1} {
+      set next [expr {$ix + $dx}],[expr {$iy + $dy}]
+      if {[dict exists $cells $next] && ![dict exists $distances $next]} {
+        dict set distances $next [expr {$hops + 1}]
+        lappend queue $next
+      }
+    }
+  }
+  return $distances
+}
+proc slew_moves {margin share} {
+  set limit [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $margin / 100.0)}]
+  set rows [lmap row [$::block getRows] {$row getBBox}]
+  set grid_x [[$::block getGCellGrid] getGridX]
+  set step [expr {[lindex $grid_x 2] - [lindex $grid_x 1]}]
+  # a row within this reach of the route will do
+  set reach [expr {4 * $::dbu}]
+  set guided 0
+  foreach net [$::block getNets] {
+    if {[llength [$net getGuides]] > 0} {
+      set guided 1
+      break
+    }
+  }
+  if {!$guided} {
+    read_guides $::out/route.guide
+  }
+  set moves {}
+  foreach partition [$::block getInsts] {
+    set master [$partition getMaster]
+    if {![$master isBlock] || [string match fakeram* [$master getName]]} {
+      continue
+    }
+    foreach driver [$partition getITerms] {
+      set net [$driver getNet]
+      if {![$driver isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set pin_box [$driver getBBox]
+      set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[$load isOutputSignal] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+          continue
+        }
+        # a cell with one input, so that no other net loses its pin
+        set inputs 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr inputs
+          }
+        }
+        if {$inputs != 1} {
+          continue
+        }
+        set slew [get_property [get_pins [$inst getName]/[[$load getMTerm] getName]] slew_max]
+        if {$slew eq "" || $slew eq "INF" || $slew <= $limit} {
+          continue
+        }
+        lassign [$inst getLocation] lx ly
+        set route [route_cells $net $step]
+        set from [nearest_cell $route $px $py $step]
+        set to [nearest_cell $route $lx $ly $step]
+        set distances [route_distances $route $from]
+        set now [expr {[dict get $distances $to] * $step}]
+        # the global-route cell with a row within reach nearest the chosen
+        # share of the way
+        set best {}
+        dict for {cell hops} $distances {
+          lassign [split $cell ,] ix iy
+          set x [expr {$ix * $step}]
+          set y [expr {$iy * $step}]
+          set spot [cell_over_rows $rows [expr {$x - $reach}] [expr {$y - $reach}] \
+            [expr {$x + $step + $reach}] [expr {$y + $step + $reach}]]
+          if {$spot eq {}} {
+            continue
+          }
+          set distance [expr {$hops * $step}]
+          set miss [expr {abs($distance - $share * $now)}]
+          if {$best eq {} || $miss < [lindex $best 4]} {
+            set best [list $distance {*}$spot [odb::new_Rect $x $y [expr {$x + $step}] [expr {$y + $step}]] $miss]
+          }
+        }
+        if {$best eq {} || [lindex $best 0] > $now - 5 * $::dbu} {
+          puts [format "Slew move: %s/%s %.1f ps left where it is" [$inst getName] [[$load getMTerm] getName] $slew]
+          continue
+        }
+        lassign $best distance cx cy box
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {$cx - $width / 2}] $cy
+        lappend moves [list $inst $net $box $slew [expr {$now / double($::dbu)}] [expr {$distance / double($::dbu)}]]
+      }
+    }
+  }
+  if {$moves eq {}} {
+    puts "Slew move: no load behind a partition's output over [format %.1f $limit] ps"
+    return
+  }
+  set moved [lmap move $moves {lindex $move 0}]
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set grow [expr {2 * $::dbu}]
+  foreach move $moves {
+    lassign $move inst net box slew before after
+    # the input's guides, and a box over the cell and the guide it took
+    set cell [$inst getBBox]
+    set rect [odb::new_Rect \
+      [expr {(min([$cell xMin], [$box xMin]) - $grow) / $step * $step}] \
+      [expr {(min([$cell yMin], [$box yMin]) - $grow) / $step * $step}] \
+      [expr {((max([$cell xMax], [$box xMax]) + $grow) / $step + 1) * $step}] \
+      [expr {((max([$cell yMax], [$box yMax]) + $grow) / $step + 1) * $step}]]
+    set input_guides [lmap guide [$net getGuides] {list [$guide getLayer] [$guide getBox]}]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    guide_net $net $rect
+    lappend ::eco_new_nets [$net getName]
+    foreach iterm [$inst getITerms] {
+      set output [$iterm getNet]
+      if {![$iterm isOutputSignal] || $output eq "NULL"} {
+        continue
+      }
+      if {[$output getWire] ne "NULL"} {
+        odb::dbWire_destroy [$output getWire]
+      }
+      foreach guide $input_guides {
+        lassign $guide layer guide_box
+        odb::dbGuide_create $output $layer $layer $guide_box 0
+      }
+      guide_net $output $rect
+      lappend ::eco_new_nets [$output getName]
+    }
+    lassign [$inst getLocation] x y
+    puts [format "Slew move: %s (%.1f ps at SS) from %.1f to %.1f um of the pin, now at (%.3f, %.3f) um" \
+      [$inst getName] $slew $before $after [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+  }
+  puts "Slew moves: [llength $moves] loads behind partition outputs"
+}
+if {[info exists ::env(ECO_SLEW_MOVE)] && $::env(ECO_SLEW_MOVE)} {
+  slew_moves [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}] \
+    [expr {[info exists ::env(ECO_SLEW_MOVE_SHARE)] ? $::env(ECO_SLEW_MOVE_SHARE) : 0.5}]
+}
+
 # SLVT share
 set counts {SL 0 L 0 R 0}
 foreach inst [$block getInsts] {
