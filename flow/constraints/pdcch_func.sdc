@@ -16,8 +16,31 @@ if {!$scan_enable_free} {
 
 source $constraints/common.tcl
 
-set core [at_mean_arrival clk]
-set axi [at_mean_arrival axi_clk]
+# Port budgets' reference
+# The budgets count from the register nearest the clock's mean arrival
+# (at_mean_arrival), which sign-off picks among the top's own registers,
+# since it reads the partitions as macros. Flat timing across the hierarchy
+# (scripts/flat_timing.tcl) sees every partition's registers too, whose
+# mean lies elsewhere, and would time other budgets: it names the register
+# that this file picks on the top with the partitions' views in
+# ::flat_port_reference(CLOCK), so that both time the same budgets. No
+# stage of the flow and no sign-off run sets it.
+proc port_reference {clock} {
+  if {[info exists ::flat_port_reference($clock)]} {
+    set pin [get_pins $::flat_port_reference($clock)]
+    if {[llength $pin] != 1} {
+      error "port reference of $clock: no pin $::flat_port_reference($clock)"
+    }
+    # at_mean_arrival propagates the clocks once the tree is built
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [get_clocks $clock]
+    }
+    return [list -clock $clock -reference_pin $pin]
+  }
+  at_mean_arrival $clock
+}
+set core [port_reference clk]
+set axi [port_reference axi_clk]
 
 # RE streams
 set stream_inputs [get_ports {re?_valid re?_data* re?_symbol* re?_prb* re?_slot*}]
