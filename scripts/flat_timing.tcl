@@ -29,9 +29,37 @@ foreach instance {u_fe0 u_fe1 u_fe2 u_fe3} {
 }
 read_spef -path u_scorer $build/pdcch_scorer/6_final.spef
 
+# Port budgets' reference
+# The SDC's budgets count from the register nearest the clock's mean
+# arrival. Sign-off reads the partitions as macros and takes the mean over
+# the top's own registers; read flat, the same SDC takes it over the
+# partitions' registers too and picks another register (on top-45 at FF
+# one inside u_fe3, against which every flat hold miss at TT and FF was an
+# input port into u_fe2), so that flat timing would time other budgets
+# than sign-off. The register is found in a session of its own on the
+# top's netlist with the partitions' views (scripts/flat_reference.tcl),
+# and named to the SDC.
+set found [exec sta -no_splash -exit $project/scripts/flat_reference.tcl 2>@1]
+foreach line [split $found "\n"] {
+  if {[regexp {^REFERENCE (\S+) (.+)$} $line -> clock pin]} {
+    set ::flat_port_reference($clock) $pin
+    puts "Port budgets of $clock count from $pin"
+  }
+}
+foreach clock {clk axi_clk} {
+  if {![info exists ::flat_port_reference($clock)]} {
+    error "no reference register for $clock: [string range $found end-2000 end]"
+  }
+}
+
 # Constraints
 set ::clock_tree_built 1
 read_sdc $project/flow/constraints/pdcch_func.sdc
+foreach clock {clk axi_clk} {
+  if {[array names ::clock_arrival::chosen $clock,*] ne {}} {
+    error "the SDC picked its own reference register for $clock"
+  }
+}
 
 # Reports
 set reports $build/flat
