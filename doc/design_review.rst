@@ -393,7 +393,12 @@ run yet.
        limit; flat timing still reads -16.6 ps of setup at SS (into
        ``u_fe2``'s ``enable_q[0]``, through the partition's hold buffer
        ``hold4942``, 251.8 ps behind a slow edge) and hold -5.5 ps at TT and
-       -15.6 ps at FF, so the tabled views do not close the gap; open.
+       -15.6 ps at FF, so the tabled views do not close the gap. Those hold
+       misses were all input ports into ``u_fe2``, timed against a port
+       reference register that the SDC, read flat, took inside ``u_fe3``;
+       counted from sign-off's own reference register (commit 724b8af),
+       top-45 reads hold +9.3 ps at TT and -7.7 ps at FF (``re2_data[32]``
+       into ``u_fe2``'s ingress), setup -16.6 ps at SS; open.
    * - P13
      - Every ECO route of top-42 and revb-11 began with violations on nets
        that the ECO had not touched, 91 and 108 at the router's first pass:

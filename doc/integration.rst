@@ -418,9 +418,10 @@ input ``cand_ready`` into ``u_scorer`` and slew on two partition inputs;
 revb-16 mends both (*Design review*, row P15).
 
 Other limits measured by the project: flat timing across the hierarchy on
-top-45 reads -16.6 ps (setup, SS) and -15.6 ps (hold, FF) at the front
-ends' inputs, which sign-off passes on the partitions' views (section
-Partition views, ``runs/top_closure.rst``); both revisions miss the
+top-45, with the port budgets counted from sign-off's own reference
+register, reads -16.6 ps (setup, SS) and -7.7 ps (hold, FF) at ``u_fe2``'s
+inputs, which sign-off passes on the partitions' views (section Partition
+views, ``runs/top_closure.rst``); both revisions miss the
 project's latest-register budget (734.8 and 776.5 ps against 720 ps).
 
 Rows of *Design review* that are still open: P8 and R11 (IR drop of the
@@ -463,8 +464,16 @@ root buffer takes a slow edge at the pin as a later clock. On top-42's
 final database flat timing read -11.6 ps of setup at SS and -16.2 ps of
 hold at FF where sign-off on the views passes (``runs/top_closure.rst``,
 section top-42; top-43 reads -11.6 and -16.5 ps). The tabled views did
-not close the gap: top-45 reads -16.6 ps of setup at SS and -15.6 ps of
-hold at FF flat. A chip team that reads the partitions through these views
+not close the gap: top-45 reads -16.6 ps of setup at SS flat (from
+``u_regfile.act_cs_cfg[0]`` into ``u_fe2``'s ``enable_q[0]``, through the
+partition's hold buffer ``hold4942``, 251.8 ps behind the edge that the
+top's buffers give the pin) and -7.7 ps of hold at FF (``re2_data[32]``, a
+port wired straight to ``u_fe2``, into its ingress registers). Flat
+timing counts the port budgets from the register that sign-off takes on
+the top with the views (``scripts/flat_reference.tcl``): read flat, the
+SDC itself would take the mean over the partitions' registers too and a
+register inside ``u_fe3``, 7.9 ps earlier at FF, against which top-45 read
+-15.6 ps at FF and -5.5 ps at TT. A chip team that reads the partitions through these views
 should leave that margin, or time the block flat.
 
 ``make views`` wrote the hand-off views of all four levels from the

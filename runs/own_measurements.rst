@@ -113,8 +113,8 @@ port buffers behind partition pins  ``PORT BUFFERS PASS``, 1,295  the same
 IR with the partitions' current     VDD 1.45%, VSS 1.19% (limit   VDD 1.25%, VSS 1.44%
 spread over their pins              2%)
 flat timing across the hierarchy    setup -16.6 ps (SS); hold     not run: the script reads
-                                    +0.1 (SS), -5.5 (TT),         revision A's databases
-                                    -15.6 ps (FF)
+(budgets from sign-off's reference  +0.1 (SS), +9.3 (TT),         revision A's databases
+register, commit 724b8af)           -7.7 ps (FF)
 ==================================  ============================  ============================
 
 Line and branch coverage (CI, every level, bars of 90%): front end 100.0% and

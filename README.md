@@ -55,7 +55,7 @@ first buffer behind a lower front end's read-data output, which neither a
 flavour swap nor sizing up can reach, since the drivers are the frozen
 partitions' outputs. Flat timing across the
 hierarchy, the project's own check, still misses on top-45 (setup -16.6 ps
-at SS, hold -15.6 ps at FF).
+at SS, hold -7.7 ps at FF).
 
 ## Targets and results
 
@@ -170,8 +170,14 @@ Open:
 * flat timing across the hierarchy (P12): top-45 reads -16.6 ps of setup at
   SS (into `u_fe2`'s `enable_q[0]`, through the partition's hold buffer at
   its input, which takes 251.8 ps behind the top's slow edge) and hold
-  +0.1 ps (SS), -5.5 ps (TT) and -15.6 ps (FF), where sign-off on the
-  views passes: the views with arcs over the input edge did not close it;
+  +0.1 ps (SS), +9.3 ps (TT) and -7.7 ps (FF, `re2_data[32]`, wired
+  straight to `u_fe2`, into its ingress registers), where sign-off on the
+  views passes: the views with arcs over the input edge did not close it.
+  Flat timing now counts the port budgets from the register that sign-off
+  takes on the top with the views (commit 724b8af): read flat, the SDC
+  took the mean over the partitions' registers too and a register inside
+  `u_fe3` 7.9 ps earlier at FF, against which top-45 had read -5.5 ps (TT)
+  and -15.6 ps (FF);
 * the clock budget's latest register (P11): top-45 734.8 ps (two
   registers behind a leaf buffer 60 to 85 um away), revb-16 776.5 ps
   (the combiner's statistics registers), against 720 ps: the tree stage's
