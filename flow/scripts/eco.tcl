@@ -780,8 +780,9 @@ if {[info exists ::env(ECO_SLEW_RESIZE)] && $::env(ECO_SLEW_RESIZE)} {
 # input moves, and only if it comes 5 um nearer, legalized with every other
 # cell locked. Its input net keeps its guides, its output net takes them as
 # well, since they run on from the new spot to the old one; both get a
-# guide over the cell and that route cell on M1 to M3, and lose their
-# wires, so that the router lays them along the old path.
+# guide over the cell and that route cell on every layer up to the route's
+# highest, and lose their wires, so that the router lays them along the
+# old path.
 proc cell_over_rows {rows x0 y0 x1 y1} {
   # the centre of the first row's overlap with the cell, or nothing
   foreach row $rows {
@@ -952,10 +953,26 @@ proc slew_moves {margin share} {
       [expr {((max([$cell xMax], [$box xMax]) + $grow) / $step + 1) * $step}] \
       [expr {((max([$cell yMax], [$box yMax]) + $grow) / $step + 1) * $step}]]
     set input_guides [lmap guide [$net getGuides] {list [$guide getLayer] [$guide getBox]}]
+    # The box spans every layer up to the route's highest, so that it meets
+    # the route on whatever layer the route crosses that cell (revb-17's
+    # first route stopped with DRT-0218 on two nets whose cell the route
+    # crossed on M7 alone, with the box on M1 to M3).
+    set top_level 1
+    foreach guide $input_guides {
+      set top_level [expr {max($top_level, [[lindex $guide 0] getRoutingLevel])}]
+    }
+    set box_layers {}
+    foreach layer [[[ord::get_db] getTech] getLayers] {
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= $top_level} {
+        lappend box_layers $layer
+      }
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    guide_net $net $rect
+    foreach layer $box_layers {
+      odb::dbGuide_create $net $layer $layer $rect 0
+    }
     lappend ::eco_new_nets [$net getName]
     foreach iterm [$inst getITerms] {
       set output [$iterm getNet]
@@ -969,7 +986,9 @@ proc slew_moves {margin share} {
         lassign $guide layer guide_box
         odb::dbGuide_create $output $layer $layer $guide_box 0
       }
-      guide_net $output $rect
+      foreach layer $box_layers {
+        odb::dbGuide_create $output $layer $layer $rect 0
+      }
       lappend ::eco_new_nets [$output getName]
     }
     lassign [$inst getLocation] x y
