@@ -13,3 +13,9 @@ include $(FLOW_DIR)/pdcch/eco.mk
 export ECO_PARTITION_HOLD_RESIZE = 5
 export ECO_SLEW_RESIZE = 1
 export ECO_SLEW_RESIZE_PARTITIONS = 1
+
+# Loads behind the partitions' outputs move along their input's route (see
+# eco.tcl): revb-16's sign-off found four top buffers behind the lower front
+# ends' read data over 320 ps at SS, out of reach of swaps and sizing since
+# the partitions drive them.
+export ECO_SLEW_MOVE = 1
