@@ -52,6 +52,13 @@ candidate holds at the commit the README names.
   with spread partition currents, revision check and flat timing.
 - `make views`: the hand-off views of every level with a manifest of their
   hashes.
+- A parallel build (`make -j2`): each level is built by one make at a time,
+  detailed routes share a lock and an ECO's route holds it alone, so that
+  the top's two revisions build side by side within the machine's memory.
+- Revision B's ECO moves the top cells behind the partitions' outputs
+  along their input's route, out of reach of swaps and sizing otherwise.
+- Flat timing counts the port budgets from the reference register that
+  sign-off takes on the top with the partitions' views.
 
 ### Known limits
 
