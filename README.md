@@ -194,9 +194,11 @@ Open:
   revisions has run, no `signoff run --release`, no tag; release notes are
   drafted in `CHANGELOG.md`. A clean clone rebuilt both partitions byte
   for byte as fe-18 and scorer-10 (final netlists, DEF, views); the top's
-  synthesized net names follow the checkout's path, so the release build
-  must run at the checkout's own path (`runs/top_closure.rst`, section
-  Partitions rebuilt from a clean clone).
+  synthesized netlist is not reproducible byte for byte: every synthesis
+  of it so far, at any path, has differed from the others in about 170
+  lines of net names, which Yosys picks among a net's aliases differently
+  from run to run, so the top's later stages differ between builds too
+  (`runs/top_closure.rst`, section Partitions rebuilt from a clean clone).
 
 ## Use
 
