@@ -1059,9 +1059,65 @@ proc route_violations {report} {
   close $stream
   return $count
 }
+# Where ECO_ROUTE_REPAIR_REACH (um) is set, the nets on every partition pin
+# within that reach of a violation lose their wires too: the release
+# build's top-level route ended with a short between thru0_data[139] and
+# u_fe0's edge, and three ECO rounds that routed the two nets named there
+# again ended with the same five violations on M6 at that edge, where the
+# pins stand on every track, so that no net could move without its
+# neighbours.
+proc route_violation_neighbours {report reach} {
+  set names {}
+  set grow [expr {round($reach * $::dbu)}]
+  set boxes {}
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round($x0 * $::dbu) - $grow}] [expr {round($y0 * $::dbu) - $grow}] \
+        [expr {round($x1 * $::dbu) + $grow}] [expr {round($y1 * $::dbu) + $grow}]]
+    }
+  }
+  close $stream
+  if {$boxes eq {}} {
+    return {}
+  }
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fakeram* [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
+          lappend names [$net getName]
+          break
+        }
+      }
+    }
+  }
+  lsort -unique $names
+}
+proc repair_names {report {supplies 0}} {
+  set names [route_violation_nets $report]
+  if {!$supplies} {
+    set names [lsearch -all -inline -not -regexp $names {^(VDD|VSS)$}]
+  }
+  if {[info exists ::env(ECO_ROUTE_REPAIR_REACH)]} {
+    set near [route_violation_neighbours $report $::env(ECO_ROUTE_REPAIR_REACH)]
+    puts "Router violations: [llength $near] nets on partition pins within $::env(ECO_ROUTE_REPAIR_REACH) um of them"
+    set names [lsort -unique [concat $names $near]]
+  }
+  return $names
+}
 if {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR)} {
   set report $reports/route_drc.rpt
-  set names [route_violation_nets $report]
+  set names [repair_names $report 1]
   puts "Router violations before the ECO: [route_violations $report], on nets: [join $names {, }]"
   set names [lsort -unique [concat $names $reroute $::branch_nets]]
   if {$names ne {} || $::eco_new_nets ne {}} {
@@ -1129,7 +1185,7 @@ if {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR)} {
           break
         }
         incr rounds
-        set names [lsearch -all -inline -not -regexp [route_violation_nets $reports/eco_route_drc.rpt] {^(VDD|VSS)$}]
+        set names [repair_names $reports/eco_route_drc.rpt]
         puts "ECO route round $rounds: $violations violations; [llength $names] nets lose their wires: [join $names {, }]"
         foreach name $names {
           set net [$block findNet $name]
