@@ -55,7 +55,8 @@ export ECO_HOLD_INSERT_SETUP = 100
 export ECO_SDC_WITH_PARASITICS = 1
 export ECO_HOLD_CLOCK_PARTITIONS = 1
 
-# Nets on the partition pins within 3 um of a router violation lose their
-# wires too (see eco.tcl): the release build's route left a short at u_fe0's
-# east edge that three rounds of routing the two named nets again kept.
-export ECO_ROUTE_REPAIR_REACH = 3
+# Nets between partition pins that the router's violations name get a
+# guide over their pins' box, grown by 1 um, on M4 to M7 (see eco.tcl): the
+# release build's route left a short at u_fe0's east edge that three
+# rounds within the global route's corridors kept.
+export ECO_ROUTE_REPAIR_OPEN = 1

@@ -1060,12 +1060,12 @@ proc route_violations {report} {
   return $count
 }
 # Where ECO_ROUTE_REPAIR_REACH (um) is set, the nets on every partition pin
-# within that reach of a violation lose their wires too: the release
+# within that reach of a violation lose their wires too. The release
 # build's top-level route ended with a short between thru0_data[139] and
 # u_fe0's edge, and three ECO rounds that routed the two nets named there
-# again ended with the same five violations on M6 at that edge, where the
-# pins stand on every track, so that no net could move without its
-# neighbours.
+# again ended with the same five violations on M6 at that edge; with a
+# reach of 3 um (25 nets, then 68) two rounds ended with 41, so no level
+# sets it now.
 proc route_violation_neighbours {report reach} {
   set names {}
   set grow [expr {round($reach * $::dbu)}]
@@ -1115,6 +1115,70 @@ proc repair_names {report {supplies 0}} {
   }
   return $names
 }
+# Where ECO_ROUTE_REPAIR_OPEN (um) is set, each net that the router's
+# report names and that joins only partition pins, within 20 um, gets a
+# guide over its pins' box grown by that much on every layer from M4 to the
+# top routing layer, beside its own: the release build's short at u_fe0's
+# east edge lay on a net of the feed-through bus from u_fe0 to u_fe1, whose
+# 288 wires step down some 5 um across the column channel between pins at
+# different pitches (0.192 um on M6 at u_fe0, 0.24 um at u_fe1), each in a
+# one-cell corridor of its global route, and three rounds within those
+# corridors kept the same five violations.
+proc widen_guides {names grow} {
+  set tech [[ord::get_db] getTech]
+  set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 4 && [$layer getRoutingLevel] <= $top} {
+      lappend layers $layer
+    }
+  }
+  set step [expr {[lindex [[$::block getGCellGrid] getGridX] 2] - [lindex [[$::block getGCellGrid] getGridX] 1]}]
+  set widened {}
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$::block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set box {}
+    set partitions 1
+    foreach iterm $iterms {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        set partitions 0
+        break
+      }
+      set pin [$iterm getBBox]
+      if {$box eq {}} {
+        set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
+          [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+      }
+    }
+    lassign $box x0 y0 x1 y1
+    if {!$partitions || $x1 - $x0 > 20 * $::dbu || $y1 - $y0 > 20 * $::dbu} {
+      continue
+    }
+    set margin [expr {round($grow * $::dbu)}]
+    set rect [odb::new_Rect [expr {($x0 - $margin) / $step * $step}] [expr {($y0 - $margin) / $step * $step}] \
+      [expr {(($x1 + $margin) / $step + 1) * $step}] [expr {(($y1 + $margin) / $step + 1) * $step}]]
+    foreach layer $layers {
+      odb::dbGuide_create $net $layer $layer $rect 0
+    }
+    lappend widened [$net getName]
+  }
+  if {$widened ne {}} {
+    puts "Router violations: [llength $widened] nets between partition pins get guides over their pins' box: [join $widened {, }]"
+  }
+}
 if {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR)} {
   set report $reports/route_drc.rpt
   set names [repair_names $report 1]
@@ -1163,6 +1227,9 @@ if {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR)} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    if {[info exists ::env(ECO_ROUTE_REPAIR_OPEN)]} {
+      widen_guides $names $::env(ECO_ROUTE_REPAIR_OPEN)
+    }
     # The router can stop with DRT-1231 (a pin without an access point) on
     # a net that the ECO did not touch: top-42's ECO stopped so after nine
     # minutes, on the SE pin of a register beside the resized drivers. That
@@ -1195,6 +1262,9 @@ if {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR)} {
           if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
           }
+        }
+        if {[info exists ::env(ECO_ROUTE_REPAIR_OPEN)]} {
+          widen_guides $names $::env(ECO_ROUTE_REPAIR_OPEN)
         }
         continue
       }
