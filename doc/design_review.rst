@@ -9,7 +9,7 @@ R16 come from that review, rows C1 to C4 from a later reading of the plan
 against the same cases, rows P1 to P9 from reading the first full pass of
 layout and sign-off (runs top-16 to top-20, fe-13 to fe-17, scorer-9), and
 rows P10 to P12 from the project's own checks on top-40 and revb-9, rows P13 and P14 from
-reading top-42's and revb-11's ECO routes and partition inputs, and row P15 from top-44's sign-off. Every finding has a row, with its severity, the fix now
+reading top-42's and revb-11's ECO routes and partition inputs, row P15 from top-44's sign-off, and rows P16 and P17 from the first session of the release build. Every finding has a row, with its severity, the fix now
 in the plan or in *PDCCH pre-screener interface* (or the reason for none), and
 the test or run that covers it. A run that does not exist yet is marked as not
 run yet.
@@ -461,3 +461,33 @@ run yet.
        (its inputs from -2.8 to +8.6 ps in the ECO's session, the scorer
        -19.8 ps from the median in the clock report) and three of
        ``u_fe2``'s; sign-off reads hold +10.4 ps at FF.
+   * - P16
+     - The top's synthesized netlist is not reproducible byte for byte:
+       every synthesis of the top so far (top-45's, a clean clone's, the
+       release build's, two more from the same inputs with address-space
+       randomization off) differs from the others in about 170 lines of
+       net names among a net's aliases, while the frontend's output is the
+       same. Its placement, tree and routes then differ from build to
+       build. The partitions' netlists have come out the same each time.
+     - moderate
+     - None in the flow: the variation lies in Yosys. A build's figures are
+       its own; the release's are those of the release build, and the
+       README says so.
+     - Release build, first session: 169 lines against top-45's; two
+       syntheses from the same inputs differ in the same lines.
+   * - P17
+     - The release build's top-level route (revision A) ended with one
+       short, between ``thru0_data[139]`` and ``u_fe0``'s east edge on M6:
+       the net's global route steps down on M7 in the first column beside
+       the partition, among its neighbours' M6 pins on the 288-wire
+       feed-through bus from ``u_fe0`` (0.192 um apart) to ``u_fe1``
+       (0.24 um apart). Routing the net again kept five violations over
+       three rounds, and routing its 25 neighbours too left 41.
+     - serious
+     - A guide over the pins' box of each named net that joins only
+       partition pins (``ECO_ROUTE_REPAIR_OPEN``) lets the router step
+       down anywhere in the channel; it moved the step 2.7 um into the
+       channel, where it met a VDD strap on M7 and a repair buffer's wire
+       in the tie strip. Open.
+     - Release build, first session: three violations after the first and
+       second rounds with the wider guide; not closed yet.

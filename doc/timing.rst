@@ -373,14 +373,14 @@ Each level's tree is held to a budget at the slow corner, which
 database, or on the final one with its SPEF, and which fails when a figure
 lies outside it. The budget stands in ``flow/<level>/clock_budget.txt``.
 
-===========  =========  ==================  ===============  ==================
-Level        Clock      Latest register     5% to 95%        Partition window
-===========  =========  ==================  ===============  ==================
-pdcch_fe     clk        380 ps              40 ps            n/a
-pdcch_scorer clk        340 ps              30 ps            n/a
-pdcch        clk        720 ps              45 ps            20 ps
-pdcch        axi_clk    720 ps              45 ps            20 ps
-===========  =========  ==================  ===============  ==================
+=============  =========  ==================  ===============  ==================
+Level          Clock      Latest register     5% to 95%        Partition window
+=============  =========  ==================  ===============  ==================
+pdcch_fe       clk        380 ps              40 ps            n/a
+pdcch_scorer   clk        340 ps              30 ps            n/a
+pdcch          clk        720 ps              45 ps            20 ps
+pdcch          axi_clk    720 ps              45 ps            20 ps
+=============  =========  ==================  ===============  ==================
 
 The spread bounds what hold repair must mend between neighbouring registers,
 most of all on scan links, where Q drives SI with no logic between, so that

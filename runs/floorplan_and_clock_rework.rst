@@ -65,15 +65,15 @@ mean). A listing of fe-10's tree showed leaf nets spanning up to 104 um,
 ``rows_q`` among them on a 98 um leaf. The tree stage now splits wide leaves,
 balances on global-route parasitics, and routes each round incrementally:
 
-======  =======================================  ======================  ========
-Run     Change                                   Latency after balancing  Outcome
-======  =======================================  ======================  ========
-fe-11a  split above 30 um, a buffer per group    287 to 453 ps           426 split buffers; hold -53.6 ps on ``entry_data``
-fe-11b  copies of the leaf buffer instead        272 to 494 ps before    copies loaded the parent nets; dropped
-fe-11c  late gates moved past their buffer       n/a                     ``EST-0104`` (parasitics state) after deleting a buffer; dropped
-fe-11d  new pin order, split above 30 um         345 to 519 ps           hold -166 ps, 3,800 cells added; stopped after 43 min
-fe-12   split above 60 um only                   332 to 500 ps           99 split buffers; worst hold +13.2 ps (aim 20)
-======  =======================================  ======================  ========
+======  =======================================  =========================  ========
+Run     Change                                   Latency after balancing     Outcome
+======  =======================================  =========================  ========
+fe-11a  split above 30 um, a buffer per group    287 to 453 ps              426 split buffers; hold -53.6 ps on ``entry_data``
+fe-11b  copies of the leaf buffer instead        272 to 494 ps before       copies loaded the parent nets; dropped
+fe-11c  late gates moved past their buffer       n/a                        ``EST-0104`` (parasitics state) after deleting a buffer; dropped
+fe-11d  new pin order, split above 30 um         345 to 519 ps              hold -166 ps, 3,800 cells added; stopped after 43 min
+fe-12   split above 60 um only                   332 to 500 ps              99 split buffers; worst hold +13.2 ps (aim 20)
+======  =======================================  =========================  ========
 
 Runs fe-11a to fe-11d are attempts inside run fe-11, stopped and restarted
 from the tree stage. The late tail (above 450 ps) is left by the builder and
@@ -110,7 +110,7 @@ top-7    port nets to partitions unbuffered               -15.9      17,688 gcel
 top-8    new front-end pins                               -220.0     not run
 top-9    energy's low half added a cycle early            -162.9     19,494 gcells, 55,134 overflow
 top-10   no rows east of the keep-out but a 10 um strip   -800.6     13,482 gcells, 23,177 overflow
-top-11   combiner summed per column; no row east at all  +2.1       not run; see below
+top-11   combiner summed per column; no row east at all   +2.1       not run; see below
 =======  ===============================================  =========  ==========================
 
 Every top port that is wired straight to a partition pin now keeps no port

@@ -59,17 +59,17 @@ change.
 The first full sign-off run of fe-18 failed four items, and each was fixed
 in the flow before the next run:
 
-==============  ================================================  ==============================================
-Item            First lines                                       Fix
-==============  ================================================  ==============================================
-grid            3,050 supply pins on no net (feed-through chain)  final stage releases dont_touch cells around
-                                                                  ``global_connect``
-lvs             8 M2 shapes of the database missing from the GDS  ECO extracts in a session of its own, since
-                                                                  extraction dropped the router's patches
-slack           hold -2.0 ps at FF, re_data[32] and two more       capture-clock buffers one flavour faster
-clocks          port skew 51.9 ps at SS (enable_q[0]), 6 of 1,246  clock buffers of late port registers one
-                                                                  flavour faster
-==============  ================================================  ==============================================
+==============  ===================================================  ==============================================
+Item            First lines                                          Fix
+==============  ===================================================  ==============================================
+grid            3,050 supply pins on no net (feed-through chain)     final stage releases dont_touch cells around
+                                                                     ``global_connect``
+lvs             8 M2 shapes of the database missing from the GDS     ECO extracts in a session of its own, since
+                                                                     extraction dropped the router's patches
+slack           hold -2.0 ps at FF, re_data[32] and two more          capture-clock buffers one flavour faster
+clocks          port skew 51.9 ps at SS (enable_q[0]), 6 of 1,246     clock buffers of late port registers one
+                                                                     flavour faster
+==============  ===================================================  ==============================================
 
 Two attempts on the way failed. Swapping the RE inputs' BUFx2 for the delay
 cell of the same width (HB2xp67) cured hold, but the next run found 10 open

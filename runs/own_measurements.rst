@@ -60,7 +60,8 @@ partitions from the median  ``u_fe0`` +12.2, ``u_fe1``    ``u_fe0`` -7.0, ``u_fe
                                                           -4.9 ps)
 ``axi_clk``, registers      595.9 to 624.3 ps, spread     620.5 to 640.4 ps, spread
                             21.5 ps                       14.7 ps
-clock budget                one failure (latest register) one failure (latest register)
+clock budget                one failure (latest           one failure (latest
+                            register)                     register)
 ==========================  ============================  ============================
 
 Both revisions now keep every partition within the window and the spread

@@ -106,13 +106,13 @@ before balancing, with the builder's own delay chains (133 buffers) in place.
 We stopped it and built the tree three ways on the same placement, each read
 with placement parasitics:
 
-=====================================  =================  ==========  =========  ========
-Tree builder options                   Latency (ps)       5% to 95%   Setup      Hold
-=====================================  =================  ==========  =========  ========
-default (partitions' insertion delay)  see top-14         778 to 1088 n/a        n/a
-``-no_insertion_delay``                141 to 767         320 to 751  -272.4     -425.8
-``-balance_levels``                    229 to 962         729 to 820  -247.8     -541.1
-=====================================  =================  ==========  =========  ========
+=====================================  =================  ============  =========  ========
+Tree builder options                   Latency (ps)       5% to 95%     Setup      Hold
+=====================================  =================  ============  =========  ========
+default (partitions' insertion delay)  see top-14         778 to 1088   n/a        n/a
+``-no_insertion_delay``                141 to 767         320 to 751    -272.4     -425.8
+``-balance_levels``                    229 to 962         729 to 820    -247.8     -541.1
+=====================================  =================  ============  =========  ========
 
 Without the insertion delays the builder builds a single tree and matches
 nothing: gated registers sit up to 300 ps behind free ones. With them and

@@ -21,7 +21,7 @@ candidate holds at the commit the README names.
 - The specification (*PDCCH candidate pre-screener*, *PDCCH pre-screener
   interface*, *Partition interfaces* with the hand-off notes, *PDCCH
   pre-screener timing*) and the review table (*Design review*, rows R1 to
-  R16, C1 to C4 and P1 to P15).
+  R16, C1 to C4 and P1 to P17).
 - A bit-exact reference model in Python with its generated cases, and the
   exhaustive bank-map check.
 

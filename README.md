@@ -19,15 +19,19 @@ No release has been made: release 1.0 is open (see Status).
 ![Front end routed, run fe-18: four SRAMs (blue) along the north edge, the feed-through chain's columns (green) and the logic below](runs/pdcch_fe_6_final.png)
 
 Figures below come from the runs they name, on databases built by the
-committed flow. The partitions' (fe-18, scorer-10) come from the flow as it
-stood at their runs; later flow changes were checked not to reach them and
-their stage hashes brought up to date. Revision A's top, run top-45, was
-built by the flow of commit 6c25546 through detailed routing (top-44) and
-by that of commit 33179cb in its ECO and final stages; commit 4a6dba5 added
-ECO steps that only revision B's settings turn on, so the flow of this
-commit rebuilds top-45. Revision B's run revb-16 is revb-14's route (flow
-of commit 6c25546) with the ECO of commit 4a6dba5 and revision B's own ECO
-settings, so this commit's flow rebuilds it too. The outline is 444.5 x 221.4 um (2.008 to 1, 98,418 um2
+committed flow as it stood at those runs. The partitions' (fe-18,
+scorer-10) come from the flow as it stood at their runs; the release
+build from an empty `build/` (below) rebuilt both byte for byte (final
+netlists, DEF, LEF and views). Revision A's top, run top-45, was built by
+the flow of commit 6c25546 through detailed routing (top-44) and by that
+of commit 33179cb in its ECO and final stages; revision B's run revb-16 is
+revb-14's route (flow of commit 6c25546) with the ECO of commit 4a6dba5.
+The flow has since gained ECO steps (route repair with widened guides for
+nets between partitions, both revisions; revision B's moves of the cells
+behind the partitions' outputs), and the top's synthesis gives other net
+names at every run, so a build of this commit does not give top-45 or
+revb-16 again: the release build of both tops is in progress and not yet
+signed off (Status, release 1.0). The outline is 444.5 x 221.4 um (2.008 to 1, 98,418 um2
 against the goal of 100,000 um2); revision B's is 444.5 x 210.3 um (2.113
 to 1).
 
@@ -87,7 +91,7 @@ Closed:
 
 * the specification (*PDCCH candidate pre-screener*, *PDCCH pre-screener
   interface*, *Partition interfaces*, *PDCCH pre-screener timing*) and the
-  review table (*Design review*, rows R1 to R16, C1 to C4 and P1 to P15);
+  review table (*Design review*, rows R1 to R16, C1 to C4 and P1 to P17);
 * the bit-exact reference model, its cases and the exhaustive bank-map check;
 * the RTL of every level at full size, the self-checking testbench, mutants
   passing both bars, and line and branch coverage above 90% at every level,
@@ -157,8 +161,13 @@ Open:
   first buffer behind a lower front end's read-data output, placed up to
   123 um from the partition's pin near the north edge; the drivers are the
   partitions' own outputs, so the ECO's swaps (revb-15) and sizing up
-  (revb-16) cannot reach them, and moving those buffers to the spine's
-  southern rows is the next attempt;
+  (revb-16) cannot reach them. The third attempt is in the flow (commit
+  70e1a04): revision B's ECO moves each such cell within 10% of the limit
+  to a row near the middle of its input's route, measured along the route
+  (on revb-16's database it picks all four and eight more, up to 75 um
+  nearer the pins, most of them into the tie strips of the column
+  channel); its first run is the release build's revision B, not yet
+  finished;
 * the `tool:` rows, on both revisions: IR, where sign-off draws each
   partition's whole current at its centre and reads VDD 2.61% (A) and
   2.68% (B), tried again with signoff 1.6d on top-45, revb-15 and revb-16,
@@ -190,15 +199,24 @@ Open:
   pins to the cells' 320 ps rather than their views' 280 ps, so revision
   B's view passed with `u_fe3/scan_in[1]` at 315.5 ps, a weakness of the
   check; the release build's views are open with the release;
-* release 1.0: no clean-checkout `make` and `make signoff` of both
-  revisions has run, no `signoff run --release`, no tag; release notes are
-  drafted in `CHANGELOG.md`. A clean clone rebuilt both partitions byte
-  for byte as fe-18 and scorer-10 (final netlists, DEF, views); the top's
-  synthesized netlist is not reproducible byte for byte: every synthesis
-  of it so far, at any path, has differed from the others in about 170
-  lines of net names, which Yosys picks among a net's aliases differently
-  from run to run, so the top's later stages differ between builds too
-  (`runs/top_closure.rst`, section Partitions rebuilt from a clean clone).
+* release 1.0: not released, no `signoff run --release`, no tag; release
+  notes are drafted in `CHANGELOG.md`. The release build (`make -j2` from
+  an empty `build/` at the checkout's own path, started on commit 8255bca,
+  `runs/top_closure.rst`, section Release build, first session) rebuilt
+  both partitions byte for byte as fe-18 and scorer-10 (final netlists,
+  DEF, LEF, views), and placed and routed both tops: global route without
+  overflow on both, detailed route clean on revision B and with one short
+  on revision A (`thru0_data[139]` at `u_fe0`'s east edge, on the
+  feed-through bus to `u_fe1`). Revision A's ECO did not clear that short
+  in three tries (routing the net again, routing its 25 neighbours too,
+  and a guide over its pins' box, which left three violations); revision
+  B's ECO, the first run of its slew moves, and `make signoff` have not
+  run. The top's synthesized netlist is not reproducible byte for byte:
+  every synthesis of it so far, at any path, has differed from the others
+  in about 170 lines of net names, which Yosys picks among a net's aliases
+  differently from run to run, so the top's later stages differ between
+  builds too (`runs/top_closure.rst`, section Partitions rebuilt from a
+  clean clone).
 
 ## Use
 
