@@ -425,8 +425,10 @@ views, ``runs/top_closure.rst``); both revisions miss the
 project's latest-register budget (734.8 and 776.5 ps against 720 ps).
 
 Rows of *Design review* that are still open: P8 and R11 (IR drop of the
-top, on its ``tool:`` row), P11 (the latest register) and P12 (flat timing
-against the views).
+top, on its ``tool:`` row), P11 (the latest register), P12 (flat timing
+against the views), P16 (the top's synthesized net names vary from run to
+run, so its layout differs between builds) and P17 (the release build's
+short on the feed-through bus from ``u_fe0`` to ``u_fe1``).
 
 The testbench leaves three points unreached and two mutants surviving, both
 listed in *Top-level testbench*:
