@@ -60,3 +60,7 @@ export ECO_HOLD_CLOCK_PARTITIONS = 1
 # release build's route left a short at u_fe0's east edge that three
 # rounds within the global route's corridors kept.
 export ECO_ROUTE_REPAIR_OPEN = 1
+# On M4 to M6 only: on M4 to M7 the release build's first try stepped down
+# on M7 2.7 um into the channel and met a VDD strap there; M5 steps down
+# between the channel's M7 straps (not run yet).
+export ECO_ROUTE_REPAIR_OPEN_TOP = M6

@@ -1126,7 +1126,10 @@ proc repair_names {report {supplies 0}} {
 # corridors kept the same five violations.
 proc widen_guides {names grow} {
   set tech [[ord::get_db] getTech]
-  set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  # ECO_ROUTE_REPAIR_OPEN_TOP names the highest layer of the new guide
+  # (the top routing layer by default)
+  set top_layer [expr {[info exists ::env(ECO_ROUTE_REPAIR_OPEN_TOP)] ? $::env(ECO_ROUTE_REPAIR_OPEN_TOP) : $::env(MAX_ROUTING_LAYER)}]
+  set top [[$tech findLayer $top_layer] getRoutingLevel]
   set layers {}
   foreach layer [$tech getLayers] {
     if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 4 && [$layer getRoutingLevel] <= $top} {
