@@ -209,9 +209,10 @@ Open:
   on revision A (`thru0_data[139]` at `u_fe0`'s east edge, on the
   feed-through bus to `u_fe1`). Revision A's ECO did not clear that short
   in three tries (routing the net again, routing its 25 neighbours too,
-  and a guide over its pins' box, which left three violations); revision
-  B's ECO, the first run of its slew moves, and `make signoff` have not
-  run. The top's synthesized netlist is not reproducible byte for byte:
+  and a guide over its pins' box on M4 to M7, which left three
+  violations); a fourth, the guide on M4 to M6, is set and not run.
+  Revision B's ECO, the first run of its slew moves, and `make signoff`
+  have not run. The top's synthesized netlist is not reproducible byte for byte:
   every synthesis of it so far, at any path, has differed from the others
   in about 170 lines of net names, which Yosys picks among a net's aliases
   differently from run to run, so the top's later stages differ between
