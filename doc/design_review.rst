@@ -489,6 +489,7 @@ run yet.
        down anywhere in the channel; it moved the step 2.7 um into the
        channel, where it met a VDD strap on M7 and a repair buffer's wire
        in the tie strip. Open.
-     - Release build, first session: three violations after each of four
-       rounds with the wider guide on M4 to M7; the guide on M4 to M6
-       (commit cea0485) is not run yet; open.
+     - Release build, first session: three violations after each of three
+       routes with the wider guide on M4 to M7 (a fourth was running when
+       the session ended); the guide on M4 to M6 (commit cea0485) is not
+       run yet; open.
