@@ -86,27 +86,37 @@ A REG is written for every enabled CORESET of the active slot that contains it
 overlapping CORESETs holds the stream for one extra cycle. A REG that lies in no
 enabled CORESET is accepted and dropped.
 
-The slot tag selects what happens to a transfer. With ``A`` the tag of the
-active slot and ``d = (reN_slot - A) mod 4``:
+The slot tag names the slot of a transfer. Slot ``k`` (tag ``k mod 4``) is
+named by its tag from the strobe before its own until the third strobe after
+it: a transfer with that tag that is accepted at or before the first rising
+edge of ``clk`` after the edge that samples strobe ``k + 3`` belongs to slot
+``k``, and one accepted at a later edge belongs to slot ``k + 4``. The RE
+source therefore offers the REGs of slot ``k``
 
-======  ==============================================================
-``d``   Outcome
-======  ==============================================================
-0       the REG belongs to the active slot and is processed; once the
-        slot's intake is closed (every CORESET complete, or closed by
-        the next strobe) it is accepted and dropped
-1, 2    the REG belongs to a later slot; it is held with ready low
-        until a slot with its tag starts
-3       the REG belongs to an older slot; it is accepted and dropped
-======  ==============================================================
+* from the second cycle after the edge that samples strobe ``k - 1`` (for the
+  first slot after a core reset, at any time), so a slot's REGs may come before
+  its own strobe, and
+* so that they are accepted by the first edge after the one that samples
+  strobe ``k + 3``, so they may still come after later slots were strobed,
+  started or closed.
+
+What happens to a transfer depends on the state of its slot:
+
+==============================================  ================================================
+Slot of the transfer                            Outcome
+==============================================  ================================================
+not yet strobed, pending, or started but not    held with ready low until the slot starts; if
+yet taking REGs (Slot sequence, step 1)         the slot is replaced, accepted and dropped
+active                                          processed; once the slot's intake is closed
+                                                (every CORESET complete, or closed by the next
+                                                strobe) accepted and dropped
+replaced, or closed and ended                   accepted and dropped
+==============================================  ================================================
 
 Because ``reN_ready`` is registered, a stream can take up to two REGs of a
-later slot into its input buffer before ready falls. They are held there, not
-processed, until their slot starts.
-
-A tag two ahead is held rather than dropped because a replaced strobe skips
-a slot, and the replacing slot's REGs can then arrive while the slot before
-the skipped one is still active.
+held slot into its input buffer before ready falls. They are held there, not
+processed, until their slot starts. A REG that is still in the input buffer
+when its tag passes to slot ``k + 4`` is dropped.
 
 Before the first slot after a core reset has started, every stream holds its
 first transfer with ready low.
@@ -405,8 +415,10 @@ Slot sequence
 -------------
 
 1. A strobe is pending and the block is idle. The slot starts: the active set is
-   loaded, the active tag is the strobe's, and the front ends begin to take the
-   slot's REGs.
+   loaded and ``STATUS`` shows the slot active with the strobe's tag. The
+   derived values of every CORESET are computed next, and only then do the
+   front ends begin to take the slot's REGs; until then the slot's REGs are
+   held.
 2. Each antenna writes its REGs. The intake ends when every enabled CORESET is
    complete on all four antennas, or when the next strobe closes it.
 3. The gather passes run, one per scored CORESET in index order, each when the

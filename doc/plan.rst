@@ -386,14 +386,26 @@ Slots
 -----
 
 A slot is announced by ``slot_strobe``, and its REGs may be offered from the
-very next cycle. The strobe needs a few cycles to reach the front ends (its
-input register, the controller and the registered ``slot_start``), and it may
-wait longer, because a slot starts only when the previous one is idle. Every
-RE transfer therefore carries a two-bit slot tag (``reN_slot``), the strobe
-count modulo 4. The front end processes only the active slot's tag, holds the
-next slot's REGs with ``ready`` low, and accepts and drops older ones. Two bits
-are enough, since at any time only the active slot, one pending slot and
-slots already closed can appear at a stream.
+second cycle after the previous slot's strobe, before its own. The strobe
+needs a few cycles to reach the front ends (its input register, the controller
+and the registered ``slot_start``), and it may wait longer, because a slot
+starts only when the previous one is idle. Every RE transfer therefore carries
+a two-bit slot tag (``reN_slot``), the strobe count modulo 4.
+
+With ``n`` strobes counted, the four tags name the slots ``n - 3`` to ``n``:
+the tag of slot ``k`` passes to slot ``k + 4`` at strobe ``k + 3``. The slot
+controller knows the state of each of them and gives the front ends, through
+one register at their inputs, the next strobe's tag, the tags to hold (the
+next slot, a strobe just registered, the pending slot, and a slot that has
+started until the front ends have taken it) and the active slot's tag while
+that slot is still one of the four. A front end holds a REG whose tag is held,
+processes one whose tag is active, and accepts and drops every other. A REG
+waiting in a front end's input buffer when the next tag moves onto its own is
+marked stale and dropped, since its tag now names a later slot. So every REG
+of a replaced or closed slot is dropped and every REG of a slot that has not
+started is held, whatever the order of strobes, overruns and closes, as long
+as each REG comes within its tag's window (*PDCCH pre-screener interface*,
+RE streams).
 
 The configuration exists three times in the register file:
 
@@ -411,10 +423,8 @@ A strobe is held pending until the previous slot's last walk has ended and its
 last descriptor has been accepted. While it waits, the streams hold the new
 slot's REGs. A second strobe while one is pending replaces it. The pending set
 is loaded again, the pending tag moves on, and ``IRQ_STATUS`` flags an overrun.
-The replacing slot's tag is then two ahead of the active one. The front ends
-hold a tag one or two ahead and drop only a tag one behind, so the replacing
-slot's REGs wait for it, while the skipped slot's REGs are dropped once the
-replacing slot starts. An overrun is a fault of the software's schedule.
+The replacing slot's REGs are held, and the replaced slot's REGs are dropped
+from then on. An overrun is a fault of the software's schedule.
 
 A strobe that arrives while a slot is still taking REGs closes that slot's
 intake. Each front end counts the REGs that it has written for every CORESET

@@ -143,6 +143,9 @@ module pdcch
   // slot control
   logic        slot_start;
   logic [1:0]  slot_tag;
+  logic [1:0]  slot_next;
+  logic [3:0]  slot_hold;
+  logic [3:0]  slot_active;
   logic        intake_close;
   logic [NUM_ANTENNAS-1:0] intake_done;
   logic [NUM_ANTENNAS*NUM_CORESETS-1:0] coreset_done;
@@ -316,6 +319,9 @@ module pdcch
     .cfg_cces          (cfg_cces),
     .slot_start        (slot_start),
     .slot_tag          (slot_tag),
+    .slot_next         (slot_next),
+    .slot_hold         (slot_hold),
+    .slot_active       (slot_active),
     .intake_close      (intake_close),
     .intake_done       (intake_done),
     .coreset_done      (coreset_done),
@@ -427,7 +433,9 @@ module pdcch
     .thru_out_prb     (thru0_prb),
     .thru_out_slot    (thru0_slot),
     .slot_start       (slot_start),
-    .slot_tag         (slot_tag),
+    .slot_next        (slot_next),
+    .slot_hold        (slot_hold),
+    .slot_active      (slot_active),
     .intake_close     (intake_close),
     .intake_done      (intake_done[0]),
     .coreset_done     (coreset_done[0 +: NUM_CORESETS]),
@@ -478,7 +486,9 @@ module pdcch
     .thru_out_prb     (),
     .thru_out_slot    (),
     .slot_start       (slot_start),
-    .slot_tag         (slot_tag),
+    .slot_next        (slot_next),
+    .slot_hold        (slot_hold),
+    .slot_active      (slot_active),
     .intake_close     (intake_close),
     .intake_done      (intake_done[1]),
     .coreset_done     (coreset_done[NUM_CORESETS +: NUM_CORESETS]),
@@ -529,7 +539,9 @@ module pdcch
     .thru_out_prb     (thru2_prb),
     .thru_out_slot    (thru2_slot),
     .slot_start       (slot_start),
-    .slot_tag         (slot_tag),
+    .slot_next        (slot_next),
+    .slot_hold        (slot_hold),
+    .slot_active      (slot_active),
     .intake_close     (intake_close),
     .intake_done      (intake_done[2]),
     .coreset_done     (coreset_done[2*NUM_CORESETS +: NUM_CORESETS]),
@@ -580,7 +592,9 @@ module pdcch
     .thru_out_prb     (),
     .thru_out_slot    (),
     .slot_start       (slot_start),
-    .slot_tag         (slot_tag),
+    .slot_next        (slot_next),
+    .slot_hold        (slot_hold),
+    .slot_active      (slot_active),
     .intake_close     (intake_close),
     .intake_done      (intake_done[3]),
     .coreset_done     (coreset_done[3*NUM_CORESETS +: NUM_CORESETS]),

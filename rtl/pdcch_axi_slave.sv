@@ -44,12 +44,18 @@ module pdcch_axi_slave (
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   logic write_accept;
+  logic write_take;
   logic write_wait;
+  logic read_take;
   logic read_wait;
 
   // write channel
   assign s_axi_wready = s_axi_awready;
   assign write_accept = s_axi_awvalid && s_axi_wvalid && core_rst_n;
+  // A request is taken only at a handshake: a master in reset drops its
+  // valids while the registered ready may still be high.
+  assign write_take = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
+  assign read_take = s_axi_arready && s_axi_arvalid;
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
@@ -60,7 +66,7 @@ module pdcch_axi_slave (
       s_axi_bresp <= RESP_OKAY;
     end else begin
       s_axi_awready <= write_accept && !s_axi_awready && !write_wait && !s_axi_bvalid;
-      if (s_axi_awready) begin
+      if (write_take) begin
         wr_req <= !wr_req;
         write_wait <= 1'b1;
       end
@@ -75,7 +81,7 @@ module pdcch_axi_slave (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (s_axi_awready) begin
+    if (write_take) begin
       wr_addr <= s_axi_awaddr[11:2];
       wr_data <= s_axi_wdata;
       wr_strb <= s_axi_wstrb;
@@ -92,7 +98,7 @@ module pdcch_axi_slave (
       s_axi_rresp <= RESP_OKAY;
     end else begin
       s_axi_arready <= s_axi_arvalid && core_rst_n && !s_axi_arready && !read_wait && !s_axi_rvalid;
-      if (s_axi_arready) begin
+      if (read_take) begin
         rd_req <= !rd_req;
         read_wait <= 1'b1;
       end
@@ -107,7 +113,7 @@ module pdcch_axi_slave (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (s_axi_arready) begin
+    if (read_take) begin
       rd_addr <= s_axi_araddr[11:2];
     end
     if (read_wait && rd_req == rd_done) begin

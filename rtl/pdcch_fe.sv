@@ -36,7 +36,9 @@ module pdcch_fe
 
   // slot control
   input  logic                        slot_start,
-  input  logic [1:0]                  slot_tag,
+  input  logic [1:0]                  slot_next,
+  input  logic [3:0]                  slot_hold,
+  input  logic [3:0]                  slot_active,
   input  logic                        intake_close,
   output logic                        intake_done,
   output logic [NUM_CORESETS-1:0]     coreset_done,
@@ -89,7 +91,10 @@ module pdcch_fe
   logic                         prepare;
   logic                         live;
   logic                         closed;
-  logic [1:0]                   active_tag;
+  logic [1:0]                   next_tag;
+  logic                         next_moved;
+  logic [3:0]                   held_tags;
+  logic [3:0]                   active_tags;
   logic                         backlog;
   logic                         issue_valid;
   logic                         write_valid;
@@ -102,7 +107,9 @@ module pdcch_fe
     .clk           (clk),
     .rst_n         (rst_n),
     .slot_start    (slot_start),
-    .slot_tag      (slot_tag),
+    .slot_next     (slot_next),
+    .slot_hold     (slot_hold),
+    .slot_active   (slot_active),
     .intake_close  (intake_close),
     .enable        (enable_q),
     .reg_count     (reg_count_q),
@@ -114,7 +121,10 @@ module pdcch_fe
     .prepare       (prepare),
     .live          (live),
     .closed        (closed),
-    .active_tag    (active_tag),
+    .next_tag      (next_tag),
+    .next_moved    (next_moved),
+    .held_tags     (held_tags),
+    .active_tags   (active_tags),
     .intake_done   (intake_done),
     .coreset_done  (coreset_done)
   );
@@ -197,7 +207,10 @@ module pdcch_fe
     .start         (start),
     .live          (live),
     .closed        (closed),
-    .active_tag    (active_tag),
+    .next_tag      (next_tag),
+    .next_moved    (next_moved),
+    .held_tags     (held_tags),
+    .active_tags   (active_tags),
     .enable        (enable_q),
     .first_symbol  (first_symbol_q),
     .symbol_end    (symbol_end),

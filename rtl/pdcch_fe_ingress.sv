@@ -1,7 +1,12 @@
 // RE stream ingress. A two-entry skid buffer behind the registered ready feeds
-// the slot tag check and the CORESET match. A REG to be processed moves into
-// the REG register, which issues it once for every enabled CORESET that
-// contains it, lowest index first, and holds the stream for the extra cycles.
+// the slot tag check and the CORESET match. The head REG is held while its tag
+// is held (its slot is the next one, pending or starting), processed while
+// its tag is the active slot's and the intake was open when it was accepted,
+// and dropped otherwise. An entry whose tag was given to a new slot while it
+// waited (the next tag moved onto it) is stale and dropped. A REG to be
+// processed moves into the REG register, which issues it once for every
+// enabled CORESET that contains it, lowest index first, and holds the stream
+// for the extra cycles.
 module pdcch_fe_ingress
   import pdcch_pkg::*;
 (
@@ -18,7 +23,10 @@ module pdcch_fe_ingress
   input  logic                         start,
   input  logic                         live,
   input  logic                         closed,
-  input  logic [1:0]                   active_tag,
+  input  logic [1:0]                   next_tag,
+  input  logic                         next_moved,
+  input  logic [3:0]                   held_tags,
+  input  logic [3:0]                   active_tags,
   input  logic [NUM_CORESETS-1:0]      enable,
   input  logic [NUM_CORESETS-1:0][3:0] first_symbol,
   input  logic [NUM_CORESETS-1:0][4:0] symbol_end,
@@ -50,6 +58,8 @@ module pdcch_fe_ingress
   logic [8:0]              entry_prb    [2];
   logic [1:0]              entry_tag    [2];
   logic                    entry_open   [2];
+  logic                    entry_stale  [2];
+  logic [1:0]              entry_live;
   logic [1:0]              entry_valid;
 
   logic                    head_valid;
@@ -57,7 +67,7 @@ module pdcch_fe_ingress
   logic [3:0]              head_symbol;
   logic [8:0]              head_prb;
   logic [1:0]              head_tag;
-  logic [1:0]              distance;
+  logic                    head_stale;
   logic                    hold;
   logic                    drop;
   logic [NUM_CORESETS-1:0] match;
@@ -91,11 +101,24 @@ module pdcch_fe_ingress
       end
     end
 
+    // An entry accepted before the next tag moved onto its tag belongs to
+    // the older slot with that tag.
+    always_ff @(posedge clk) begin
+      if (push && write_slot == e[0]) begin
+        entry_stale[e] <= 1'b0;
+      end else if (next_moved && entry_tag[e] == next_tag) begin
+        entry_stale[e] <= 1'b1;
+      end
+    end
+
     assign entry_valid[e] = count == 2'd2 || (count == 2'd1 && read_slot == e[0]);
+
+    // An entry that the active slot will process
+    assign entry_live[e] = entry_valid[e] && entry_open[e] && !entry_stale[e]
+                        && active_tags[entry_tag[e]] && !held_tags[entry_tag[e]];
   end
 
-  assign backlog = (entry_valid[0] && entry_open[0] && entry_tag[0] == active_tag)
-                || (entry_valid[1] && entry_open[1] && entry_tag[1] == active_tag);
+  assign backlog = |entry_live;
 
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
@@ -119,10 +142,10 @@ module pdcch_fe_ingress
   assign head_symbol = entry_symbol[read_slot];
   assign head_prb    = entry_prb[read_slot];
   assign head_tag    = entry_tag[read_slot];
+  assign head_stale  = entry_stale[read_slot];
 
-  assign distance = head_tag - active_tag;
-  assign hold     = !live || distance == 2'd1 || distance == 2'd2;
-  assign drop     = !hold && (distance == 2'd3 || (closed && !entry_open[read_slot]));
+  assign hold = !live || (!head_stale && held_tags[head_tag]);
+  assign drop = !hold && (head_stale || !active_tags[head_tag] || (closed && !entry_open[read_slot]));
 
   // CORESET match
   for (genvar c = 0; c < NUM_CORESETS; c++) begin : g_match

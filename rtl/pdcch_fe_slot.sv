@@ -2,7 +2,9 @@
 // its derived values in the cycle after that, and the stream is held until
 // both are in place. The intake then runs until every enabled CORESET has all
 // its REGs written, or intake_close arrives, and intake_done follows once the
-// last accepted REG has left the pipeline.
+// last accepted REG has left the pipeline. The slot controller's view of the
+// tags (the next strobe's tag, the tags whose REGs are held and the active
+// slot's tag) is registered here once.
 module pdcch_fe_slot
   import pdcch_pkg::*;
 (
@@ -10,7 +12,9 @@ module pdcch_fe_slot
   input  logic                         rst_n,
 
   input  logic                         slot_start,
-  input  logic [1:0]                   slot_tag,
+  input  logic [1:0]                   slot_next,
+  input  logic [3:0]                   slot_hold,
+  input  logic [3:0]                   slot_active,
   input  logic                         intake_close,
   input  logic [NUM_CORESETS-1:0]      enable,
   input  logic [NUM_CORESETS-1:0][9:0] reg_count,
@@ -24,7 +28,10 @@ module pdcch_fe_slot
   output logic                         prepare,
   output logic                         live,
   output logic                         closed,
-  output logic [1:0]                   active_tag,
+  output logic [1:0]                   next_tag,
+  output logic                         next_moved,
+  output logic [3:0]                   held_tags,
+  output logic [3:0]                   active_tags,
   output logic                         intake_done,
   output logic [NUM_CORESETS-1:0]      coreset_done
 );
@@ -39,6 +46,7 @@ module pdcch_fe_slot
   logic [NUM_CORESETS-1:0]      complete;
   logic                         all_complete;
   logic                         starting;
+  logic [1:0]                   next_tag_q;
 
   // Start sequence
   always_ff @(posedge clk) begin
@@ -48,18 +56,32 @@ module pdcch_fe_slot
       started       <= 1'b0;
       live          <= 1'b0;
       close_request <= 1'b0;
-      active_tag    <= '0;
     end else begin
       start         <= slot_start;
       prepare       <= start;
       started       <= started || start;
       live          <= !start && (live || prepare);
       close_request <= intake_close;
-      if (start) begin
-        active_tag <= slot_tag;
-      end
     end
   end
+
+  // Tags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_tag    <= '0;
+      next_tag_q  <= '0;
+      held_tags   <= '0;
+      active_tags <= '0;
+    end else begin
+      next_tag    <= slot_next;
+      next_tag_q  <= next_tag;
+      held_tags   <= slot_hold;
+      active_tags <= slot_active;
+    end
+  end
+
+  // A strobe has moved the next tag on: from now on that tag names a new slot.
+  assign next_moved = next_tag != next_tag_q;
 
   // REG counts
   // The clear and the count both enable the counter, so that synthesis gates

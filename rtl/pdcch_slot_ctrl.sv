@@ -3,6 +3,12 @@
 // per-CORESET values and then pulses slot_start. When every front end shows
 // intake_done it runs one gather pass per scored CORESET in index order, each
 // on a free scorer bank, then closes the slot and waits for slot_done.
+//
+// Tags at the streams: with n strobes counted, the tag of slot k names it
+// from n = k (the next slot) to n = k + 3, so the four tags name the slots
+// n - 3 to n. The front ends get the next tag, the tags to hold (the next
+// slot, the registered strobe's, the pending slot and the starting slot until
+// they have taken it) and the active slot's tag while it lies in that window.
 module pdcch_slot_ctrl
   import pdcch_pkg::*;
 (
@@ -39,6 +45,9 @@ module pdcch_slot_ctrl
   // front ends
   output logic                          slot_start,
   output logic [1:0]                    slot_tag,
+  output logic [1:0]                    slot_next,
+  output logic [3:0]                    slot_hold,
+  output logic [3:0]                    slot_active,
   output logic                          intake_close,
   input  logic [NUM_ANTENNAS-1:0]       intake_done,
   input  logic [NUM_ANTENNAS*NUM_CORESETS-1:0] coreset_done,
@@ -69,8 +78,12 @@ module pdcch_slot_ctrl
   phase_t phase;
   logic strobe_q;
   logic pending;
-  logic [1:0] pending_tag;
-  logic [1:0] strobe_count;
+  logic [2:0] pending_tag;
+  logic [2:0] strobe_count;
+  logic [2:0] next_count;
+  logic [2:0] slot_count;
+  logic [2:0] slot_age;
+  logic in_window;
   logic start_now;
   logic taking;
   logic close_request;
@@ -157,7 +170,8 @@ module pdcch_slot_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
-      slot_tag <= '0;
+      slot_count <= '0;
+      in_window <= 1'b0;
       settle <= 1'b0;
       close_request <= 1'b0;
       close_sent <= 1'b0;
@@ -183,6 +197,12 @@ module pdcch_slot_ctrl
         close_request <= 1'b1;
       end
 
+      // The active slot leaves the window once the next tag moves onto its
+      // own, and stays out of it until the next slot starts.
+      if (slot_age[2]) begin
+        in_window <= 1'b0;
+      end
+
       if ((phase == PHASE_SETTLE || phase == PHASE_INTAKE) && close_request && !close_sent) begin
         intake_close <= 1'b1;
         close_sent <= 1'b1;
@@ -192,7 +212,8 @@ module pdcch_slot_ctrl
         PHASE_IDLE: begin
           if (start_now) begin
             phase <= PHASE_LOAD;
-            slot_tag <= pending_tag;
+            slot_count <= pending_tag;
+            in_window <= 1'b1;
             close_request <= 1'b0;
             close_sent <= 1'b0;
           end
@@ -272,6 +293,38 @@ module pdcch_slot_ctrl
 
         default: phase <= PHASE_IDLE;
       endcase
+    end
+  end
+
+  assign slot_tag = slot_count[1:0];
+
+  // Tags for the front ends, which register them once. A strobe counts at
+  // once, so that a REG of the slot after it, taken from the second edge
+  // after the strobe's, meets its tag held.
+  assign next_count = strobe_count + {2'b0, strobe_q};
+  assign slot_age = next_count - slot_count;
+  assign slot_next = next_count[1:0];
+
+  always_comb begin
+    slot_hold = '0;
+    slot_hold[next_count[1:0]] = 1'b1;
+    if (strobe_q) begin
+      slot_hold[strobe_count[1:0]] = 1'b1;
+    end
+    if (pending) begin
+      slot_hold[pending_tag[1:0]] = 1'b1;
+    end
+    // The front ends take the slot two cycles after slot_start, the last
+    // cycle of PHASE_SETTLE.
+    if (phase == PHASE_LOAD || phase == PHASE_DERIVE || phase == PHASE_START || phase == PHASE_SETTLE) begin
+      slot_hold[slot_count[1:0]] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    slot_active = '0;
+    if (status_active && in_window && !slot_hold[slot_count[1:0]]) begin
+      slot_active[slot_count[1:0]] = 1'b1;
     end
   end
 

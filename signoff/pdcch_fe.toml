@@ -40,7 +40,7 @@ input_ns = [0.0, 0.20]
 output_ns = [0.0, 0.20]
 
 [[timing.port]]
-name = ["rst_n", "slot_start", "slot_tag", "intake_close", "cfg_*", "rd_enable", "rd_addr", "rd_lane", "scan_in"]
+name = ["rst_n", "slot_start", "slot_next", "slot_hold", "slot_active", "intake_close", "cfg_*", "rd_enable", "rd_addr", "rd_lane", "scan_in"]
 modes = ["func"]
 input_ns = [0.0, 0.30]
 

@@ -42,7 +42,7 @@ set_output_delay {*}$outside -max 500 [get_ports thru_in_ready]
 set_output_delay {*}$outside -min 0 [get_ports thru_in_ready]
 
 # spine to front end
-set spine_inputs [get_ports {rst_n slot_start slot_tag* intake_close cfg_* rd_enable* rd_addr* rd_lane*}]
+set spine_inputs [get_ports {rst_n slot_start slot_next* slot_hold* slot_active* intake_close cfg_* rd_enable* rd_addr* rd_lane*}]
 set_input_delay {*}$outside -max 300 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 
