@@ -80,15 +80,23 @@ pin-tables:
 views: $(addsuffix -gds,$(LEVELS)) $(addsuffix -abstract,$(LEVELS))
 	bash scripts/views.sh $(LEVELS)
 
-# Flat timing across the hierarchy, one corner a session
+# Flat timing across the hierarchy of both revisions, one corner a session.
+# Every corner runs, and any negative slack fails the target.
 FLAT_CORNERS := slow typical fast
+FLAT_LEVELS := pdcch pdcch_revb
 .PHONY: flat
-flat: pdcch-final
+flat: pdcch-final pdcch_revb-final
 	mkdir -p build/flat
-	for corner in $(FLAT_CORNERS); do \
-	  CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl > build/flat/$$corner.log 2>&1 || { tail -20 build/flat/$$corner.log; exit 1; }; \
-	  grep "^FLAT" build/flat/$$corner.log || { echo "no result in build/flat/$$corner.log"; exit 1; }; \
-	done
+	status=0; \
+	for level in $(FLAT_LEVELS); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=build/flat/$$level.$$corner.log; \
+	    LEVEL=$$level CORNER=$$corner sta -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1; \
+	    grep "^FLAT" $$log || { tail -20 $$log; status=1; }; \
+	    grep -q "^FLAT PASS" $$log || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # Sign-off
 # The tool's full run of every level in both modes, then the project's own
@@ -96,10 +104,11 @@ flat: pdcch-final
 # final databases, the scan chains and the unknown states in gate-level
 # simulation, the clock budget of every level on its extracted final
 # database, the buffers behind the ports that are wired straight to a
-# partition, revision B's pins, partitions, keep-out and outline against
+# partition and those ports' distance to their pins, revision B's pins, partitions, keep-out and outline against
 # revision A's final database, flat timing, the IR drop with the partitions'
 # power spread over their pins, and code coverage.
 SIGNOFF_OUT := build/signoff
+PORT_DIRECT_MAX_UM = $$(sed -n 's/^export PORT_DIRECT_MAX_UM = //p' flow/pdcch/config.mk)
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) own-checks
 signoff: $(addprefix signoff-,$(LEVELS)) own-checks
 $(addprefix signoff-,$(LEVELS)): signoff-%: %-gds
@@ -118,6 +127,8 @@ own-checks: $(addsuffix -gds,$(LEVELS))
 	for level in pdcch pdcch_revb; do \
 	  python3 scripts/port_buffers.py build/$$level/6_final.v build/pdcch_fe/6_final.v \
 	    build/pdcch_scorer/6_final.v || status=1; \
+	  PORT_NETS_DB=build/$$level/6_final.odb PORT_DIRECT_MAX_UM=$(PORT_DIRECT_MAX_UM) \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/port_nets.tcl || status=1; \
 	done; \
 	REVISION_A=build/pdcch/6_final.odb REVISION_B=build/pdcch_revb/6_final.odb \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/compare_revisions.tcl || status=1; \

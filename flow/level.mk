@@ -120,7 +120,7 @@ $(SCAN_ORDER): $(PROJECT_DIR)/build/$(SCAN_ORDER_FROM)/$(SCAN_ORDER_STAGE).odb $
 endif
 $(eval $(call stage,3_2_global,3_1_scan.odb,$(FLOW_DIR)/scripts/global_place.tcl,$(SDC_FILES) $(FLOW_DIR)/scripts/stitch.tcl \
   $(FLOW_DIR)/scripts/feedthrough.tcl $(SCAN_ORDER)))
-$(eval $(call stage,3_3_repair,3_2_global.odb,$(FLOW_DIR)/scripts/repair.tcl,$(SDC_FILES)))
+$(eval $(call stage,3_3_repair,3_2_global.odb,$(FLOW_DIR)/scripts/repair.tcl,$(SDC_FILES) $(FLOW_DIR)/scripts/direct_ports.tcl))
 $(eval $(call stage,3_4_detail,3_3_repair.odb,$(FLOW_DIR)/scripts/detail_place.tcl,$(SDC_FILES)))
 
 $(OUT)/3_place.odb: $(OUT)/3_4_detail.odb

@@ -23,9 +23,11 @@ export VIEW_EDGES = 0 70 140 210 280
 # up to 219.2 ps at SS in top-42, against the 160 ps that the sharp-edge
 # views needed. A clock pin keeps 160 ps, since its edge reaches every
 # register of the partition.
-# The top's own view (both revisions) keeps 160 ps: at 280 ps on every
-# input, the first pins behind its scan inputs (u_fe3/scan_in[1], a
-# partition pin wired straight to the port) read 350.1 ps at SS on top-45's
-# final database, and the view was refused; at 160 ps they read 243.3 ps.
-export VIEW_MAX_TRANSITION = $(if $(filter pdcch pdcch_revb,$(LEVEL)),160,280)
+# The top's own view (both revisions) allows 240 ps. Its RE stream and
+# candidate ports still reach partition pins, whose views allow 280 ps,
+# over about 6 um of wire, and the scan ports now have buffers of their own
+# (PORT_DIRECT_MAX_UM in flow/pdcch/config.mk). Before those buffers, the
+# first pins behind the scan inputs (u_fe3/scan_in[1]) read 350.1 ps at SS
+# behind a 280 ps edge on top-45's final database.
+export VIEW_MAX_TRANSITION = $(if $(filter pdcch pdcch_revb,$(LEVEL)),240,280)
 export VIEW_CLOCK_MAX_TRANSITION = 160

@@ -1,5 +1,5 @@
 # The port budgets' reference register of each clock, as sign-off reads the
-# top: its final netlist with the partitions' views at the corner that
+# top (LEVEL, pdcch or pdcch_revb): its final netlist with the partitions' views at the corner that
 # CORNER names, its parasitics and the functional SDC. Prints a line
 # "REFERENCE clock pin" for each clock; scripts/flat_timing.tcl reads them.
 set project [file normalize [file dirname [info script]]/..]
@@ -22,9 +22,9 @@ foreach level {pdcch_fe pdcch_scorer} {
   }
   read_liberty $view
 }
-read_verilog $build/pdcch/6_final.v
+read_verilog $build/$::env(LEVEL)/6_final.v
 link_design pdcch
-read_spef $build/pdcch/6_final.spef
+read_spef $build/$::env(LEVEL)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $project/flow/constraints/pdcch_func.sdc
 set clocks {}

@@ -1,8 +1,10 @@
-# Flat timing across the hierarchy: every level's final netlist and
-# parasitics in one session, at the corner that CORNER names
+# Flat timing across the hierarchy: the top's (LEVEL, pdcch or pdcch_revb)
+# and the partitions' final netlists and parasitics in one session, at the
+# corner that CORNER names. Fails on negative setup or hold slack.
 set project [file normalize [file dirname [info script]]/..]
 set build $project/build
 set corner $::env(CORNER)
+set level $::env(LEVEL)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tag [dict get {slow SS fast FF typical TT} $corner]
 
@@ -17,13 +19,13 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 
 # Netlists
 # The partitions' netlists define the modules that the top instantiates.
-foreach level {pdcch_fe pdcch_scorer pdcch} {
-  read_verilog $build/$level/6_final.v
+foreach netlist [list pdcch_fe pdcch_scorer $level] {
+  read_verilog $build/$netlist/6_final.v
 }
 link_design pdcch
 
 # Parasitics
-read_spef $build/pdcch/6_final.spef
+read_spef $build/$level/6_final.spef
 foreach instance {u_fe0 u_fe1 u_fe2 u_fe3} {
   read_spef -path $instance $build/pdcch_fe/6_final.spef
 }
@@ -39,7 +41,7 @@ read_spef -path u_scorer $build/pdcch_scorer/6_final.spef
 # than sign-off. The register is found in a session of its own on the
 # top's netlist with the partitions' views (scripts/flat_reference.tcl),
 # and named to the SDC.
-set found [exec sta -no_splash -exit $project/scripts/flat_reference.tcl 2>@1]
+set found [exec env LEVEL=$level sta -no_splash -exit $project/scripts/flat_reference.tcl 2>@1]
 foreach line [split $found "\n"] {
   if {[regexp {^REFERENCE (\S+) (.+)$} $line -> clock pin]} {
     set ::flat_port_reference($clock) $pin
@@ -62,7 +64,7 @@ foreach clock {clk axi_clk} {
 }
 
 # Reports
-set reports $build/flat
+set reports $build/flat/$level
 file mkdir $reports
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 \
   > $reports/${corner}_setup.rpt
@@ -70,11 +72,24 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
   > $reports/${corner}_hold.rpt
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-puts [format "FLAT %s setup %.1f ps tns %.1f ps hold %.1f ps" $corner \
-  [expr {$setup * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] [expr {$hold * 1e12}]]
 foreach instance {u_fe0 u_fe1 u_fe2 u_fe3 u_scorer} {
   set pins [get_pins -hierarchical $instance/*]
   if {$pins eq ""} {
     error "no pins under $instance"
   }
+}
+
+# Verdict
+# A slack beyond a clock period means no path was timed.
+foreach slack [list $setup $hold] {
+  if {abs($slack) > 1e-8} {
+    puts "FLAT FAIL $level $corner: no timed path (slack $slack s)"
+    exit 1
+  }
+}
+set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
+puts [format "FLAT %s %s %s setup %.1f ps tns %.1f ps hold %.1f ps" $verdict $level $corner \
+  [expr {$setup * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] [expr {$hold * 1e12}]]
+if {$verdict ne "PASS"} {
+  exit 1
 }

@@ -96,6 +96,11 @@ export GLOBAL_ROUTE_TRACK_PITCH = M7 0.032
 # second route left 4,681 overflow there and over the keep-out, against 370
 # before repair.
 export REPAIR_MAX_WIRE_LENGTH = 300
+# A port net that reaches only a partition pin keeps no buffer of its own
+# when the pin lies within 20 um of the port, as the RE streams' and the
+# candidate port's pins do (about 6 um, across the edge gap). The scan pins
+# of the partitions lie up to some 200 um from theirs and get port buffers.
+export PORT_DIRECT_MAX_UM = 20
 # Repairs between global routes read incremental global routes, which take
 # seconds without overflow. The tree stage's hold repair, at about 4,200
 # endpoints, reads placement parasitics: on incremental routes it legalized

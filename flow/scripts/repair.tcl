@@ -11,32 +11,33 @@ read_sdc $::env(FUNC_SDC)
 
 # Ports wired straight to a partition
 # A net that joins a port to a hardened partition's pin and nothing else
-# keeps no cell of its own, because the partition buffers its own pin. Port
-# buffers on the top's RE streams (about 1,200) crowded the 2 um west margin
-# and failed global routing (run top-6).
+# keeps no cell of its own when the pin lies within PORT_DIRECT_MAX_UM of the
+# port, because the partition buffers its own pin. Port buffers on the top's
+# RE streams (about 1,200) crowded the 2 um west margin and failed global
+# routing (run top-6). A longer net gets a port buffer like any other: the
+# lower front ends' scan pins, some 86 um of M7 from their die pins, read
+# 350.1 ps at SS behind a 280 ps edge in top-45.
+source $::env(FLOW_DIR)/scripts/direct_ports.tcl
+set direct_um [expr {[info exists ::env(PORT_DIRECT_MAX_UM)] ? $::env(PORT_DIRECT_MAX_UM) : 0}]
 set direct {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {$iterms eq {} || [llength [$net getBTerms]] != 1} {
-    continue
-  }
-  set partition 1
-  foreach iterm $iterms {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] || [string match fakeram* [$master getName]]} {
-      set partition 0
-    }
-  }
-  if {$partition} {
+set longest 0
+set buffered {}
+foreach entry [direct_ports $block] {
+  lassign $entry net distance
+  if {$distance <= $direct_um} {
     $net setDoNotTouch 1
     lappend direct $net
+    set longest [expr {max($longest, $distance)}]
+  } else {
+    lappend buffered [format "%s %.1f" [$net getName] $distance]
   }
 }
-puts "Ports wired straight to a partition: [llength $direct]"
+puts [format "Ports wired straight to a partition: %d, the farthest pin %.1f um from its port" \
+  [llength $direct] $longest]
+puts "Ports to a partition pin farther than $direct_um um, buffered: [llength $buffered]"
+foreach entry $buffered {
+  puts "  $entry um"
+}
 buffer_ports -inputs -outputs
 
 
