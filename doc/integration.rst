@@ -31,10 +31,15 @@ Slot control
 ==================  ====  ====================================================
 Port                Dir   Meaning
 ==================  ====  ====================================================
-``slot_start``      in    one-cycle pulse: a slot starts; ``slot_tag`` and every
-                          ``cfg_*`` input are valid from this cycle and stay
-                          unchanged until the next ``slot_start``
-``slot_tag``        in    tag of the active slot
+``slot_start``      in    one-cycle pulse: a slot starts; every ``cfg_*`` input
+                          is valid from this cycle and stays unchanged until
+                          the next ``slot_start``
+``slot_next``       in    tag of the next strobe's slot
+``slot_hold``       in    bit ``t``: REGs with tag ``t`` are held (their slot is
+                          the next one, pending, or started and not yet taken
+                          here)
+``slot_active``     in    bit ``t``: REGs with tag ``t`` belong to the active
+                          slot; at most one bit is set
 ``intake_close``    in    one-cycle pulse: close the slot's intake now
 ``intake_done``     out   the intake is closed (every enabled CORESET complete,
                           or ``intake_close`` seen) and every accepted REG of
@@ -46,6 +51,15 @@ Port                Dir   Meaning
 ==================  ====  ====================================================
 
 After a reset no slot is active, ``intake_done`` is 1 and ``coreset_done`` is 0.
+
+The slot controller drives ``slot_next``, ``slot_hold`` and ``slot_active``
+from its own registers through a few gates, and the front end registers them
+once. They count a strobe from the cycle after the edge that samples it, so a
+REG accepted at the second edge after a strobe meets its tag's new state. The
+starting slot's tag stays held until the second cycle after ``slot_start``,
+when the front end takes the slot, and only then becomes active. A front end
+marks an entry of its input buffer stale when ``slot_next`` moves onto the
+entry's tag, and drops it.
 
 Configuration
 ~~~~~~~~~~~~~

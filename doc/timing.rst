@@ -249,9 +249,10 @@ Front end ports                                           Dir   func     shift
 ``thru_out_valid``, ``thru_out_data``,                    out   200 ps   2.5 ns
 ``thru_out_symbol``, ``thru_out_prb``, ``thru_out_slot``
 ``thru_out_ready``                                        in    200 ps   2.5 ns
-``rst_n``, ``slot_start``, ``slot_tag``,                  in    300 ps   2.5 ns
-``intake_close``, ``cfg_*``, ``rd_enable``,
-``rd_addr``, ``rd_lane``, ``scan_in``
+``rst_n``, ``slot_start``, ``slot_next``,                 in    300 ps   2.5 ns
+``slot_hold``, ``slot_active``, ``intake_close``,
+``cfg_*``, ``rd_enable``, ``rd_addr``, ``rd_lane``,
+``scan_in``
 ``intake_done``, ``coreset_done``, ``rd_data``,           out   600 ps   2.5 ns
 ``scan_out``
 ========================================================  ====  =======  =======
