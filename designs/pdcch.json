@@ -76,7 +76,10 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_min +seed=3",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=tags",
+      "+test=tag_start",
+      "+test=axi_reset_handshake"
     ]
   },
   "spec": "doc/interface.rst",

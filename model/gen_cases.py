@@ -368,6 +368,27 @@ def case_overlap():
     return [Slot(config, transfers, strong=nodes)]
 
 
+def case_tags():
+    # Slot sources that the tag tests put under strobes of their own. Entries 1 to 3 share one
+    # configuration and differ in their data, so that a slot screened on another entry's REGs shows in
+    # its descriptors. Entry 5 has entry 3's configuration and no REGs, so that its slot is closed empty.
+    rng = random.Random(7)
+    antennas = random_antennas(rng, noise=(30, 30, 30, 30), gains=(1.0, 0.9, 1.1, 1.2))
+    first = slot_config(40, {0: coreset(0, 1, 24, 12, nid=4001, base=0)}, {0: ue(0, 0x4A01, (2, 1, 0, 0, 0))})
+    shared = slot_config(43, {0: coreset(0, 1, 60, 12, nid=4003, dmrs_rb=48, base=8)},
+                         {0: ue(0, 0x4A03, (2, 1, 0, 0, 0))})
+    nothing = slot_config(44, {}, {})
+    slots = []
+    transfers, nodes = noisy_slot(rng, first, antennas, [(0, 2, 0, 300)])
+    slots.append(Slot(first, transfers, strong=nodes))
+    for strong in ([(0, 1, 0, 400)], [(0, 1, 1, 400)], [(0, 2, 0, 300)]):
+        transfers, nodes = noisy_slot(rng, shared, antennas, strong)
+        slots.append(Slot(shared, transfers, strong=nodes))
+    slots.append(Slot(nothing, [[] for _ in range(NUM_ANTENNAS)]))
+    slots.append(Slot(shared, [[] for _ in range(NUM_ANTENNAS)], short=True))
+    return slots
+
+
 CASES = {
     "workload": case_workload,
     "combine": case_combine,
@@ -375,6 +396,7 @@ CASES = {
     "slots": case_slots,
     "empty": case_empty,
     "overlap": case_overlap,
+    "tags": case_tags,
 }
 
 

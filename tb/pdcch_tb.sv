@@ -6,7 +6,7 @@ module pdcch_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_STROBES = 256;
+  localparam int MAX_STROBES = 512;
   localparam int RESULT_LOST = -1;
   localparam int CORE_RESET_MIN = 8;
   localparam int AXI_RESET_MIN = 4;
@@ -622,6 +622,7 @@ module pdcch_tb;
   longint strobe_cycle [MAX_STROBES];
   longint finish_cycle [MAX_STROBES];
   bit     slot_screened [MAX_STROBES];
+  bit     slot_unsure [MAX_STROBES];
   int     reg_total [MAX_STROBES][NUM_ANTENNAS];
   int     reg_accepted [MAX_STROBES][NUM_ANTENNAS];
   int     reg_early [MAX_STROBES][NUM_ANTENNAS];
@@ -635,9 +636,18 @@ module pdcch_tb;
     logic [63:0] descriptor;
     int          strobe_index;
     int          position;
+    bit          optional;
   } expected_descriptor_t;
 
   expected_descriptor_t expected_descriptors[$];
+
+  typedef struct packed {
+    int     strobe_index;
+    longint accepted;
+  } acceptance_t;
+
+  // acceptances judged once the fate of an unsure slot before them is known
+  acceptance_t deferred [NUM_ANTENNAS][$];
   int finished_queue[$];
   int finished_count = 0;
   int checked_count = 0;
@@ -652,6 +662,7 @@ module pdcch_tb;
       strobe_cycle[k] = -1;
       finish_cycle[k] = -1;
       slot_screened[k] = 0;
+      slot_unsure[k] = 0;
       expected_status[k] = '0;
       expected_last_cces[k] = 0;
       for (int n = 0; n < NUM_ANTENNAS; n++) begin
@@ -663,6 +674,7 @@ module pdcch_tb;
       end
     end
     expected_descriptors.delete();
+    foreach (deferred[n]) deferred[n].delete();
     finished_queue.delete();
     finished_count = 0;
     checked_count = 0;
@@ -685,20 +697,15 @@ module pdcch_tb;
     int           strobe_index;
     bit           first;
     bit           no_gap;
-    bit           skipped;
   } re_item_t;
 
   re_item_t re_queue[NUM_ANTENNAS][$];
   re_item_t re_current [NUM_ANTENNAS];
   bit       re_have [NUM_ANTENNAS];
   bit       re_flush = 0;
-  int       re_blocked [NUM_ANTENNAS];
 
   initial begin
-    for (int n = 0; n < NUM_ANTENNAS; n++) begin
-      re_have[n] = 0;
-      re_blocked[n] = 0;
-    end
+    for (int n = 0; n < NUM_ANTENNAS; n++) re_have[n] = 0;
   end
 
   function automatic int previous_screened(int index);
@@ -708,12 +715,12 @@ module pdcch_tb;
     return -1;
   endfunction
 
-  // A tag three ahead of the active one would read as an older slot's, so a
-  // slot's REGs wait until the slot two before it has started.
+  // The strobe is set after edge strobe_cycle and sampled at the next edge, so
+  // a value set at edge strobe_cycle + 2 is offered in the second cycle after it.
   function automatic bit may_offer(re_item_t item);
     int k;
     k = item.strobe_index;
-    if (item.first && started_index < k - 2) return 0;
+    if (item.first && k > 0 && (strobe_cycle[k - 1] < 0 || cycle < strobe_cycle[k - 1] + 2)) return 0;
     if (item.first && item.no_gap) begin
       if (strobe_cycle[k] < 0 || cycle <= strobe_cycle[k]) return 0;
     end
@@ -721,18 +728,32 @@ module pdcch_tb;
   endfunction
 
   // A REG is early when its slot cannot have started yet: before its strobe, or
-  // before the previous slot forwarded its last descriptor. The ingress registers
-  // ready behind a two-entry skid buffer, so it takes up to two transfers of the
-  // next slot before it sees their tag; more than that break the rule that the
-  // next slot's REGs wait. Before the first slot after a reset, none may be taken.
+  // before the previous screened slot forwarded its last descriptor. A replaced
+  // slot's REGs are early until the replacing strobe. The ingress registers ready
+  // behind a two-entry skid buffer, so it may take up to two held transfers per
+  // stream before ready falls. Before the first slot after a reset, none may be taken.
   function automatic bit check_acceptance(int antenna, re_item_t item);
     int k;
     int previous;
     bit early;
     k = item.strobe_index;
+    if (k + 3 < MAX_STROBES && strobe_cycle[k + 3] >= 0 && cycle > strobe_cycle[k + 3] + 2) begin
+      fail($sformatf("stream %0d accepted a REG of slot %0d after its tag passed to slot %0d", antenna, k, k + 4));
+    end
+    if (k >= 2 && (slot_unsure[k - 1] || slot_unsure[k - 2])) begin
+      acceptance_t entry;
+      entry.strobe_index = k;
+      entry.accepted = cycle;
+      deferred[antenna].push_back(entry);
+      return 0;
+    end
     previous = previous_screened(k);
-    early = strobe_cycle[k] < 0 || cycle <= strobe_cycle[k]
-         || (previous >= 0 && (finish_cycle[previous] < 0 || cycle <= finish_cycle[previous]));
+    if (!slot_screened[k] && strobe_cycle[k] >= 0) begin
+      early = strobe_cycle[k + 1] < 0 || cycle <= strobe_cycle[k + 1];
+    end else begin
+      early = strobe_cycle[k] < 0 || cycle <= strobe_cycle[k]
+           || (previous >= 0 && (finish_cycle[previous] < 0 || cycle <= finish_cycle[previous]));
+    end
     if (!early) return 0;
     reg_early[k][antenna]++;
     if (previous < 0 && strobe_cycle[k] < 0) begin
@@ -757,11 +778,11 @@ module pdcch_tb;
           item = re_current[n];
           reg_accepted[item.strobe_index][n]++;
           last_accept[item.strobe_index][n] = cycle;
-          if (!check_acceptance(n, item)) begin
+          if (!check_acceptance(n, item) && slot_screened[item.strobe_index]) begin
             if (first_accept[item.strobe_index][n] < 0) begin
               first_accept[item.strobe_index][n] = cycle;
             end
-            note_started(item.skipped ? item.strobe_index + 1 : item.strobe_index);
+            note_started(item.strobe_index);
           end
         end
         re_have[n] = 0;
@@ -770,15 +791,10 @@ module pdcch_tb;
         re_queue[n].delete();
         re_have[n] = 0;
       end
-      if (!re_have[n] && re_queue[n].size() > 0 && rst_n) begin
-        if (may_offer(re_queue[n][0])) begin
-          re_blocked[n] = 0;
-          if (re_queue[n][0].no_gap || !random_pct(gap_pct)) begin
-            re_current[n] = re_queue[n].pop_front();
-            re_have[n] = 1;
-          end
-        end else begin
-          re_blocked[n]++;
+      if (!re_have[n] && re_queue[n].size() > 0 && rst_n && may_offer(re_queue[n][0])) begin
+        if (re_queue[n][0].no_gap || !random_pct(gap_pct)) begin
+          re_current[n] = re_queue[n].pop_front();
+          re_have[n] = 1;
         end
       end
       re_valid[n] <= re_have[n];
@@ -811,6 +827,16 @@ module pdcch_tb;
     if (checks_on && rst_n) begin
       if (cand_was_waiting && (!cand_valid || cand_desc !== cand_previous_desc || cand_last !== cand_previous_last)) begin
         fail("the offered descriptor changed while cand_ready was low");
+      end
+      while (cand_valid && expected_descriptors.size() > 0 && expected_descriptors[0].optional
+             && expected_descriptors[0].position == 0 && cand_desc[47:46] !== 2'(expected_descriptors[0].strobe_index)) begin
+        int index;
+        index = expected_descriptors[0].strobe_index;
+        if (verbose) $display("cycle %0d: slot %0d was replaced", cycle, index);
+        slot_screened[index] = 0;
+        while (expected_descriptors.size() > 0 && expected_descriptors[0].strobe_index == index) begin
+          void'(expected_descriptors.pop_front());
+        end
       end
       if (cand_valid && expected_descriptors.size() == 0) begin
         fail($sformatf("descriptor offered when none was expected: %s", describe(cand_desc)));
@@ -864,8 +890,8 @@ module pdcch_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Slot tracking over AXI. A stream that waits for an earlier slot to start
-  // asks STATUS, because a slot without REGs on that antenna gives no other sign.
+  // Slot tracking over AXI. A slot without REGs gives no sign of its start at
+  // the streams, so the bench asks STATUS.
 
   longint last_strobe_cycle = -1;
 
@@ -890,16 +916,6 @@ module pdcch_tb;
       note_started(strobes_sent - 1);
     end
   endtask
-
-  initial begin : tracker
-    forever begin
-      @(posedge clk);
-      if (checks_on && rst_n && axi_rst_n
-          && (re_blocked[0] > 16 || re_blocked[1] > 16 || re_blocked[2] > 16 || re_blocked[3] > 16)) begin
-        poll_status();
-      end
-    end
-  end
 
   task automatic wait_started(int index);
     longint begin_cycle;
@@ -929,15 +945,14 @@ module pdcch_tb;
     return c;
   endfunction
 
-  // Enqueues a slot's transfers with the tag of strobe `index`.
-  function automatic void plan_slot(test_case c, int slot, int index);
-    if (index >= MAX_STROBES) begin
+  // Enqueues the transfers of a case slot with the tag of strobe `index`.
+  function automatic void plan_regs(test_case c, int slot, int index);
+    if (index + 3 >= MAX_STROBES) begin
       fail("more strobes than the bench can track in one reset");
       return;
     end
-    slot_screened[index] = !c.skipped(slot);
     for (int n = 0; n < NUM_ANTENNAS; n++) begin
-      reg_total[index][n] = c.transfers(slot, n);
+      reg_total[index][n] += c.transfers(slot, n);
       for (int i = 0; i < c.transfers(slot, n); i++) begin
         re_item_t item;
         item.line = c.re[n][c.re_first[n][slot] + i];
@@ -946,10 +961,14 @@ module pdcch_tb;
         item.strobe_index = index;
         item.first = i == 0;
         item.no_gap = c.no_gap(slot);
-        item.skipped = c.skipped(slot);
         re_queue[n].push_back(item);
       end
     end
+  endfunction
+
+  function automatic void plan_slot(test_case c, int slot, int index);
+    slot_screened[index] = !c.skipped(slot);
+    plan_regs(c, slot, index);
   endfunction
 
   // CCEs of the highest scored CORESET, from the configuration at the strobe
@@ -968,29 +987,50 @@ module pdcch_tb;
     return cces;
   endfunction
 
-  task automatic send_strobe(test_case c, int slot, int index);
-    int screened;
-    @(posedge clk);
-    if (verbose) $display("cycle %0d: strobe %0d for slot %0d of %s", cycle, index, slot, c.name);
-    slot_strobe <= 1'b1;
-    strobe_cycle[index] = cycle;
-    last_strobe_cycle = cycle;
+  // A nonblocking assignment in an initial process runs as a blocking one
+  // under this simulator and would race the design's flops, so strobes are
+  // booked for the next edge and driven from an always block. A slot that is
+  // to be replaced expects nothing.
+  bit strobe_booked [longint];
+
+  always @(posedge clk) begin : strobe_driver
+    slot_strobe <= strobe_booked.exists(cycle);
+    strobe_booked.delete(cycle);
+  end
+
+  task automatic pulse_strobe(test_case c, int slot, int index, bit screened, bit optional = 0);
+    int line;
+    if (index + 3 >= MAX_STROBES) begin
+      fail("more strobes than the bench can track in one reset");
+      return;
+    end
+    if (verbose) $display("cycle %0d: strobe %0d for slot %0d of %s", cycle + 1, index, slot, c.name);
+    strobe_booked[cycle + 1] = 1;
+    strobe_cycle[index] = cycle + 1;
+    last_strobe_cycle = cycle + 1;
     strobes_sent = index + 1;
-    if (!c.skipped(slot)) begin
-      screened = c.screened_index[slot];
-      expected_status[index] = c.status[screened];
-      expected_last_cces[index] = last_pass_cces(c.status[screened]);
+    slot_screened[index] = screened;
+    slot_unsure[index] = optional;
+    if (screened) begin
+      line = c.screened_index[slot];
+      expected_status[index] = c.status[line];
+      expected_last_cces[index] = last_pass_cces(c.status[line]);
       for (int i = 0; i < LIST_DEPTH; i++) begin
         expected_descriptor_t expected;
-        expected.descriptor = c.cand[LIST_DEPTH * screened + i];
+        expected.descriptor = c.cand[LIST_DEPTH * line + i];
         expected.descriptor[47:46] = 2'(index);
         expected.strobe_index = index;
         expected.position = i;
+        expected.optional = optional;
         expected_descriptors.push_back(expected);
       end
     end
+  endtask
+
+  task automatic send_strobe(test_case c, int slot, int index);
     @(posedge clk);
-    slot_strobe <= 1'b0;
+    pulse_strobe(c, slot, index, !c.skipped(slot));
+    @(posedge clk);
   endtask
 
   task automatic write_config(test_case c, int slot);
@@ -1297,6 +1337,7 @@ module pdcch_tb;
 
   function automatic void core_reset_begins();
     re_flush = 1;
+    strobe_booked.delete();
     for (int n = 0; n < NUM_ANTENNAS; n++) re_queue[n].delete();
     axi_flush();
     clear_slots();
@@ -1668,12 +1709,8 @@ module pdcch_tb;
     wait_intake(index, intake_margin);
 
     @(posedge clk);
-    slot_strobe <= 1'b1;
-    strobe_cycle[index + 1] = cycle;
-    last_strobe_cycle = cycle;
-    strobes_sent = index + 2;
+    pulse_strobe(c, 0, index + 1, 0);
     @(posedge clk);
-    slot_strobe <= 1'b0;
     wait_cycles(3);
     plan_slot(c, 0, index + 2);
     send_strobe(c, 0, index + 2);
@@ -1931,6 +1968,356 @@ module pdcch_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Slot tags. The tags case holds slot sources: entry 0 on its own
+  // configuration, entries 1 to 3 on a shared one with different data, entry 4
+  // with no enabled CORESET and entry 5 on the shared configuration without REGs.
+
+  localparam int ENTRY_FIRST = 0;
+  localparam int ENTRY_SHARED = 1;
+  localparam int ENTRY_LAST = 3;
+  localparam int ENTRY_NOTHING = 4;
+  localparam int ENTRY_EMPTY = 5;
+  localparam logic [11:0] ADDR_SS0_CANDS = ADDR_SS + 12'h008;
+  localparam logic [11:0] ADDR_CS1_RB = ADDR_CS + 12'h024;
+
+  task automatic strobe_now(test_case c, int slot, int index, bit screened, bit optional = 0);
+    @(posedge clk);
+    pulse_strobe(c, slot, index, screened, optional);
+  endtask
+
+  // After the slots up to last_index have forwarded, an unsure slot that sent
+  // nothing was replaced, and the acceptances held back for it are judged.
+  function automatic void settle_unsure(int last_index);
+    for (int k = 0; k <= last_index; k++) begin
+      if (slot_unsure[k] && finish_cycle[k] < 0) slot_screened[k] = 0;
+      slot_unsure[k] = 0;
+    end
+    foreach (deferred[n]) begin
+      foreach (deferred[n][i]) begin
+        int k;
+        int previous;
+        longint accepted;
+        k = deferred[n][i].strobe_index;
+        accepted = deferred[n][i].accepted;
+        previous = previous_screened(k);
+        if (accepted <= strobe_cycle[k]
+            || (previous >= 0 && (finish_cycle[previous] < 0 || accepted <= finish_cycle[previous]))) begin
+          reg_early[k][n]++;
+          if (reg_early[k][n] > SKID_DEPTH) begin
+            fail($sformatf("stream %0d accepted %0d REGs of slot %0d before the slot could start", n,
+                           reg_early[k][n], k));
+          end
+        end
+      end
+      deferred[n].delete();
+    end
+  endfunction
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target) @(posedge clk);
+  endtask
+
+  task automatic wait_finished(int index);
+    longint begin_cycle;
+    begin_cycle = cycle;
+    while (finish_cycle[index] < 0) begin
+      @(posedge clk);
+      if (cycle > begin_cycle + 20000) fail($sformatf("slot %0d never forwarded its last descriptor", index));
+    end
+  endtask
+
+  // All REGs of the slot taken and its first descriptor offered, held by cand_ready low
+  task automatic wait_forwarding(int index);
+    longint begin_cycle;
+    begin_cycle = cycle;
+    forever begin
+      bit done;
+      done = cand_valid === 1'b1 && expected_descriptors.size() > 0 && expected_descriptors[0].strobe_index == index;
+      for (int n = 0; n < NUM_ANTENNAS; n++) begin
+        if (reg_accepted[index][n] < reg_total[index][n]) done = 0;
+      end
+      if (done) break;
+      if (cycle > begin_cycle + 5000) fail($sformatf("slot %0d never offered its first descriptor", index));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic hold_forwarding(test_case c, int slot, int index);
+    write_config(c, slot);
+    hold_from = index;
+    strobe_now(c, slot, index, 1);
+    plan_regs(c, slot, index);
+    wait_forwarding(index);
+  endtask
+
+  function automatic void expect_dropped(int index, string what);
+    for (int n = 0; n < NUM_ANTENNAS; n++) begin
+      if (reg_accepted[index][n] != reg_total[index][n]) begin
+        fail($sformatf("%s: stream %0d took %0d of the %0d REGs of replaced slot %0d", what, n,
+                       reg_accepted[index][n], reg_total[index][n], index));
+      end
+    end
+  endfunction
+
+  task automatic expect_irq_status(logic [31:0] expected, string what);
+    logic [31:0] flags;
+    read_register(ADDR_IRQ_STATUS, flags);
+    if (flags !== expected) fail($sformatf("%s: IRQ_STATUS is 0x%08h, expected 0x%08h", what, flags, expected));
+    write_register(ADDR_IRQ_STATUS, flags);
+  endtask
+
+  task automatic expect_overrun_flag(string what);
+    logic [31:0] flags;
+    read_register(ADDR_IRQ_STATUS, flags);
+    if (flags[1] !== 1'b1) fail($sformatf("%s: IRQ_STATUS is 0x%08h without the overrun bit", what, flags));
+    write_register(ADDR_IRQ_STATUS, flags);
+  endtask
+
+  // Slot A holds its descriptors while A + 1 and A + 2 are strobed with their
+  // REGs and each is replaced by the next strobe. Their REGs must be taken and
+  // dropped, and A + 3 screened on its own.
+  task automatic tags_two_overruns(test_case c);
+    int a;
+    a = strobes_sent;
+    hold_forwarding(c, ENTRY_FIRST, a);
+    write_config(c, ENTRY_LAST);
+    strobe_now(c, ENTRY_SHARED, a + 1, 0);
+    plan_regs(c, ENTRY_SHARED, a + 1);
+    wait_until_cycle(strobe_cycle[a + 1] + 40);
+    strobe_now(c, ENTRY_SHARED + 1, a + 2, 0);
+    plan_regs(c, ENTRY_SHARED + 1, a + 2);
+    wait_until_cycle(strobe_cycle[a + 2] + 40);
+    expect_dropped(a + 1, "two overruns");
+    strobe_now(c, ENTRY_LAST, a + 3, 1);
+    plan_regs(c, ENTRY_LAST, a + 3);
+    wait_until_cycle(strobe_cycle[a + 3] + 40);
+    expect_dropped(a + 2, "two overruns");
+    expect_irq_status(32'h2, "two overruns");
+    hold_from = MAX_STROBES;
+    wait_all_finished_quiet();
+    wait_intake(a + 3, 0);
+    expect_irq_status(32'h1, "two overruns, after the slots");
+  endtask
+
+  // Writes only the registers of a case slot that differ from the shadow set.
+  task automatic write_config_changes(test_case c, int slot);
+    for (int i = 0; i < c.writes(slot); i++) begin
+      logic [47:0] line;
+      line = c.cfg[c.cfg_first[slot] + i];
+      if (model_read(line[43:32]) != (line[31:0] & rw_mask(line[43:32]))) write_register(line[43:32], line[31:0]);
+    end
+  endtask
+
+  // Slot k is closed with nothing delivered, k + 1 has no enabled CORESET, and
+  // k's REGs come only after slot k + 2 was strobed, ahead of k + 2's own.
+  // Slot k + 4 shares k's configuration and gets its REGs late, so it shows
+  // whose REGs it screened.
+  task automatic tags_late_regs(test_case c);
+    int k;
+    k = strobes_sent;
+    write_config(c, ENTRY_EMPTY);
+    fork
+      begin
+        fork
+          slot_end_checker();
+        join_none
+        strobe_now(c, ENTRY_EMPTY, k, 1);
+        write_config_changes(c, ENTRY_NOTHING);
+        wait_until_cycle(strobe_cycle[k] + 100);
+        strobe_now(c, ENTRY_NOTHING, k + 1, 1);
+        write_config_changes(c, ENTRY_SHARED + 1);
+        wait_until_cycle(strobe_cycle[k + 1] + 300);
+        strobe_now(c, ENTRY_SHARED + 1, k + 2, 1);
+        wait_until_cycle(strobe_cycle[k + 2] + 2);
+        plan_regs(c, ENTRY_SHARED, k);
+        plan_regs(c, ENTRY_SHARED + 1, k + 2);
+        wait_all_finished();
+        wait_intake(k, 0);
+
+        strobe_now(c, ENTRY_EMPTY, k + 3, 1);
+        wait_until_cycle(strobe_cycle[k + 3] + 100);
+        strobe_now(c, ENTRY_LAST, k + 4, 1);
+        wait_until_cycle(strobe_cycle[k + 4] + 400);
+        plan_regs(c, ENTRY_LAST, k + 4);
+        wait_all_finished();
+        disable fork;
+      end
+    join
+  endtask
+
+  // Slot A holds its descriptors while A + 1 and A + 2, with no enabled
+  // CORESET, are strobed and replaced. A + 3's tag is then A's minus one, and
+  // its REGs must be held until A + 3 starts.
+  task automatic tags_three_ahead(test_case c);
+    int a;
+    a = strobes_sent;
+    hold_forwarding(c, ENTRY_FIRST, a);
+    write_config(c, ENTRY_NOTHING);
+    strobe_now(c, ENTRY_NOTHING, a + 1, 0);
+    wait_until_cycle(strobe_cycle[a + 1] + 30);
+    strobe_now(c, ENTRY_NOTHING, a + 2, 0);
+    write_config(c, ENTRY_LAST);
+    strobe_now(c, ENTRY_LAST, a + 3, 1);
+    plan_regs(c, ENTRY_LAST, a + 3);
+    wait_until_cycle(strobe_cycle[a + 3] + 60);
+    expect_irq_status(32'h2, "three ahead");
+    hold_from = MAX_STROBES;
+    wait_all_finished_quiet();
+    wait_intake(a + 3, 0);
+    expect_irq_status(32'h1, "three ahead, after the slots");
+  endtask
+
+  task automatic test_tags();
+    test_case c;
+    c = get_case("tags");
+    start_run();
+    tags_late_regs(c);
+    tags_two_overruns(c);
+    tags_three_ahead(c);
+    run_case("overlap", 1, 0, 1);
+  endtask
+
+  // Slot A holds its descriptors while A + 1 and A + 2, with no enabled
+  // CORESET, are strobed 10 to 30 cycles apart. A ends, A + 2 runs, and A + 3
+  // is strobed d cycles after A's last descriptor with its REGs at once. A + 3
+  // is the next round's A.
+  task automatic tag_start_after_replaced(test_case c);
+    int a;
+    int slot;
+    a = strobes_sent;
+    slot = ENTRY_FIRST;
+    hold_forwarding(c, slot, a);
+    for (int d = 3; d <= 60; d++) begin
+      int next_slot;
+      next_slot = slot == ENTRY_FIRST ? ENTRY_LAST : ENTRY_FIRST;
+      write_config(c, ENTRY_NOTHING);
+      strobe_now(c, ENTRY_NOTHING, a + 1, 0);
+      wait_until_cycle(strobe_cycle[a + 1] + 10 + d % 21);
+      strobe_now(c, ENTRY_NOTHING, a + 2, 1);
+      write_config(c, next_slot);
+      expect_overrun_flag($sformatf("strobe %0d cycles after the last descriptor", d));
+
+      hold_from = a + 3;
+      wait_finished(a);
+      wait_until_cycle(finish_cycle[a] + d - 2);
+      strobe_now(c, next_slot, a + 3, 1);
+      if (strobe_cycle[a + 3] != finish_cycle[a] + d) begin
+        fail($sformatf("strobe %0d came %0d cycles after the last descriptor instead of %0d", a + 3,
+                       strobe_cycle[a + 3] - finish_cycle[a], d));
+      end
+      plan_regs(c, next_slot, a + 3);
+      wait_forwarding(a + 3);
+      a += 3;
+      slot = next_slot;
+    end
+    hold_from = MAX_STROBES;
+    wait_all_finished_quiet();
+    write_register(ADDR_IRQ_STATUS, 32'h7);
+  endtask
+
+  // Slot B, without REGs, is strobed on an idle block and holds its
+  // descriptors. Strobe C comes d cycles later and closes B's intake, and D
+  // replaces C three cycles after that, with its REGs at once. D must be held
+  // until it starts. The interface gives no delay from a strobe to its slot's
+  // start, so B may still be pending when C comes. C then replaces B and is
+  // closed or replaced by D. B and C are therefore expected only if they come.
+  task automatic tag_start_after_close(test_case c);
+    write_config(c, ENTRY_EMPTY);
+    for (int d = 1; d <= 60; d++) begin
+      int b;
+      b = strobes_sent;
+      hold_from = b;
+      strobe_now(c, ENTRY_EMPTY, b, 1, 1);
+      repeat (d) @(posedge clk);
+      pulse_strobe(c, ENTRY_EMPTY, b + 1, 1, 1);
+      repeat (3) @(posedge clk);
+      pulse_strobe(c, ENTRY_LAST, b + 2, 1);
+      plan_regs(c, ENTRY_LAST, b + 2);
+      wait_until_cycle(strobe_cycle[b + 2] + 60);
+      expect_overrun_flag($sformatf("strobe %0d cycles after the previous one", d));
+      hold_from = MAX_STROBES;
+      wait_all_finished_quiet();
+      wait_intake(b + 2, 0);
+      settle_unsure(b + 2);
+      if (verbose) $display("note: strobes %0d cycles apart, slot %0s forwarded before D", d,
+                            finish_cycle[b] >= 0 ? "B" : finish_cycle[b + 1] >= 0 ? "C" : "none");
+      write_register(ADDR_IRQ_STATUS, 32'h7);
+    end
+  endtask
+
+  task automatic test_tag_start();
+    test_case c;
+    c = get_case("tags");
+    if (!$test$plusargs("timeout=")) timeout_cycles = 400000;
+    start_run();
+    tag_start_after_replaced(c);
+    tag_start_after_close(c);
+    run_case("overlap", 1, 0, 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // AXI reset at a handshake. The bench drives the write or read channel itself:
+  // in the cycle after the slave raises its ready, axi_rst_n falls and the
+  // master drops its valid and changes the address, as a master in reset may.
+
+  task automatic offer_then_reset(bit write, logic [11:0] address, logic [31:0] data);
+    longint begin_cycle;
+    while (!axi_idle()) @(posedge clk);
+    quarter_after_edge(1);
+    if (write) begin
+      s_axi_awaddr = address;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+    end
+    begin_cycle = cycle;
+    do begin
+      quarter_after_edge(1);
+      if (cycle > begin_cycle + 200) begin
+        fail($sformatf("the slave never raised its ready for the %s of 0x%03h", write ? "write" : "read", address));
+        return;
+      end
+    end while (write ? !(s_axi_awready === 1'b1 && s_axi_wready === 1'b1) : s_axi_arready !== 1'b1);
+
+    axi_rst_n = 1'b0;
+    axi_reset_begins();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_awaddr = ADDR_SS0_CANDS;
+    s_axi_araddr = ADDR_SS0_CANDS;
+    s_axi_wdata = 32'h0007_B9BC;
+    s_axi_wstrb = 4'hF;
+    repeat (AXI_RESET_MIN) @(posedge axi_clk);
+    #(period_ns / 4.0);
+    axi_rst_n = 1'b1;
+
+    // a response to the dropped request would show here as one without a transfer
+    repeat (20) @(posedge axi_clk);
+  endtask
+
+  task automatic test_axi_reset_handshake();
+    start_run();
+    write_register(ADDR_SS0_CANDS, 32'h0008_4643);
+    write_register(ADDR_CS1_RB, 32'h0030_0060);
+
+    offer_then_reset(1, ADDR_CS1_RB, 32'h0048_0090);
+    expect_register(ADDR_SS0_CANDS, 32'h0008_4643, "write cut at its handshake");
+    expect_register(ADDR_CS1_RB, 32'h0030_0060, "write cut at its handshake");
+    check_registers("write cut at its handshake", 0);
+
+    offer_then_reset(0, ADDR_CS1_RB, 32'h0);
+    expect_register(ADDR_ID, ID_VALUE, "read cut at its handshake");
+    expect_register(ADDR_CS1_RB, 32'h0030_0060, "read cut at its handshake");
+    check_registers("read cut at its handshake", 0);
+    run_after_reset();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
 
   initial begin : main
@@ -1956,6 +2343,9 @@ module pdcch_tb;
       "reset_axi": test_reset_axi();
       "reset_min": test_reset_min();
       "reset_sweep": test_reset_sweep();
+      "tags": test_tags();
+      "tag_start": test_tag_start();
+      "axi_reset_handshake": test_axi_reset_handshake();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
