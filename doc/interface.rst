@@ -39,6 +39,8 @@ write data (``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low).
 An AXI4-Lite transfer that was accepted before the core reset took effect and
 not yet performed is completed with ``SLVERR`` (read data 0); the write is not
 performed.
+A core reset restarts the strobe count, so the RE sources withdraw every offer
+made before it and restart their tags at 0.
 
 An AXI reset alone clears the AXI4-Lite slave and its side of the handshake to
 the register file; the core keeps running. A request that the register file has
@@ -47,11 +49,12 @@ performed stays performed, and its response is lost with the reset. While the
 AXI domain is in reset the slave accepts nothing and drives ``s_axi_bvalid`` and
 ``s_axi_rvalid`` low.
 
-In the first ``clk`` cycle after the core reset has ended at the synchronizer
-output, the RE streams may still hold ready low for a few cycles (no slot is
-active until the first slot strobe). An AXI4-Lite transfer may be offered in the
-first ``axi_clk`` cycle after either reset ends. It is accepted once both
-domains are out of reset.
+A slot strobe counts from the fourth rising edge of ``clk`` after ``rst_n``
+rises. An earlier one is lost and not counted. After the core reset the RE
+streams hold ready low until the first slot's front ends take its REGs (Slot
+sequence, step 1). An AXI4-Lite transfer may be offered in the first
+``axi_clk`` cycle after either reset ends. It is accepted once both domains are
+out of reset.
 
 Ports
 -----
@@ -105,8 +108,9 @@ What happens to a transfer depends on the state of its slot:
 ==============================================  ================================================
 Slot of the transfer                            Outcome
 ==============================================  ================================================
-not yet strobed, pending, or started but not    held with ready low until the slot starts; if
-yet taking REGs (Slot sequence, step 1)         the slot is replaced, accepted and dropped
+not yet strobed, pending, or started but not    held with ready low until the front ends take
+yet taking REGs (Slot sequence, step 1)         the slot's REGs; if the slot is replaced,
+                                                accepted and dropped
 active                                          processed; once the slot's intake is closed
                                                 (every CORESET complete, or closed by the next
                                                 strobe) accepted and dropped
@@ -115,7 +119,7 @@ replaced, or closed and ended                   accepted and dropped
 
 Because ``reN_ready`` is registered, a stream can take up to two REGs of a
 held slot into its input buffer before ready falls. They are held there, not
-processed, until their slot starts. A REG that is still in the input buffer
+processed, until the front ends take their slot's REGs. A REG that is still in the input buffer
 when its tag passes to slot ``k + 4`` is dropped.
 
 Before the first slot after a core reset has started, every stream holds its
@@ -132,14 +136,17 @@ Port              Dir   Width  Description
 ================  ====  =====  ===============================================
 
 The strobe count starts at 0 after a core reset and increases by one at every
-strobe. The slot announced by strobe ``k`` has tag ``k mod 4``.
+strobe. The slot announced by strobe ``k`` has tag ``k mod 4``. The first
+strobe after a core reset is strobe 0, so its slot has tag 0.
 
 When the strobe is registered, the shadow configuration is copied into the
 pending set, in the same cycle. A register write that takes effect in that cycle
 goes to the shadow set only. The strobe is then pending. A pending strobe
 starts its slot when the block is idle, that is when the previous slot's last
-walk has ended and its last descriptor has been accepted. Starting a slot copies
-the pending set into the active set.
+walk has ended and its last descriptor has been accepted. On an idle block the
+strobe is pending for one cycle, so a second strobe at the next edge replaces
+it, and a later one closes the first slot's intake. Starting a slot copies the
+pending set into the active set.
 
 A strobe that arrives while another is pending replaces it: the pending set is
 loaded again from the shadow, the pending tag becomes the new one, and the
@@ -147,7 +154,9 @@ overrun bit of ``IRQ_STATUS`` is set. The replaced slot is never screened and it
 REGs are dropped as older ones.
 
 A strobe that arrives while a slot is still taking REGs closes that slot's
-intake. REGs already accepted are still written. The slot is scored on the
+intake. REGs already accepted are still written. A REG accepted at one of the
+four rising edges of ``clk`` after the one that samples the strobe still
+counts for the closing slot, and a later one is dropped. The slot is scored on the
 CORESETs whose REGs all arrived on all four antennas. A CORESET that is not
 complete on every antenna is not scored, and its bit is set in
 ``STATUS.CORESET_MISSING``. ``STATUS.INCOMPLETE`` and the incomplete bit of
@@ -223,7 +232,8 @@ Port           Dir   Width  Description
 Register map
 ------------
 
-Every configuration register is a shadow register. Software writes the shadow
+The configuration registers are ``SLOT`` and every ``CS_`` and ``SS_``
+register, and each of them is a shadow register. Software writes the shadow
 set for the next slot at any time and then the strobe arrives. Reads of a
 configuration register return the shadow value.
 
@@ -236,10 +246,13 @@ Address     Name                    Type  Fields
 0x008       ``STATUS``              RO    [0] slot active, [1] strobe pending,
                                           [2] ``INCOMPLETE`` (last closed slot),
                                           [6:4] ``CORESET_MISSING`` (last closed slot),
-                                          [9:8] active slot tag
+                                          [9:8] tag of the active slot, or of the
+                                          last one while none is active (0 after
+                                          reset)
 0x00C       ``IRQ_STATUS``          W1C   [0] slot done (last descriptor accepted),
                                           [1] overrun, [2] incomplete slot
-0x010       ``IRQ_ENABLE``          RW    [2:0] as ``IRQ_STATUS``
+0x010       ``IRQ_ENABLE``          RW    [2:0] as ``IRQ_STATUS``, not a shadow
+                                          register, it acts at once
 0x014       ``SLOT``                RW    [6:0] slot number ``n_s`` (shadow)
 0x040+32c   ``CS_CFG``              RW    CORESET ``c`` (0 to 2): [0] enable,
                                           [4:1] first symbol, [6:5] duration (1 to 3),
@@ -273,14 +286,16 @@ inclusive, so a pass without stalls gives ``2 N_CCE``.
 Configuration rules
 -------------------
 
-Software must keep to these rules; the outcome of breaking one is not specified,
-except that the block does not hang.
+Software must keep to these rules. The outcome of breaking one is not
+specified, except that the block does not hang. The rules apply to enabled
+CORESETs and search spaces, and disabled ones may hold any value.
 
 * The PRB count is a multiple of 6, and first PRB plus count is at most 275.
 * First symbol plus duration is at most 14.
 * A CORESET holds ``N_REG = count * duration`` REGs, at most 810, and
   ``N_CCE = N_REG / 6`` CCEs.
-* A non-interleaved CORESET has bundle size 6. An interleaved one has
+* A non-interleaved CORESET uses bundles of 6, and its bundle size and rows
+  codes are ignored. An interleaved one has
   ``L`` in {2, 6} for durations 1 and 2, and {3, 6} for duration 3, and its
   bundle count ``N = N_REG / L`` is a multiple of ``R``.
 * The DMRS reference PRB is at most the first PRB.
@@ -415,10 +430,15 @@ Slot sequence
 -------------
 
 1. A strobe is pending and the block is idle. The slot starts: the active set is
-   loaded and ``STATUS`` shows the slot active with the strobe's tag. The
-   derived values of every CORESET are computed next, and only then do the
-   front ends begin to take the slot's REGs; until then the slot's REGs are
-   held.
+   loaded and ``STATUS`` shows the slot active with the strobe's tag, from the
+   third rising edge after the one that accepts the previous slot's last
+   descriptor, or from the second after the one that samples the strobe on an
+   idle block. The derived values of every CORESET are computed next, in four
+   divisions of 12 cycles, and only then do the front ends begin to take the
+   slot's REGs. Each stream accepts them at full rate from the 56th rising
+   edge after the slot shows active (the 58th after the strobe on an idle
+   block). Until then the slot's REGs are held, at most two in each input
+   buffer.
 2. Each antenna writes its REGs. The intake ends when every enabled CORESET is
    complete on all four antennas, or when the next strobe closes it.
 3. The gather passes run, one per scored CORESET in index order, each when the

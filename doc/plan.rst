@@ -324,71 +324,125 @@ two small ones (120, 3 and 12 CCEs) would have the third pass write the bank
 that the first walk is still reading.
 
 The price is a pause between slots. From the slot's last REG until the next
-slot starts, every stream holds ``reN_ready`` low, because the next slot
-starts only when the previous one is idle. The pause covers the passes, the
-noise division and walk of every CORESET, the candidates' insertions, the
-forwarding of the list and the start of the next slot. The terms are
-planning allowances, first estimates until the RTL's own counts replace them.
+slot starts, every stream takes at most two of the next slot's REGs into its
+input buffer and then holds ``reN_ready`` low, because the next slot starts
+only when the previous one is idle. We count the pause from the edge
+that accepts the slot's last REG at the port to the edge that accepts the next
+slot's first REG beyond the two that the input buffer may already hold. It
+covers the last REG's way through the front end, the passes, the noise
+division and walk of every CORESET, the forwarding of the list and the start
+of the next slot, and in a short slot the hashing as well. The terms are the
+RTL's own counts, with ``cand_ready`` high.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 54
+   :widths: 28 22 50
 
    * - Term
      - Cycles
      - Basis
+   * - last REG to the first pass ``A``
+     - 27
+     - 21 from accepting a REG at the port to writing it into its bank (skid
+       buffer, REG register and the 19 stages of pilot generation and
+       correlation), then 6 for ``intake_done`` to reach the controller and
+       start the pass. Each CORESET that is not scored adds one cycle.
    * - pass of CORESET ``c``
-     - ``2 N_c + F``, ``F = 12``
-     - two cycles per CCE, plus the 11-cycle latency and the scorer's bank
-       write
+     - ``2 N_c + F``, ``F = 20``
+     - two cycles per CCE, 17 from the pass start to the last statistic at the
+       controller (the 11-cycle gather latency and the registers around it),
+       and 3 to start the next pass
    * - noise division ``D``
-     - 26 per CORESET
-     - a bit-serial division with 24 quotient bits, plus its set-up and
-       saturation
+     - 29
+     - 2 to the scorer's noise start, 26 for the division (a range check, 24
+       quotient bits and the result) and 1 to the walk
    * - walk of CORESET ``c``
-     - ``N_c + K_c + W``, ``W = 8``
-     - one CCE per cycle, stalled while the queue to the list is full, with
-       ``K_c`` candidates inserted one per cycle and ``W`` cycles of metric,
-       queue and insert pipeline
+     - ``N_c + K_c + W``, ``W = 12``
+     - one CCE per cycle, one more cycle for each further candidate that ends
+       on the same CCE, and 12 cycles of bank read, metric and list insertion
    * - forwarding
-     - ``LIST_DEPTH + 2``
-     - one descriptor per cycle while ``cand_ready`` is high
+     - ``LIST_DEPTH``
+     - one descriptor per cycle
    * - slot start ``S``
-     - 12
-     - pending to active, the derived values (``N_REG``, ``N``, ``C`` and
-       ``n_shift mod N`` by a nine-step division) and their registers at the
-       partitions
+     - 59
+     - from accepting the last descriptor to accepting the next slot's first
+       REG, 3 cycles until
+       ``STATUS`` shows the next slot active and 56 until the front ends take
+       its REGs (four divisions of 12 cycles for the derived values of every
+       CORESET, and 8 cycles of registers)
    * - hashing ``H``
-     - up to 300 after slot start
-     - ``Y`` of every search space (up to 128 products modulo 65537) and the
-       candidates' node indices, formed from the configuration alone while
-       REGs arrive
+     - ``5 n_s + 30 + sum (17 + M_L)``
+     - from the scorer's copy of ``slot_start``, 3 cycles before the front
+       ends take the first REG. The sum runs over every enabled search space
+       and level with candidates (``M_L`` and ``floor(N_CCE / L)`` not 0).
 
-Counting every walk as if no pass overlapped it gives an upper bound:
+The hashing first steps ``Y`` of all four search spaces ``n_s + 1`` times
+through a five-stage modular multiplier, the spaces taking turns, which takes
+``5 (n_s + 2)`` cycles. Each of the 20 pairs of search space and level then
+takes one cycle to set up, and a pair with candidates takes 17 more for its two
+bit-serial divisions and one per candidate. A level gets its ``M_L`` cycles
+even when it has fewer nodes. The walks cannot start before the hashing ends,
+at most 1,165 cycles after it starts (``n_s = 127`` and four search spaces
+with 8 candidates at every level).
 
-``T_pause <= sum over c of (2 N_c + F + D + N_c + K_c + W) + LIST_DEPTH + 2 + S + max(0, H - T_intake)``
+Two chains therefore lead to the first walk. The intake chain runs from the
+last REG through the passes to the last noise scale,
+``T_I = A + sum over c of (2 N_c + F) + D``, since each noise division
+overlaps the next pass. The hashing chain ends ``H - 2`` cycles after the
+front ends take the slot's first REG. At full rate, and with the input buffer
+full when the slot starts, that is ``T_H = H + 1 - R`` cycles after the last
+REG, where ``R`` is the slot's REG count per antenna (the sum of ``N_REG`` over
+its CORESETs). The walks, the forwarding and the next start follow the later
+of the two:
 
-The worst case fills the banks. With 1,024 REGs per antenna and CORESETs of
-whole CCEs, a slot has at most 170 CCEs (1,020 REGs, for example CORESETs of
-810, 102 and 108 REGs in 203, 26 and 27 words). Four search spaces of at most
-8 candidates at each of 5 levels give at most 160 candidates. The intake of
-1,020 REGs takes at least 1,020 cycles, so the hashing ends long before the
-first walk and adds nothing. The bound is then
+``T_pause <= max(T_I, T_H) + sum over c of (N_c + K_c + W) + LIST_DEPTH + S``
 
-``3 x 170 + 3 (12 + 26 + 8) + 160 + 18 + 12 = 838 cycles``
+With three scored CORESETs the third pass waits for the first walk to free a
+bank. That stays inside the bound when the intake chain is the longer, because
+the second pass and walk together take longer than ``D``. When the hashing
+chain is the longer, the third pass and its noise division
+(``2 N_2 + F + D``) are added to ``T_H``.
 
-with ``LIST_DEPTH = 16``, or 0.84 us (830 cycles at the chosen depth of 8). Each further entry of the list adds one
-cycle. In practice each walk runs behind the next pass, and the pause is
-shorter. For a short slot the hashing can outlast the intake and delay the
-first walk, which the last term counts.
+For a slot of one CCE with its hashing done, the bound gives 159 cycles, and
+such a slot pauses 155, 96 of them to its last descriptor. A short slot is limited
+by the hashing. For one CORESET of 8 CCEs (48 PRBs in one symbol) and four
+UE-specific search spaces with 8 candidates at every level, ``H`` is 1,065
+for ``n_s = 127`` and the streams pause 1,112 cycles (``T_H = 1,018``, then the
+walk, forwarding and start). With ``n_s = 0`` the same slot pauses 477 cycles.
+
+The worst case depends on the length of the slot. A long slot fills the banks.
+With 1,024 REGs per antenna and CORESETs of whole CCEs, a slot has at most 170
+CCEs (1,020 REGs, for example CORESETs of 810, 102 and 108 REGs in 203, 26 and
+27 words), and four search spaces of at most 8 candidates at each of 5 levels
+give at most 160 candidates. ``T_I`` is then ``27 + 2 x 170 + 3 x 20 + 29 =
+456``. ``T_H`` is at most ``1,165 + 1 - 1,020 = 146``, and with the third pass
+and its division (``2 x 135 + 20 + 29`` at most) 465, so
+
+``T_pause <= 465 + 170 + 160 + 3 x 12 + 8 + 59 = 898 cycles``.
+
+In practice each walk runs behind the next pass, and the slot above with all
+four search spaces on its largest CORESET pauses 697 cycles. The longest
+pause comes from a short slot. One CORESET of 16 CCEs (96 REGs) is the
+smallest with candidates at level 16, so four UE-specific search spaces with 8
+candidates at every level and ``n_s = 127`` give the full ``H = 1,165``, and
+at most 31 candidates (16 + 8 + 4 + 2 + 1 nodes). Then ``T_H = 1,165 + 1 - 96 = 1,070`` and
+
+``T_pause <= 1,070 + 16 + 31 + 12 + 8 + 59 = 1,196 cycles``,
+
+or 1.2 us. Such a slot whose candidates cover every node pauses 1,180 cycles,
+because its walk then takes one cycle per candidate, 43 in all, where the bound
+counts 59. A larger CORESET adds a cycle of intake
+for every REG, and a smaller one loses a level of hashing (100 cycles), so no
+slot pauses longer. Each further entry of the list adds one cycle.
 
 Slots
 -----
 
 A slot is announced by ``slot_strobe``, and its REGs may be offered from the
-second cycle after the previous slot's strobe, before its own. The strobe
-needs a few cycles to reach the front ends (its input register, the controller
-and the registered ``slot_start``), and it may wait longer, because a slot
+second cycle after the previous slot's strobe, before its own. On an idle
+block the front ends take the slot's REGs 58 cycles after the strobe (its input
+register, the controller, the derived values of the CORESETs and the
+registered ``slot_start``), and the strobe may wait longer, because a slot
 starts only when the previous one is idle. Every RE transfer therefore carries
 a two-bit slot tag (``reN_slot``), the strobe count modulo 4.
 
@@ -526,7 +580,8 @@ node indices come from the hashing function of TS 38.213, section 10.1, with
 ``Y`` formed per search space at slot start. They depend on the configuration
 alone, so the scorer forms them while the slot's REGs arrive, and the walk only
 compares each completed node against them and merges the masks of search
-spaces that hash to the same node.
+spaces that hash to the same node. The first walk waits for the hashing, which
+in a short slot ends well after the last REG (section Pass scheduling).
 
 Ranked list
 ~~~~~~~~~~~
