@@ -59,16 +59,13 @@
       "+test=banks",
       "+test=slots +seed=1",
       "+test=slots +seed=2",
-      "+test=empty",
-      "+test=overlap",
+      "+test=empty,overlap",
       "+test=axi",
       "+test=reset_core",
-      "+test=reset_axi",
+      "+test=reset_axi,axi_reset_handshake",
       "+test=reset_min +seed=3",
       "+test=reset_sweep",
-      "+test=tags",
-      "+test=tag_start",
-      "+test=axi_reset_handshake"
+      "+test=tags,tag_start"
     ]
   },
   "spec": "doc/integration.rst",

@@ -2248,7 +2248,6 @@ module pdcch_tb;
   task automatic test_tag_start();
     test_case c;
     c = get_case("tags");
-    if (!$test$plusargs("timeout=")) timeout_cycles = 400000;
     start_run();
     tag_start_after_replaced(c);
     tag_start_after_close(c);
@@ -2320,8 +2319,21 @@ module pdcch_tb;
   // ---------------------------------------------------------------------------
   // Main
 
+  function automatic void split_tests(string list, ref string names[$]);
+    int first;
+    first = 0;
+    names.delete();
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
   initial begin : main
     int value;
+    string names[$];
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -2334,20 +2346,32 @@ module pdcch_tb;
     $display("test %s, seed %0d, clk period %0.3f ns, LIST_DEPTH %0d", test_name, seed, period_ns, LIST_DEPTH);
 
     initial_reset();
-    case (test_name)
-      "workload": test_workload();
-      "combine", "banks", "empty", "overlap": test_case_run(test_name);
-      "slots": test_slots();
-      "axi": test_axi();
-      "reset_core": test_reset_core();
-      "reset_axi": test_reset_axi();
-      "reset_min": test_reset_min();
-      "reset_sweep": test_reset_sweep();
-      "tags": test_tags();
-      "tag_start": test_tag_start();
-      "axi_reset_handshake": test_axi_reset_handshake();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // a comma-separated list runs its tests one after the other
+    split_tests(test_name, names);
+    foreach (names[i]) begin
+      string name;
+      name = names[i];
+      gap_pct = 0;
+      cand_ready_pct = 100;
+      intake_margin = 32;
+      axi_ready_pct = 100;
+      if (!$test$plusargs("timeout=")) timeout_cycles = int'(cycle) + (name == "tag_start" ? 400000 : 150000);
+      case (name)
+        "workload": test_workload();
+        "combine", "banks", "empty", "overlap": test_case_run(name);
+        "slots": test_slots();
+        "axi": test_axi();
+        "reset_core": test_reset_core();
+        "reset_axi": test_reset_axi();
+        "reset_min": test_reset_min();
+        "reset_sweep": test_reset_sweep();
+        "tags": test_tags();
+        "tag_start": test_tag_start();
+        "axi_reset_handshake": test_axi_reset_handshake();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    end
 
     wait_cycles(20);
     if (expected_descriptors.size() != 0) begin

@@ -39,7 +39,7 @@ The slot tag is the strobe count modulo 4, counting every strobe since reset, an
 
 REGs are delivered symbol by symbol with PRBs ascending, as the RE demapper sends them. A REG that lies in two CORESETs is one transfer. Some cases also send REGs that lie in no enabled CORESET, and these are dropped.
 
-A skipped slot keeps its REGs in the RE files under its own tag. They are held while the previous slot runs and dropped as older ones once the replacing slot starts. The replacing slot's REGs, whose tag is two ahead of the active slot's, are held too, so the order between the two is free.
+A skipped slot keeps its REGs in the RE files under its own tag. They are held while the slot is pending and dropped once the replacing strobe arrives. The replacing slot's REGs are held until it starts.
 
 A short slot holds only part of its REGs. The testbench sends the next slot's strobe once every REG of the short slot in the files has been accepted, and that strobe closes the slot. A strobe that must not close a slot has to come after that slot's intake has ended. That is a few cycles after its last transfer is accepted, because the last words are still being written.
 
@@ -53,3 +53,4 @@ A short slot holds only part of its REGs. The testbench sends the next slot's st
 | `slots` | 6 | back-to-back slots: a short slot, two slots that differ in every CORESET and search space, a slot without delivery gap and a skipped slot |
 | `empty` | 3 | exactly seven candidates, a slot with no enabled CORESET, then CORESETs of 16 and 32 CCEs with `M_L` = 8 at every level in common and UE-specific search spaces, so that up to five candidates end on one CCE |
 | `overlap` | 1 | two CORESETs that share PRBs 24 to 47 of symbol 0 with different `N_ID`, a third one elsewhere, and REGs outside every CORESET |
+| `tags` | 6 | slot sources that the testbench places under strobes of its own: one CORESET of 12 PRBs in one symbol with one search space, three slots that share another such configuration and differ in their data, a slot with no enabled CORESET, and the shared configuration without REGs, which is closed empty |
