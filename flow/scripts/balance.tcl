@@ -22,7 +22,11 @@ proc refresh_parasitics {} {
   }
   global_route -start_incremental
   detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
-  global_route -end_incremental
+  if {[info exists ::refresh_allow_congestion] && $::refresh_allow_congestion} {
+    global_route -end_incremental -allow_congestion
+  } else {
+    global_route -end_incremental
+  }
   estimate_parasitics -global_routing
 }
 

@@ -371,12 +371,17 @@ detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
 # afresh. Its rip-up
 # is bounded as for the placement's estimate: the top's ran for 80 minutes
 # over the partitions (run top-11).
+# The incremental routes after repair may keep overflow too: in the front
+# end, the legalization of the hold buffers moved cells up to 40 um and the
+# route after it stopped on GRT-0232, where the trial route had none. The
+# route stage judges the overflow on routes of its own.
 if {[info exists ::env(INCREMENTAL_GLOBAL_ROUTE)] && !$::env(INCREMENTAL_GLOBAL_ROUTE)} {
   estimate_parasitics -placement
 } else {
   global_routing_layers $::env(ROUTING_ADJUSTMENT)
   global_route -allow_congestion -congestion_iterations 10
   estimate_parasitics -global_routing
+  set ::refresh_allow_congestion 1
 }
 
 # Clock pins over the slew limit, ahead of balancing so that it counts
