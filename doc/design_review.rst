@@ -9,7 +9,7 @@ R16 come from that review, rows C1 to C4 from a later reading of the plan
 against the same cases, rows P1 to P9 from reading the first full pass of
 layout and sign-off (runs top-16 to top-20, fe-13 to fe-17, scorer-9), and
 rows P10 to P12 from the project's own checks on top-40 and revb-9, rows P13 and P14 from
-reading top-42's and revb-11's ECO routes and partition inputs, row P15 from top-44's sign-off, and rows P16 and P17 from the first session of the release build. Every finding has a row, with its severity, the fix now
+reading top-42's and revb-11's ECO routes and partition inputs, row P15 from top-44's sign-off, rows P16 and P17 from the first session of the release build, rows P18 to P20 from running the block at its ports against the interface, rows P21 to P23 from reading the project's checks against the requirements, and row P24 from measuring the slot pause. Every finding has a row, with its severity, the fix now
 in the plan or in *PDCCH pre-screener interface* (or the reason for none), and
 the test or run that covers it. A run that does not exist yet is marked as not
 run yet.
@@ -493,3 +493,83 @@ run yet.
        routes with the wider guide on M4 to M7 (a fourth was running when
        the session ended); the guide on M4 to M6 (commit cea0485) is not
        run yet; open.
+   * - P18
+     - Tags judged by their distance from the active slot's (1 and 2 held,
+       3 dropped) name the wrong slot after two overruns or late REGs: with
+       slot A forwarding and A + 1 and A + 2 replaced, A + 1's REGs read as
+       two ahead of A + 3 and are held, so every stream stalls and A + 3 is
+       never screened; a closed slot's REGs sent two strobes late are held
+       and later taken by the slot four strobes on; a slot three strobes
+       ahead is dropped as an older one.
+     - serious
+     - The slot controller tells the front ends which tags to hold (the
+       next slot, the pending one and one that has started but is not yet
+       taken) and which tag is active while its slot is one of the four
+       that the tags can name; an input-buffer entry whose tag has since
+       passed to a newer slot is dropped. The interface gives each tag's
+       window (RE streams) and the plan the mechanism (Slots).
+     - Bench run ``tags,tag_start``: two overruns with REGs, late REGs of a
+       closed slot, three ahead.
+   * - P19
+     - The front ends took a new slot's tag only at ``slot_start``, some 55
+       cycles after ``STATUS`` showed the slot active, and judged tags
+       against the slot before it meanwhile: a slot strobed within that
+       time after the previous slot ended, or strobed twice after a slot
+       that had just started on an idle block, lost its REGs.
+     - serious
+     - The starting slot's tag is held until the front ends take it
+       (same mechanism as P18), and the interface's Slot sequence gives both
+       moments.
+     - Bench run ``tags,tag_start``: strobe spacings of 3 to 60 cycles after
+       the previous slot's last descriptor, and of 1 to 60 cycles between a
+       slot on an idle block and the next two strobes.
+   * - P20
+     - An AXI reset between the edge at which the slave raised ``awready``
+       and the next: the master, reset too, drops its valids and drives
+       other values, and the slave still performed a write of those values.
+     - serious
+     - The slave takes a request only at a handshake (ready and valid both
+       high at the edge), on the write and the read channel.
+     - Bench run ``reset_axi,axi_reset_handshake``, write and read side.
+   * - P21
+     - Flat timing printed its slacks with no verdict and read revision A
+       alone, so ``make signoff`` passed with misses and never timed
+       revision B's hierarchy flat.
+     - moderate
+     - ``scripts/flat_timing.tcl`` fails on negative setup or hold slack
+       or on no timed path, and ``make flat`` times both revisions at every
+       corner. A miss stands in the pending list with its figure.
+     - The release layout's ``make signoff``; the script's failure on a bad
+       input is in the release record.
+   * - P22
+     - The pending rows were keyed by whole check, so that a new failure of
+       a check under a row that named other items was marked open, not
+       failed.
+     - moderate
+     - Every row is keyed by its item (``NAME:CHECK:ITEM``).
+     - The release layout's sign-off runs.
+   * - P23
+     - Repair kept every port net that reaches only partition pins
+       unbuffered, the long ones too: ``u_fe3/scan_in[1]``, some 86 um of M7
+       from its die pin, read 350.1 ps at SS behind a 280 ps edge on top-45,
+       over the kit's 320 ps, so the top's own view held its inputs to
+       160 ps.
+     - moderate
+     - Such a net keeps no buffer only when its pins lie within 20 um of the
+       port (``PORT_DIRECT_MAX_UM``); the scan ports get port buffers.
+       Sign-off's port-buffer item stays a ``tool:`` row for the short nets
+       alone.
+     - ``scripts/port_nets.tcl`` in ``make signoff``; the release layout's
+       sign-off.
+   * - P24
+     - The plan's pause terms were wrong for a short slot: its hashing
+       (five cycles per step of ``n_s``) outlasted the intake, and a slot of
+       8 CCEs with four UE spaces at ``n_s`` = 127 paused the streams for
+       1,112 cycles against a stated worst case of 830. The slot start was
+       given as 12 cycles, where the RTL takes 59.
+     - moderate
+     - The plan's Pass scheduling gives the RTL's counts and a worst case
+       that holds for a short slot (1,196 cycles); the interface gives the
+       slot start's two moments.
+     - Counted from the RTL and measured by simulation of the cases named
+       in the plan.
