@@ -11,6 +11,9 @@ module pdcch_tb;
   localparam int CORE_RESET_MIN = 8;
   localparam int AXI_RESET_MIN = 4;
   localparam int SKID_DEPTH = 2;
+  localparam int STROBE_TO_INTAKE = 58;
+  localparam int FINISH_TO_INTAKE = 59;
+  localparam int STROBE_COUNT_EDGE = 4;
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -622,7 +625,6 @@ module pdcch_tb;
   longint strobe_cycle [MAX_STROBES];
   longint finish_cycle [MAX_STROBES];
   bit     slot_screened [MAX_STROBES];
-  bit     slot_unsure [MAX_STROBES];
   int     reg_total [MAX_STROBES][NUM_ANTENNAS];
   int     reg_accepted [MAX_STROBES][NUM_ANTENNAS];
   int     reg_early [MAX_STROBES][NUM_ANTENNAS];
@@ -636,18 +638,10 @@ module pdcch_tb;
     logic [63:0] descriptor;
     int          strobe_index;
     int          position;
-    bit          optional;
   } expected_descriptor_t;
 
   expected_descriptor_t expected_descriptors[$];
 
-  typedef struct packed {
-    int     strobe_index;
-    longint accepted;
-  } acceptance_t;
-
-  // acceptances judged once the fate of an unsure slot before them is known
-  acceptance_t deferred [NUM_ANTENNAS][$];
   int finished_queue[$];
   int finished_count = 0;
   int checked_count = 0;
@@ -662,7 +656,6 @@ module pdcch_tb;
       strobe_cycle[k] = -1;
       finish_cycle[k] = -1;
       slot_screened[k] = 0;
-      slot_unsure[k] = 0;
       expected_status[k] = '0;
       expected_last_cces[k] = 0;
       for (int n = 0; n < NUM_ANTENNAS; n++) begin
@@ -674,7 +667,6 @@ module pdcch_tb;
       end
     end
     expected_descriptors.delete();
-    foreach (deferred[n]) deferred[n].delete();
     finished_queue.delete();
     finished_count = 0;
     checked_count = 0;
@@ -727,40 +719,40 @@ module pdcch_tb;
     return 1;
   endfunction
 
-  // A REG is early when its slot cannot have started yet: before its strobe, or
-  // before the previous screened slot forwarded its last descriptor. A replaced
-  // slot's REGs are early until the replacing strobe. The ingress registers ready
-  // behind a two-entry skid buffer, so it may take up to two held transfers per
-  // stream before ready falls. Before the first slot after a reset, none may be taken.
+  // A REG is early when the front ends cannot take its slot yet: before the
+  // 58th edge after the edge that samples its strobe, or before the 59th after
+  // the previous screened slot's last descriptor. A replaced slot's REGs are
+  // early until the replacing strobe. The ingress registers ready behind a
+  // two-entry skid buffer, so it may take up to two held transfers per stream
+  // before ready falls. For the first slot after a reset it may take none.
   function automatic bit check_acceptance(int antenna, re_item_t item);
     int k;
     int previous;
+    int allowed;
     bit early;
     k = item.strobe_index;
     if (k + 3 < MAX_STROBES && strobe_cycle[k + 3] >= 0 && cycle > strobe_cycle[k + 3] + 2) begin
       fail($sformatf("stream %0d accepted a REG of slot %0d after its tag passed to slot %0d", antenna, k, k + 4));
     end
-    if (k >= 2 && (slot_unsure[k - 1] || slot_unsure[k - 2])) begin
-      acceptance_t entry;
-      entry.strobe_index = k;
-      entry.accepted = cycle;
-      deferred[antenna].push_back(entry);
-      return 0;
-    end
     previous = previous_screened(k);
+    allowed = SKID_DEPTH;
     if (!slot_screened[k] && strobe_cycle[k] >= 0) begin
       early = strobe_cycle[k + 1] < 0 || cycle <= strobe_cycle[k + 1];
     end else begin
-      early = strobe_cycle[k] < 0 || cycle <= strobe_cycle[k]
-           || (previous >= 0 && (finish_cycle[previous] < 0 || cycle <= finish_cycle[previous]));
+      early = strobe_cycle[k] < 0 || cycle < strobe_cycle[k] + 1 + STROBE_TO_INTAKE
+           || (previous >= 0 && (finish_cycle[previous] < 0 || cycle < finish_cycle[previous] + FINISH_TO_INTAKE));
+      if (previous < 0) allowed = 0;
     end
     if (!early) return 0;
     reg_early[k][antenna]++;
-    if (previous < 0 && strobe_cycle[k] < 0) begin
-      fail($sformatf("stream %0d accepted a REG before the first slot after the reset started", antenna));
-    end else if (reg_early[k][antenna] > SKID_DEPTH) begin
-      fail($sformatf("stream %0d accepted %0d REGs of slot %0d before the slot could start", antenna,
-                     reg_early[k][antenna], k));
+    if (reg_early[k][antenna] > allowed) begin
+      if (allowed == 0) begin
+        fail($sformatf("stream %0d accepted a REG of slot %0d before the front ends took the first slot after the reset",
+                       antenna, k));
+      end else begin
+        fail($sformatf("stream %0d accepted %0d REGs of slot %0d before the front ends could take them", antenna,
+                       reg_early[k][antenna], k));
+      end
     end
     return 1;
   endfunction
@@ -827,16 +819,6 @@ module pdcch_tb;
     if (checks_on && rst_n) begin
       if (cand_was_waiting && (!cand_valid || cand_desc !== cand_previous_desc || cand_last !== cand_previous_last)) begin
         fail("the offered descriptor changed while cand_ready was low");
-      end
-      while (cand_valid && expected_descriptors.size() > 0 && expected_descriptors[0].optional
-             && expected_descriptors[0].position == 0 && cand_desc[47:46] !== 2'(expected_descriptors[0].strobe_index)) begin
-        int index;
-        index = expected_descriptors[0].strobe_index;
-        if (verbose) $display("cycle %0d: slot %0d was replaced", cycle, index);
-        slot_screened[index] = 0;
-        while (expected_descriptors.size() > 0 && expected_descriptors[0].strobe_index == index) begin
-          void'(expected_descriptors.pop_front());
-        end
       end
       if (cand_valid && expected_descriptors.size() == 0) begin
         fail($sformatf("descriptor offered when none was expected: %s", describe(cand_desc)));
@@ -998,31 +980,37 @@ module pdcch_tb;
     strobe_booked.delete(cycle);
   end
 
-  task automatic pulse_strobe(test_case c, int slot, int index, bit screened, bit optional = 0);
+  function automatic void book_strobe(int index, bit screened);
+    strobe_booked[cycle + 1] = 1;
+    strobe_cycle[index] = cycle + 1;
+    last_strobe_cycle = cycle + 1;
+    strobes_sent = index + 1;
+    slot_screened[index] = screened;
+  endfunction
+
+  function automatic void expect_descriptor(int index, int position, logic [63:0] descriptor);
+    expected_descriptor_t expected;
+    expected.descriptor = descriptor;
+    expected.descriptor[47:46] = 2'(index);
+    expected.strobe_index = index;
+    expected.position = position;
+    expected_descriptors.push_back(expected);
+  endfunction
+
+  task automatic pulse_strobe(test_case c, int slot, int index, bit screened);
     int line;
     if (index + 3 >= MAX_STROBES) begin
       fail("more strobes than the bench can track in one reset");
       return;
     end
     if (verbose) $display("cycle %0d: strobe %0d for slot %0d of %s", cycle + 1, index, slot, c.name);
-    strobe_booked[cycle + 1] = 1;
-    strobe_cycle[index] = cycle + 1;
-    last_strobe_cycle = cycle + 1;
-    strobes_sent = index + 1;
-    slot_screened[index] = screened;
-    slot_unsure[index] = optional;
+    book_strobe(index, screened);
     if (screened) begin
       line = c.screened_index[slot];
       expected_status[index] = c.status[line];
       expected_last_cces[index] = last_pass_cces(c.status[line]);
       for (int i = 0; i < LIST_DEPTH; i++) begin
-        expected_descriptor_t expected;
-        expected.descriptor = c.cand[LIST_DEPTH * line + i];
-        expected.descriptor[47:46] = 2'(index);
-        expected.strobe_index = index;
-        expected.position = i;
-        expected.optional = optional;
-        expected_descriptors.push_back(expected);
+        expect_descriptor(index, i, c.cand[LIST_DEPTH * line + i]);
       end
     end
   endtask
@@ -1092,7 +1080,8 @@ module pdcch_tb;
     while (expected_descriptors.size() > 0) begin
       @(posedge clk);
       if (cycle > begin_cycle + 30000) begin
-        fail($sformatf("%0d expected descriptors never arrived", expected_descriptors.size()));
+        fail($sformatf("%0d expected descriptors of slot %0d never arrived", expected_descriptors.size(),
+                       expected_descriptors[0].strobe_index));
       end
     end
     wait_checked();
@@ -1842,6 +1831,32 @@ module pdcch_tb;
       cand_ready_pct = 100;
       run_after_reset();
     end
+    strobe_count_start();
+    run_after_reset();
+  endtask
+
+  // A strobe sampled at the third clk edge after rst_n rises is lost. One
+  // sampled at the fourth is strobe 0, with no CORESET enabled after the reset.
+  task automatic strobe_count_start();
+    for (int sample = STROBE_COUNT_EDGE - 1; sample <= STROBE_COUNT_EDGE; sample++) begin
+      string what;
+      bit counted;
+      what = $sformatf("strobe sampled at clk edge %0d after rst_n rises", sample);
+      counted = sample >= STROBE_COUNT_EDGE;
+      apply_resets(1, 0, CORE_RESET_MIN, 0, 0);
+      repeat (sample - 2) @(posedge clk);
+      if (counted) begin
+        book_strobe(0, 1);
+        for (int i = 0; i < LIST_DEPTH; i++) expect_descriptor(0, i, {1'b1, 15'h0, 2'h0, 5'(i), 41'h0});
+        wait_all_finished_quiet();
+      end else begin
+        strobe_booked[cycle + 1] = 1;
+        wait_cycles(400);
+      end
+      expect_register(ADDR_STATUS, 32'h0, what);
+      expect_register(ADDR_IRQ_STATUS, counted ? 32'h1 : 32'h0, what);
+      expect_register(ADDR_PERF_SLOTS, 32'(slots_completed), what);
+    end
   endtask
 
   task automatic test_reset_axi();
@@ -1980,38 +1995,10 @@ module pdcch_tb;
   localparam logic [11:0] ADDR_SS0_CANDS = ADDR_SS + 12'h008;
   localparam logic [11:0] ADDR_CS1_RB = ADDR_CS + 12'h024;
 
-  task automatic strobe_now(test_case c, int slot, int index, bit screened, bit optional = 0);
+  task automatic strobe_now(test_case c, int slot, int index, bit screened);
     @(posedge clk);
-    pulse_strobe(c, slot, index, screened, optional);
+    pulse_strobe(c, slot, index, screened);
   endtask
-
-  // After the slots up to last_index have forwarded, an unsure slot that sent
-  // nothing was replaced, and the acceptances held back for it are judged.
-  function automatic void settle_unsure(int last_index);
-    for (int k = 0; k <= last_index; k++) begin
-      if (slot_unsure[k] && finish_cycle[k] < 0) slot_screened[k] = 0;
-      slot_unsure[k] = 0;
-    end
-    foreach (deferred[n]) begin
-      foreach (deferred[n][i]) begin
-        int k;
-        int previous;
-        longint accepted;
-        k = deferred[n][i].strobe_index;
-        accepted = deferred[n][i].accepted;
-        previous = previous_screened(k);
-        if (accepted <= strobe_cycle[k]
-            || (previous >= 0 && (finish_cycle[previous] < 0 || accepted <= finish_cycle[previous]))) begin
-          reg_early[k][n]++;
-          if (reg_early[k][n] > SKID_DEPTH) begin
-            fail($sformatf("stream %0d accepted %0d REGs of slot %0d before the slot could start", n,
-                           reg_early[k][n], k));
-          end
-        end
-      end
-      deferred[n].delete();
-    end
-  endfunction
 
   task automatic wait_until_cycle(longint target);
     while (cycle < target) @(posedge clk);
@@ -2109,37 +2096,55 @@ module pdcch_tb;
   endtask
 
   // Slot k is closed with nothing delivered, k + 1 has no enabled CORESET, and
-  // k's REGs come only after slot k + 2 was strobed, ahead of k + 2's own.
-  // Slot k + 4 shares k's configuration and gets its REGs late, so it shows
-  // whose REGs it screened.
+  // k's REGs come only after slot k + 2 was strobed, ahead of k + 2's own. From
+  // a delay of 60 cycles on, the front ends already take k + 2's REGs when k's
+  // arrive. Slot k + 4 shares k's configuration and gets its REGs late, so it
+  // shows whose REGs it screened.
   task automatic tags_late_regs(test_case c);
-    int k;
-    k = strobes_sent;
-    write_config(c, ENTRY_EMPTY);
+    int delays[8];
+    delays = '{2, 20, 40, 60, 80, 100, 150, 200};
     fork
       begin
         fork
           slot_end_checker();
         join_none
-        strobe_now(c, ENTRY_EMPTY, k, 1);
-        write_config_changes(c, ENTRY_NOTHING);
-        wait_until_cycle(strobe_cycle[k] + 100);
-        strobe_now(c, ENTRY_NOTHING, k + 1, 1);
-        write_config_changes(c, ENTRY_SHARED + 1);
-        wait_until_cycle(strobe_cycle[k + 1] + 300);
-        strobe_now(c, ENTRY_SHARED + 1, k + 2, 1);
-        wait_until_cycle(strobe_cycle[k + 2] + 2);
-        plan_regs(c, ENTRY_SHARED, k);
-        plan_regs(c, ENTRY_SHARED + 1, k + 2);
-        wait_all_finished();
-        wait_intake(k, 0);
+        foreach (delays[i]) begin
+          int k;
+          k = strobes_sent;
+          write_config(c, ENTRY_EMPTY);
+          strobe_now(c, ENTRY_EMPTY, k, 1);
+          write_config_changes(c, ENTRY_NOTHING);
+          wait_until_cycle(strobe_cycle[k] + 100);
+          strobe_now(c, ENTRY_NOTHING, k + 1, 1);
+          write_config_changes(c, ENTRY_SHARED + 1);
+          wait_until_cycle(strobe_cycle[k + 1] + 300);
+          strobe_now(c, ENTRY_SHARED + 1, k + 2, 1);
 
-        strobe_now(c, ENTRY_EMPTY, k + 3, 1);
-        wait_until_cycle(strobe_cycle[k + 3] + 100);
-        strobe_now(c, ENTRY_LAST, k + 4, 1);
-        wait_until_cycle(strobe_cycle[k + 4] + 400);
-        plan_regs(c, ENTRY_LAST, k + 4);
-        wait_all_finished();
+          // slot k + 2 active on an idle block
+          if (delays[i] >= 100) begin
+            logic [31:0] status;
+            wait_until_cycle(strobe_cycle[k + 2] + STROBE_TO_INTAKE);
+            read_register(ADDR_STATUS, status);
+            if (status[1:0] !== 2'b01 || status[9:8] !== 2'(k + 2)) begin
+              fail($sformatf("late REGs: STATUS is 0x%08h %0d cycles after strobe %0d, expected slot %0d active",
+                             status, cycle - strobe_cycle[k + 2], k + 2, k + 2));
+            end
+          end
+          wait_until_cycle(strobe_cycle[k + 2] + delays[i]);
+          if (verbose) $display("cycle %0d: REGs of slot %0d offered %0d cycles after strobe %0d", cycle, k,
+                                delays[i], k + 2);
+          plan_regs(c, ENTRY_SHARED, k);
+          plan_regs(c, ENTRY_SHARED + 1, k + 2);
+          wait_all_finished();
+          wait_intake(k, 0);
+
+          strobe_now(c, ENTRY_EMPTY, k + 3, 1);
+          wait_until_cycle(strobe_cycle[k + 3] + 100);
+          strobe_now(c, ENTRY_LAST, k + 4, 1);
+          wait_until_cycle(strobe_cycle[k + 4] + 400);
+          plan_regs(c, ENTRY_LAST, k + 4);
+          wait_all_finished();
+        end
         disable fork;
       end
     join
@@ -2216,20 +2221,21 @@ module pdcch_tb;
   endtask
 
   // Slot B, without REGs, is strobed on an idle block and holds its
-  // descriptors. Strobe C comes d cycles later and closes B's intake, and D
-  // replaces C three cycles after that, with its REGs at once. D must be held
-  // until it starts. The interface gives no delay from a strobe to its slot's
-  // start, so B may still be pending when C comes. C then replaces B and is
-  // closed or replaced by D. B and C are therefore expected only if they come.
+  // descriptors. Strobe C comes d cycles later, and D three cycles after C with
+  // its REGs at once. On an idle block a strobe is pending for one cycle, so at
+  // d = 1 C replaces B and D closes C's intake, and from d = 2 on C closes B's
+  // intake and D replaces C. D must be held until it starts.
   task automatic tag_start_after_close(test_case c);
     write_config(c, ENTRY_EMPTY);
     for (int d = 1; d <= 60; d++) begin
       int b;
+      bit replaced;
       b = strobes_sent;
+      replaced = d == 1;
       hold_from = b;
-      strobe_now(c, ENTRY_EMPTY, b, 1, 1);
+      strobe_now(c, ENTRY_EMPTY, b, !replaced);
       repeat (d) @(posedge clk);
-      pulse_strobe(c, ENTRY_EMPTY, b + 1, 1, 1);
+      pulse_strobe(c, ENTRY_EMPTY, b + 1, replaced);
       repeat (3) @(posedge clk);
       pulse_strobe(c, ENTRY_LAST, b + 2, 1);
       plan_regs(c, ENTRY_LAST, b + 2);
@@ -2238,9 +2244,8 @@ module pdcch_tb;
       hold_from = MAX_STROBES;
       wait_all_finished_quiet();
       wait_intake(b + 2, 0);
-      settle_unsure(b + 2);
-      if (verbose) $display("note: strobes %0d cycles apart, slot %0s forwarded before D", d,
-                            finish_cycle[b] >= 0 ? "B" : finish_cycle[b + 1] >= 0 ? "C" : "none");
+      expect_register(ADDR_STATUS, {22'h0, 2'(b + 2), 8'h0} | (expected_status[b + 2] & 32'h7C),
+                      $sformatf("strobe %0d cycles after the previous one, after the slots", d));
       write_register(ADDR_IRQ_STATUS, 32'h7);
     end
   endtask

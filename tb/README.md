@@ -14,10 +14,10 @@ obj_dir/Vpdcch_tb +test=workload +period_ns=1
 
 | What | Check |
 |---|---|
-| Descriptors | Each equals its line of `cand.hex`, with bits 47:46 set to the slot tag that the bench counts (strobes since the core reset, modulo 4). `cand_last` marks exactly the last of each slot, every screened slot sends `LIST_DEPTH`, none arrives unexpected, and an offered descriptor holds while `cand_ready` is low. |
+| Descriptors | Each equals its line of `cand.hex`, with bits 47:46 set to the slot tag that the bench counts (strobes from the fourth `clk` edge after `rst_n` rises, modulo 4). `cand_last` marks exactly the last of each slot, every screened slot sends `LIST_DEPTH`, none arrives unexpected, and an offered descriptor holds while `cand_ready` is low. |
 | Slot end | After a slot's last descriptor the bench reads `STATUS` (bits 6:2 against `status.hex`), `IRQ_STATUS` (slot done, and overrun or incomplete where the bench caused them) and compares `irq` with `IRQ_STATUS & IRQ_ENABLE`. It then clears `IRQ_STATUS` by writing ones. When no later strobe was sent, it also expects `STATUS` idle with the slot's tag, `IRQ_STATUS` 0, `irq` low, `PERF_SLOTS` equal to the slots completed, `PERF_PASS_CCES` equal to the CCEs of the highest scored CORESET, `PERF_PASS_CYCLES` at least twice that, and `PERF_LATENCY` from 4 to 11. |
 | Pending strobe | A strobe sent while the previous slot runs must show in `STATUS` as pending, and a second one as overrun in `IRQ_STATUS` and `irq`. |
-| Streams | No REG is taken before the first slot after a core reset starts. A REG taken before its slot can start (before its strobe, or before the previous screened slot's last descriptor) is allowed only twice per stream and slot, because the ingress registers `ready` behind a two-entry skid buffer. The same limit holds for a replaced slot's REGs taken before the replacing strobe, and after that strobe they may be taken at any time. No REG of slot k is taken later than the first edge after the one that samples strobe k + 3. |
+| Streams | No REG is taken before the front ends take the first slot after a core reset. A REG taken before the front ends can take its slot (before the 58th edge after the one that samples its strobe, or before the 59th after the previous screened slot's last descriptor) is allowed only twice per stream and slot, because the ingress registers `ready` behind a two-entry skid buffer. The same limit holds for a replaced slot's REGs taken before the replacing strobe, and after that strobe they may be taken at any time. No REG of slot k is taken later than the first edge after the one that samples strobe k + 3. |
 | AXI4-Lite | Every response is `OKAY`, except that a transfer overlapping a core reset may end with `SLVERR` and read data 0. Write address and data are accepted in one cycle. No `bvalid` or `rvalid` arrives without an outstanding transfer. |
 | Resets | From the 8th `clk` edge of `rst_n` low: every `reN_ready`, `cand_valid`, `irq` and the AXI ready signals low. From the 4th `axi_clk` edge of `axi_rst_n` low: the AXI ready signals, `bvalid` and `rvalid` low. |
 | Interrupt | `irq` stays low while `IRQ_ENABLE` is 0. |
@@ -33,11 +33,11 @@ obj_dir/Vpdcch_tb +test=workload +period_ns=1
 | `+test=slots +seed=2` | As above, with REGs back to back and each strobe sent in the cycle after the previous slot's last REG was accepted, which must flag nothing. | R1, R8, C1, C2, C4 |
 | `+test=empty,overlap` | Seven candidates, a slot with no enabled CORESET, and a slot in which candidates of every level end on the same CCEs, so that the walk stalls repeatedly, all both ways. Then two overlapping CORESETs with different `N_ID` and a third one, both ways. | R10, C3 |
 | `+test=axi` | `ID`, `PARAMS` and reset values, field masks of every RW register, byte strobes, address bits 1:0, writes to read-only and unmapped addresses, address and data offered apart, a read and a write of one register in one cycle (the read must return the new value), W1C, every `IRQ_ENABLE` value against `irq`, and a double strobe whose skipped slot has no REGs, so that the replacing slot's REGs arrive two tags ahead of the active slot and must be held. One more slot follows. | register map |
-| `+test=reset_core` | A core reset alone during REG intake, during a pass and while descriptors are held back, with AXI transfers in flight. An access in the first `axi_clk` cycle after it, every register at its reset value, then a slot. | resets |
+| `+test=reset_core` | A core reset alone during REG intake, during a pass and while descriptors are held back, with AXI transfers in flight. An access in the first `axi_clk` cycle after it, every register at its reset value, then a slot. Then a strobe sampled at the third `clk` edge after `rst_n` rises, which must be lost, and after another reset one sampled at the fourth, which must be strobe 0 and forward empty descriptors. | resets |
 | `+test=reset_axi,axi_reset_handshake` | An AXI reset alone at the same three points. The core must finish the slot unchanged, a write cut by the reset may or may not have been performed, and an access follows in the first cycle after it. Then, with `SS0_CANDS` at 0x00084643, a write to `CS1_RB` is offered and `axi_rst_n` falls in the cycle after `awready` and `wready` rise, while the master drops both valids and drives address 0x108, data 0x0007b9bc and all byte strobes. Neither register may change and no response may follow. A read is cut the same way after `arready` rises. | resets |
 | `+test=reset_min +seed=3` | Twice in random order: `rst_n` for exactly 8 `clk` cycles, `axi_rst_n` for exactly 4 `axi_clk` cycles, and both together, each from a random time into the workload or the slots case with random gaps and backpressure. A slot follows each. | resets |
 | `+test=reset_sweep` | A write and a read start in one cycle, and a minimum-length reset is asserted in each `clk` cycle from their offer to their last response, first the core reset and then the AXI reset. Each point checks the responses, the registers and one slot. | resets |
-| `+test=tags,tag_start` | Slot sources from the tags case under strobes of the bench's choice. First a slot closed with nothing delivered, whose REGs come after the slot two strobes later has started and must be dropped, and a later slot with the same tag and configuration that must be screened on its own late REGs. Then a slot that holds its descriptors while the next two are strobed with REGs and each is replaced, so that both sets of REGs must be taken and dropped. Then the same with two replaced slots without REGs, so that the third slot's tag is one behind the active slot's and its REGs must be held. Then the start of a slot whose tag follows a replaced one, strobed 3 to 60 cycles after the previous slot's last descriptor, and a strobe 1 to 60 cycles after a slot without REGs started, followed three cycles later by a strobe with its REGs at once that must be held and screened. | slot tags |
+| `+test=tags,tag_start` | Slot sources from the tags case under strobes of the bench's choice. First a slot closed with nothing delivered, whose REGs come 2, 20, 40, 60, 80, 100, 150 or 200 cycles after the strobe two later and must be dropped. From 60 cycles on, that later slot already takes REGs, and from 100 on the bench first reads `STATUS` to see it active. A slot with the same tag and configuration follows and must be screened on its own late REGs. Then a slot that holds its descriptors while the next two are strobed with REGs and each is replaced, so that both sets of REGs must be taken and dropped. Then the same with two replaced slots without REGs, so that the third slot's tag is one behind the active slot's and its REGs must be held. Then the start of a slot whose tag follows a replaced one, strobed 3 to 60 cycles after the previous slot's last descriptor. Last, a slot without REGs is strobed on an idle block, a second strobe follows 1 to 60 cycles later and a third one three cycles after that with its REGs at once. At 1 cycle the second strobe must replace the first, and from 2 on it must close the first slot's intake and be replaced by the third. The third slot's REGs must be held until it starts, and it must be screened. | slot tags |
 
 After every reset the bench runs the overlap case and checks its descriptors. Both resets are changed a quarter `clk` period after an edge, so that no edge sees them change.
 
@@ -47,8 +47,6 @@ These choices are the bench's own where the specification leaves room.
 
 - A strobe that must not close a slot comes after the slot's last REG was accepted on every stream (32 cycles after it in most runs, and in the next cycle in `+test=slots +seed=2`).
 - The REGs of slot k are offered from the second cycle after the edge that samples strobe k - 1, and so that they are taken before strobe k + 3. Where the bench needs to know that a slot started and no REG shows it, it reads `STATUS`.
-- The interface gives no delay from a strobe to its slot's start. When a strobe follows a strobe on an idle block within a few cycles, the first slot may still be pending and be replaced, so such slots are expected only if their descriptors come. The acceptance check of the slot after them waits until their descriptors show which one ran.
-- Once a slot has ended and no strobe is pending, `STATUS` bits 9:8 still hold that slot's tag.
 - A read and a write offered in the same `axi_clk` cycle are taken to reach the register file in the same `clk` cycle.
 - A write cut by a core reset may answer `OKAY` or `SLVERR`, since the reset clears the register either way. A cut read must return 0 with `SLVERR` or the old value with `OKAY`.
 - The pass counters are sampled as (`PERF_PASS_CCES`, `PERF_PASS_CYCLES`, `PERF_LATENCY`, `PERF_PASS_CCES`), and a sample counts only when both CCE readings agree.
