@@ -85,6 +85,14 @@ if {[info exists ::env(VIEW_MAX_TRANSITION)]} {
   # every input of the kit's cells carries 320 ps
   set ::cell_max_transition 320
   set_input_transition $view_max_transition [get_ports -filter "direction == input"]
+  # A clock pin is checked at its own, tighter limit. At 280 ps, the front
+  # end's clock root buffer read 344.5 ps (run fe-20), where the view
+  # allows 160 ps at that pin.
+  if {[info exists ::env(VIEW_CLOCK_MAX_TRANSITION)]} {
+    foreach clock [all_clocks] {
+      set_input_transition $::env(VIEW_CLOCK_MAX_TRANSITION) [get_property $clock sources]
+    }
+  }
   set worst 0.0
   set worst_pin ""
   set over {}
@@ -113,7 +121,7 @@ if {[info exists ::env(VIEW_MAX_TRANSITION)]} {
     error "view $corner: no cell found behind the inputs"
   }
   if {$over ne {}} {
-    error "view $corner: at $view_max_transition ps on every input, [llength $over] first cells exceed their own limit: [join [lrange $over 0 9] {; }]"
+    error "view $corner: at $view_max_transition ps on every data input, [llength $over] first cells exceed their own limit: [join [lrange $over 0 9] {; }]"
   }
   puts [format "View %s: at %s ps on every input, the first cells inside see at most %.1f ps (%s)" \
     $corner $view_max_transition $worst $worst_pin]
