@@ -90,7 +90,9 @@ if {[info exists ::env(VIEW_MAX_TRANSITION)]} {
   # allows 160 ps at that pin.
   if {[info exists ::env(VIEW_CLOCK_MAX_TRANSITION)]} {
     foreach clock [all_clocks] {
-      set_input_transition $::env(VIEW_CLOCK_MAX_TRANSITION) [get_property $clock sources]
+      foreach source [get_property $clock sources] {
+        set_input_transition $::env(VIEW_CLOCK_MAX_TRANSITION) [get_ports [get_full_name $source]]
+      }
     }
   }
   set worst 0.0
