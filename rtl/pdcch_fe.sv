@@ -480,25 +480,8 @@ module pdcch_fe
     end
   end
 
-  // The configuration is taken at the edge after the start cycle with no hold
-  // check (the SDC waives hold from cfg_*), so it must hold still from the
-  // cycle before start through the cycle after.
-  localparam int CFG_BITS = 7 + NUM_CORESETS * 100;
-
-  logic [CFG_BITS-1:0] cfg_now;
-  bit   [CFG_BITS-1:0] cfg_last;
-
-  assign cfg_now = {cfg_slot_number, cfg_enable, cfg_first_symbol, cfg_duration, cfg_interleaved,
-                    cfg_bundle, cfg_rows, cfg_rb_start, cfg_rb_count, cfg_reg_count, cfg_bundles,
-                    cfg_columns, cfg_shift, cfg_nid, cfg_dmrs_rb, cfg_base};
-
-  always @(posedge clk) begin
-    cfg_last <= cfg_now;
-  end
-
   always @(posedge clk) begin
     if (rst_n && checks_on) begin
-      a_cfg_steady: assert (!(start || prepare) || cfg_now == cfg_last);
       a_write_apart_from_reads: assert (!(write_valid && read_enable_1 != '0));
       a_pilot_aligned: assert (pilot_valid == dmrs_valid);
       a_word_aligned: assert (write_valid == dat_late_valid && write_valid == index_late_valid);

@@ -63,11 +63,6 @@ foreach clock {clk axi_clk} {
   }
 }
 
-# Configuration hold
-# The front end's own SDC waives hold from its cfg_* inputs, which hold still
-# around the edge that takes them (assertion a_cfg_steady in the RTL).
-set_false_path -hold -through [get_pins {u_fe0/cfg_* u_fe1/cfg_* u_fe2/cfg_* u_fe3/cfg_*}]
-
 # Reports
 set reports $build/flat/$level
 file mkdir $reports

@@ -46,14 +46,6 @@ set spine_inputs [get_ports {rst_n slot_start slot_next* slot_hold* slot_active*
 set_input_delay {*}$outside -max 300 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 
-# Configuration hold
-# Every cfg_* input is taken only at the edge after the start cycle and holds
-# still from the cycle before start through the cycle after (assertion
-# a_cfg_steady in the RTL), so its paths carry no hold check. Hold buffers on
-# some 330 of them filled the corner beside the first SRAM, below the north
-# pins, and the route overflowed there (run fe-19).
-set_false_path -hold -from [get_ports cfg_*]
-
 # front end to spine
 set spine_outputs [get_ports {intake_done coreset_done* rd_data*}]
 set_output_delay {*}$outside -max 600 $spine_outputs
