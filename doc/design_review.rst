@@ -539,15 +539,17 @@ run yet.
      - ``scripts/flat_timing.tcl`` fails on negative setup or hold slack
        or on no timed path, and ``make flat`` times both revisions at every
        corner. A miss stands in the pending list with its figure.
-     - The release layout's ``make signoff``; the script's failure on a bad
-       input is in the release record.
+     - ``make signoff`` on the new layout, not run yet; the script has not
+       yet been seen to fail on a bad input.
    * - P22
      - The pending rows were keyed by whole check, so that a new failure of
        a check under a row that named other items was marked open, not
        failed.
      - moderate
-     - Every row is keyed by its item (``NAME:CHECK:ITEM``).
-     - The release layout's sign-off runs.
+     - Every row is keyed by its item (``NAME:CHECK:ITEM``), and the own
+       checks' misses stand under ``own-`` keys.
+     - Sign-off's ``lock`` check reads the list on every level; the new
+       layout's full sign-off runs are not run yet.
    * - P23
      - Repair kept every port net that reaches only partition pins
        unbuffered, the long ones too: ``u_fe3/scan_in[1]``, some 86 um of M7
@@ -559,8 +561,8 @@ run yet.
        port (``PORT_DIRECT_MAX_UM``); the scan ports get port buffers.
        Sign-off's port-buffer item stays a ``tool:`` row for the short nets
        alone.
-     - ``scripts/port_nets.tcl`` in ``make signoff``; the release layout's
-       sign-off.
+     - ``scripts/port_nets.tcl`` in ``make signoff``; the new layout's
+       sign-off, not run yet.
    * - P24
      - The plan's pause terms were wrong for a short slot: its hashing
        (five cycles per step of ``n_s``) outlasted the intake, and a slot of

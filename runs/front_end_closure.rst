@@ -206,3 +206,76 @@ with 25 iterations and ten threads in place of six (the router's sequence
 repeated: 18,062, 5,739, 5,483, 1,933 violations). At the time of this
 record it stood at 57 violations after 18 iterations, and its final stage,
 ECO and sign-off have not run.
+
+Mended RTL
+----------
+
+Runs fe-19 and fe-20 are the front end of the mended slot-tag RTL (commit
+c7e3d3e on), built from an empty ``build/``. The new front end has eight
+more north pins (``slot_next``, ``slot_hold`` and ``slot_active`` in place
+of ``slot_tag``) and a little more ingress logic.
+
+fe-19 ran the flow as it stood. Its tree stage's hold repair found 6,389
+endpoints under the 20 ps margin and put some 4,950 buffers in; legalizing
+them moved cells by up to 40.4 um and added 9% of wire length, and the
+incremental route after it stopped on GRT-0232. The tree stage now allows
+overflow in those routes (commit 70f9652), as its trial route does, and the
+route stage leaves up to 200 to the detailed router (commit 9a1ec15). fe-19's route stage then ended with 167 overflow and -88.8 ps of
+setup, and its detailed route started at 22,676 violations. The overflow
+lay in one place, the corner west of the first SRAM under the north pins,
+where every north pin's wire runs down past the ingress::
+
+    region x < 30.6 um, y > 50 um: 674.2 um2 of cells in 963.9 um2
+    hold buffers 1,235, port input buffers 397, port output buffers 196
+
+Every ``cfg_*`` input is taken only at the edge after the start cycle and
+holds still from the cycle before start through the cycle after, so fe-20
+waives hold from those ports in the SDC (commit 6914dc5), with the RTL
+assertion ``a_cfg_steady`` behind it. The assertion was seen to fire on a
+bad input, a copy of the top whose ``u_fe0/cfg_base`` is flipped in the
+front ends' start cycle::
+
+    [371000] %Error: pdcch_fe.sv:501: Assertion failed in pdcch_tb.dut.u_fe0.a_cfg_steady: 'assert' failed.
+
+fe-19 was stopped during its detailed route.
+
+=======================================  ============  ============
+Front end                                fe-19         fe-20
+=======================================  ============  ============
+Hold buffers at the tree stage           about 4,960   about 4,380
+Largest legalization move after them     40.4 um       30.7 um
+Setup after the tree stage               -90.2 ps      -52.8 ps
+Global-route overflow                    167           0
+Setup at global route                    -88.8 ps      0.0 ps
+Hold at global route                     -11.9 ps      -5.4 ps
+Detailed-route violations, first pass    22,676        5,832
+Detailed-route violations at the end     stopped       0
+=======================================  ============  ============
+
+fe-20's ECO read +0.3 ps of setup and +0.1 ps of hold in its own session
+after its swaps. Its first slow view was refused: the check held the clock
+pin to the data inputs' 280 ps, and the clock root buffer read 344.5 ps
+there, where the view allows the clock pin 160 ps. The check now uses the
+clock pin's own limit (commits ad16218 and 67ab009), and the three views
+passed with the first cells inside at most 291.1 ps.
+
+fe-20's sign-off ended SIGNOFF FAIL (23 passed)::
+
+    fail output_setup/func/SS: -0.014766 ns (at least 0), rd_data[3]$_DFFE_PP_/QN to rd_data[3]; 2 of 504 endpoints miss
+    fail hold/func/FF: -0.011761 ns (at least 0), re_data[277] to u_ingress.entry_data[1][277]$_DFFE_PP_/D; 26 of 9935 endpoints miss
+    fail hold/shift/SS: -0.056355 ns (at least 0), cfg_base[14] to base_q[14]$_DFFE_PP_/D; 306 of 10239 endpoints miss
+    fail slew/func/TT: 89.446 ps (at most 60), u_index.coreset[7][1]$_DFFE_PP_/CLK; 14 of 4957 pins over
+    fail port_hold: 307 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay): cfg_base[0], ...
+    fail registers: 155 of 4930 registers' next states differ from the RTL: u_gold.x1_state[1][0], ...
+
+A clocked port keeps its hold check in sign-off, so the waiver cannot
+stand, and it was reverted (commit 3134958). The shift mode's hold misses
+on the same ports follow from it too: the waiver was in the functional SDC
+alone, and the flow's shift-mode hold repair left them. The ``rtl`` item
+comes with 181 RTL registers and 157 netlist registers without a partner
+(``u_index.third_low``, ``u_gold.x1_state[0]`` against
+``u_correlate.h_i``), which suggests that synthesis merged or renamed
+registers differently in this netlist; it was not looked into further. The
+clock slew at TT and the ingress and read-data misses are open with the
+rest. Both tops were started on fe-20's views and stopped in their
+floorplans when its sign-off failed.

@@ -21,7 +21,7 @@ candidate holds at the commit the README names.
 - The specification (*PDCCH candidate pre-screener*, *PDCCH pre-screener
   interface*, *Partition interfaces* with the hand-off notes, *PDCCH
   pre-screener timing*) and the review table (*Design review*, rows R1 to
-  R16, C1 to C4 and P1 to P17).
+  R16, C1 to C4 and P1 to P24).
 - A bit-exact reference model in Python with its generated cases, and the
   exhaustive bank-map check.
 
@@ -59,6 +59,15 @@ candidate holds at the commit the README names.
   along their input's route, out of reach of swaps and sizing otherwise.
 - Flat timing counts the port budgets from the reference register that
   sign-off takes on the top with the partitions' views.
+
+- Slot tags are judged by window: the slot controller gives the front ends
+  the next tag, the tags to hold and the active tag, and an input-buffer
+  entry whose tag has passed to a newer slot is dropped. A new slot's tag is
+  held until the front ends take it. The AXI4-Lite slave takes a request
+  only at a handshake.
+- The top buffers every port net whose partition pins lie more than 20 um
+  from its port; flat timing times both revisions and fails on any miss;
+  the pending rows are keyed by item.
 
 ### Known limits
 

@@ -10,7 +10,7 @@ one top level (`pdcch`) with two hardened partitions: the antenna front end
 `pdcch_scorer` with two. Revision B (`pdcch_revb`) is the same block with
 the southern 11.07 um ceded to the PDSCH channel estimator.
 
-No release has been made: release 1.0 is open (see Status).
+No release has been made: release 1.0 is open (see Status). The front end and both tops are to be laid out again for the mended RTL.
 
 ![Revision A routed, run top-45: the four front ends and the scorer (blue), the top's own cells in the spine, the tie strips in the column channel and the scorer's clock band east of the keep-out](runs/pdcch_6_final.png)
 
@@ -18,50 +18,43 @@ No release has been made: release 1.0 is open (see Status).
 
 ![Front end routed, run fe-18: four SRAMs (blue) along the north edge, the feed-through chain's columns (green) and the logic below](runs/pdcch_fe_6_final.png)
 
-Figures below come from the runs they name, on databases built by the
-committed flow as it stood at those runs. The partitions' (fe-18,
-scorer-10) come from the flow as it stood at their runs; the release
-build from an empty `build/` (below) rebuilt both byte for byte (final
-netlists, DEF, LEF and views). Revision A's top, run top-45, was built by
-the flow of commit 6c25546 through detailed routing (top-44) and by that
-of commit 33179cb in its ECO and final stages; revision B's run revb-16 is
-revb-14's route (flow of commit 6c25546) with the ECO of commit 4a6dba5.
-The flow has since gained ECO steps (route repair with widened guides for
-nets between partitions, both revisions; revision B's moves of the cells
-behind the partitions' outputs), and the top's synthesis gives other net
-names at every run, so a build of this commit does not give top-45 or
-revb-16 again: the release build of both tops is in progress and not yet
-signed off (Status, release 1.0). The outline is 444.5 x 221.4 um (2.008 to 1, 98,418 um2
-against the goal of 100,000 um2); revision B's is 444.5 x 210.3 um (2.113
-to 1).
+The design changed after those layouts. The RTL now judges the RE streams'
+slot tags by window (the front end's `slot_next`, `slot_hold` and
+`slot_active` in place of `slot_tag`), lets the front ends take a new
+slot's tag only when they start it, and takes AXI4-Lite requests only at a
+handshake (commit c7e3d3e, review rows P18 to P20), and the top buffers its
+long port nets to the partitions (P23). Every level has to be laid out
+again, and that is open: the scorer is rebuilt byte for byte as scorer-10
+and signed off again, but the new front end has not closed (fe-19 and
+fe-20, `runs/front_end_closure.rst`, section Mended RTL), so neither top
+has been laid out on it. The sign-off below is of the previous layout, of
+the RTL at commit 90cbb29 (fe-18, scorer-10, top-45, revb-16), and
+describes that RTL, not this commit's.
 
-Sign-off (`signoff run`, the installed command, version 1.6d):
+The outline is 444.5 x 221.4 um (2.008 to 1, 98,418 um2 against the goal of
+100,000 um2); revision B's is 444.5 x 210.3 um (2.113 to 1).
+
+Sign-off (`signoff run`, the installed command, version 1.6d), previous
+layout:
 
 | Level | Run | Verdict | Open |
 |---|---|---|---|
 | `pdcch_fe` | fe-18 | SIGNOFF PASS, 28 checks | none |
-| `pdcch_scorer` | scorer-10 | SIGNOFF PASS, 28 checks | none |
-| `pdcch` (revision A) | top-45 | SIGNOFF OPEN, 27 checks passed (drc, lvs, routing, slack, clocks, equiv, gatesim, mutants among them) | ir and electrical, each on a `tool:` row |
-| `pdcch_revb` (revision B) | revb-16 | SIGNOFF OPEN, 28 checks passed (drc, lvs, routing, slack, clocks, frozen, equiv, gatesim among them) | electrical (four top inputs over 320 ps at SS behind the lower front ends' read-data outputs, pending; and the `tool:` item), ir (`tool:`) |
+| `pdcch_scorer` | scorer-10 | SIGNOFF PASS, 28 checks (again on this commit's rebuild) | none |
+| `pdcch` (revision A) | top-45 | SIGNOFF OPEN, 27 checks passed | ir and electrical, each on a `tool:` row |
+| `pdcch_revb` (revision B) | revb-16 | SIGNOFF OPEN, 28 checks passed | electrical (four top inputs over 320 ps at SS, pending; and the `tool:` item), ir (`tool:`) |
 
-Revision A's top meets setup by +9.75 ps and hold by +3.4 ps at every
-corner and mode (top-45's sign-off). Its two open checks are on rows whose
-reason starts with `tool:`: IR, where sign-off draws each partition's whole
-current at its centre and reads VDD 2.61% (the project's check with that
-current spread over the partitions' pins reads 1.45% and 1.19% against the
-top's 2%), and electrical's port-buffer item, which sign-off cannot judge
-through a partition; slew and capacitance pass at every corner now that
-the views carry arcs over the input edge and a 280 ps input limit, and the
-strips' tie cells stay beside their pins. Revision B meets setup by
-+0.19 ps and hold by +10.4 ps (revb-16); its electrical row lists four top
-cells' inputs over their 320 ps limit at SS (worst 348.6 ps), each the
-first buffer behind a lower front end's read-data output, which neither a
-flavour swap nor sizing up can reach, since the drivers are the frozen
-partitions' outputs. Flat timing across the
-hierarchy, the project's own check, still misses on top-45 (setup -16.6 ps
-at SS, hold -7.7 ps at FF).
+On the previous layout revision A met setup by +9.75 ps and hold by
++3.4 ps at every corner and mode, and revision B by +0.19 ps and
++10.4 ps. Flat timing across the hierarchy, the project's own check, missed
+on top-45 (setup -16.6 ps at SS, hold -7.7 ps at FF); it now fails
+`make signoff` on any miss and times both revisions (P21).
 
 ## Targets and results
+
+Measured figures are those of the previous layout (fe-18, scorer-10,
+top-45, revb-16; RTL of commit 90cbb29) unless a run of the new layout is
+named. Coverage is this commit's.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -91,133 +84,81 @@ Closed:
 
 * the specification (*PDCCH candidate pre-screener*, *PDCCH pre-screener
   interface*, *Partition interfaces*, *PDCCH pre-screener timing*) and the
-  review table (*Design review*, rows R1 to R16, C1 to C4 and P1 to P17);
+  review table (*Design review*, rows R1 to R16, C1 to C4 and P1 to P24);
+  the interface gives each slot tag's window, the slot start's two moments
+  (`STATUS` active, then the front ends taking REGs 56 cycles later), the
+  first strobe after a reset, the REGs that still count for a closing slot
+  and which registers are shadow registers; the plan's pause terms are the
+  RTL's counts, with a worst case of 1,196 cycles for a short slot (P24);
 * the bit-exact reference model, its cases and the exhaustive bank-map check;
-* the RTL of every level at full size, the self-checking testbench, mutants
-  passing both bars, and line and branch coverage above 90% at every level,
-  all in CI; after the freeze, the top takes a copy of the address
-  generator's mode and read registers and of the tag pipeline's controls for
-  every antenna, and of the core reset for every partition, each with its
-  run as the reason (the plan, section *RTL freeze*);
-* constraints by mode for every level;
-* the outline at 2.008 to 1 within the die-area goal (444.5 x 221.4 um),
-  checked by the top's floorplan script and by `scripts/check_floorplan.tcl`
-  (both seen failing on a 1.7 to 1 scratch floorplan), with rows only in
-  the top's spine, tie strips for the tied feed-through inputs of `u_fe1`
-  and `u_fe3` whose tie cells are fixed beside their pins (P14), a band for
-  the scorer's clock branch, a 5 um row channel and revision B's tracks
-  kept on revision A's grid;
-* both partitions signed off on the outline from the committed flow: the
-  front end (fe-18) and the scorer (scorer-10), SIGNOFF PASS, with views
-  whose arcs follow the input edge and whose inputs carry a 280 ps limit
-  (160 ps at the clock pin), written one corner to a session;
-* the top's global route without overflow and its detailed route without
-  violation, and ECO routes that end clean (P13);
-* revision A's top, top-45 (SIGNOFF OPEN, 27 passed, open only on two
-  `tool:` rows): drc, routing, lvs, slack (setup +9.75 ps, hold +3.4 ps,
-  every corner and mode), clocks, size, structure, equiv, rtl, crossings,
-  gatesim, power, parasitics, placement, grid, macros, sdc, constrained,
-  exceptions, corners, coverage, mutants, bench, levels and goals; in
-  electrical, slew, capacitance and fanout at every corner (top-43 had 56
-  partition inputs over the views' old 160 ps); the hold miss that
-  top-44's sign-off found on `cand_ready` (-0.24 ps at FF) came from the
-  ECO's port-budget reference register, picked before the parasitics were
-  read (P15), and is mended;
-* revision B's top, revb-16 (SIGNOFF OPEN, 28 passed): slack (setup
-  +0.19 ps, hold +10.4 ps), drc, lvs, routing, clocks, frozen, equiv,
-  gatesim and every other check but electrical and ir, which are on their
-  pending rows; revb-15's hold miss on `cand_ready` (-1.1 ps at FF, the
-  scorer's branch all SLVT) is mended by the branch buffers' smaller
-  drives (P15), and its two partition inputs over 280 ps by sizing up
-  their drivers;
-* revision B's frozen logic, ports, pins and pin order (P10): sign-off's
-  `frozen` passes on revb-15 and revb-16 against top-45's final netlist and database,
-  one `[frozen]` start serving all four, so the project's own revision
-  check (`scripts/compare_revisions.tcl`, pins, partitions, keep-out and
-  outline) only stands beside it, and passes on both final databases;
-* the top's grid (P8): M7 pairs over the upper front ends' pin columns, M8
-  of 2.0 um every 10.8 um, M9 as two 2 um straps under each bump column;
-* the project's own checks that sign-off does not make, run by `make signoff`
-  after the tool's own run of every level: the floorplan, outline, scan chain,
-  SLVT and layer check (`scripts/check_floorplan.tcl`), the four-state reset
-  check and the scan-shift simulation of the final netlists
-  (`tb/gate_level.md`), flat timing across the hierarchy
-  (`scripts/flat_timing.tcl`), coverage (`scripts/coverage.sh`), the clock
-  budget report (`scripts/clock_report.tcl`), cell counts by kind
-  (`scripts/cell_kinds.tcl`), the IR check with the partitions' current
-  spread over their pins (`scripts/ir_partitions.tcl`), revision B against
-  revision A (`scripts/compare_revisions.tcl`) and the bump sources of
-  sign-off (`scripts/bump_sources.py`, in CI); on top-45 and revb-16 all
-  pass but flat timing (A) and the clock budget's latest register (both),
-  and their figures for both revisions are in `runs/own_measurements.rst`;
-* the clock budget's spread and partition window (P11) on both
-  revisions: top-45 43.3 ps with every partition within -7.9 to +12.2 ps
-  of the median, revb-16 39.8 ps and -19.8 to +16.5 ps.
+* the RTL of every level at full size with the mends of P18 to P20: tags
+  judged by window, with stale entries dropped, the starting slot's tag held
+  until the front ends take it, and AXI4-Lite requests taken only at a
+  handshake;
+* the self-checking testbench in twelve runs, with tests of every mended
+  fault (`tags,tag_start`: two overruns, late REGs of a closed slot sent
+  before and after the later slot takes REGs, three ahead, strobe spacings
+  of 3 to 60 cycles after the last descriptor and of 1 to 60 cycles on an
+  idle block; `reset_axi,axi_reset_handshake`: an AXI reset at the write and
+  the read handshake). Each fails on the RTL of commit 90cbb29 and passes
+  now; the late-REG test fails there only once the later slot takes REGs.
+  Mutants pass both bars (29 of 30 caught, 19 of 20 in control logic; the
+  two survivors are listed in `tb/README.md`), and line and branch
+  coverage is above 90% at every level, all in CI;
+* port nets that reach only partition pins keep no buffer only within
+  20 um of their port (`PORT_DIRECT_MAX_UM`); the partitions' scan ports
+  get port buffers, and `scripts/port_nets.tcl` checks the bound on the
+  final databases (seen failing on a front-end database, which has no such
+  net);
+* flat timing fails on any negative setup or hold slack and times both
+  revisions (`make flat`);
+* the pending rows are keyed by item (`NAME:CHECK:ITEM`), and the own
+  checks' misses stand under `own-` keys with their figures;
+* the scorer on this commit's flow: rebuilt byte for byte as scorer-10 and
+  SIGNOFF PASS;
+* the tree and route stages leave a bounded overflow to the detailed
+  router (commits 70f9652 and 9a1ec15), and the views check a clock pin at
+  its own limit (commits ad16218 and 67ab009).
 
 Open:
 
-* revision B's electrical row: revb-16's sign-off reads four top cells'
-  inputs over 320 ps at SS (348.6, 332.0, 328.3 and 324.0 ps), each the
-  first buffer behind a lower front end's read-data output, placed up to
-  123 um from the partition's pin near the north edge; the drivers are the
-  partitions' own outputs, so the ECO's swaps (revb-15) and sizing up
-  (revb-16) cannot reach them. The third attempt is in the flow (commit
-  70e1a04): revision B's ECO moves each such cell within 10% of the limit
-  to a row near the middle of its input's route, measured along the route
-  (on revb-16's database it picks all four and eight more, up to 75 um
-  nearer the pins, most of them into the tie strips of the column
-  channel); its first run is the release build's revision B, not yet
-  finished;
-* the `tool:` rows, on both revisions: IR, where sign-off draws each
-  partition's whole current at its centre and reads VDD 2.61% (A) and
-  2.68% (B), tried again with signoff 1.6d on top-45, revb-15 and revb-16,
-  while the project's check with that current spread over the partitions'
-  pins reads 1.45% and 1.19% (top-45) and 1.25% and 1.44% (revb-16) against the top's
-  2%; and electrical's port-buffer item, the 1,295 ports wired straight to
-  partition pins, whose buffers lie inside the partitions
-  (`scripts/port_buffers.py`, in `make signoff`);
-* flat timing across the hierarchy (P12): top-45 reads -16.6 ps of setup at
-  SS (into `u_fe2`'s `enable_q[0]`, through the partition's hold buffer at
-  its input, which takes 251.8 ps behind the top's slow edge) and hold
-  +0.1 ps (SS), +9.3 ps (TT) and -7.7 ps (FF, `re2_data[32]`, wired
-  straight to `u_fe2`, into its ingress registers), where sign-off on the
-  views passes: the views with arcs over the input edge did not close it.
-  Flat timing now counts the port budgets from the register that sign-off
-  takes on the top with the views (commit 724b8af): read flat, the SDC
-  took the mean over the partitions' registers too and a register inside
-  `u_fe3` 7.9 ps earlier at FF, against which top-45 had read -5.5 ps (TT)
-  and -15.6 ps (FF);
-* the clock budget's latest register (P11): top-45 734.8 ps (two
-  registers behind a leaf buffer 60 to 85 um away), revb-16 776.5 ps
-  (the combiner's statistics registers), against 720 ps: the tree stage's
-  leaf clustering;
-* hand-off views: `make views`'s script wrote every level's views from
-  fe-18, scorer-10, top-45 and revb-16 at commit 03a0d00 (manifest in
-  `runs/views_manifest.txt`, 48 files); the top's own views carry a 160 ps
-  input limit, since at 280 ps the view check refused them (its first pins
-  behind the scan inputs read 350.1 ps at SS); that check holds partition
-  pins to the cells' 320 ps rather than their views' 280 ps, so revision
-  B's view passed with `u_fe3/scan_in[1]` at 315.5 ps, a weakness of the
-  check; the release build's views are open with the release;
-* release 1.0: not released, no `signoff run --release`, no tag; release
-  notes are drafted in `CHANGELOG.md`. The release build (`make -j2` from
-  an empty `build/` at the checkout's own path, started on commit 8255bca,
-  `runs/top_closure.rst`, section Release build, first session) rebuilt
-  both partitions byte for byte as fe-18 and scorer-10 (final netlists,
-  DEF, LEF, views), and placed and routed both tops: global route without
-  overflow on both, detailed route clean on revision B and with one short
-  on revision A (`thru0_data[139]` at `u_fe0`'s east edge, on the
-  feed-through bus to `u_fe1`). Revision A's ECO did not clear that short
-  in three tries (routing the net again, routing its 25 neighbours too,
-  and a guide over its pins' box on M4 to M7, which left three
-  violations); a fourth, the guide on M4 to M6, is set and not run.
-  Revision B's ECO, the first run of its slew moves, and `make signoff`
-  have not run. The top's synthesized netlist is not reproducible byte for byte:
-  every synthesis of it so far, at any path, has differed from the others
-  in about 170 lines of net names, which Yosys picks among a net's aliases
-  differently from run to run, so the top's later stages differ between
-  builds too (`runs/top_closure.rst`, section Partitions rebuilt from a
-  clean clone).
+* the front end of the mended RTL. fe-19 (this commit's flow, but for the
+  later route-stage and view fixes) put some 4,950 hold buffers in at the
+  tree stage, 1,235 of them in the corner west of the first SRAM under the
+  north pins, and left 167 overflow there and -88.8 ps of setup at global
+  route; it was stopped in detailed routing. fe-20 waived hold on the
+  configuration inputs and routed clean, but its sign-off failed
+  (SIGNOFF FAIL, 23 passed): `constrained` refuses a clocked port with its
+  hold cut, so the waiver is reverted (commit 3134958); and besides it
+  `slack` (output setup on `rd_data` -14.8 ps at SS, hold on `re_data`
+  into the ingress -11.8 ps at FF), `clocks` (14 clock pins of
+  `u_index.coreset` at 89.4 ps at TT, limit 60), `rtl` (155 of 4,930
+  registers of `u_gold` unmatched or different against the RTL, with 181
+  RTL registers and 157 netlist registers left without a partner) and
+  `record`. The next front end needs fewer hold buffers in that corner
+  without cutting a port's hold check;
+* the new layout of both tops and its sign-off, the own checks of
+  `make signoff` on it, and the IR and port-buffer `tool:` rows tried
+  again on it;
+* the pending rows of the previous layout, each to be tried on the new one:
+  IR, where sign-off draws each partition's whole current at its centre
+  (top-45 VDD 2.61%, revb-16 2.68%, against the project's 1.45% and 1.25%
+  with the current spread over the partitions' pins); the port-buffer item,
+  now for the short port nets alone; revision B's four slew pins behind
+  the lower front ends' read-data outputs (revb-16, worst 348.6 ps at SS),
+  whose ECO moves (`ECO_SLEW_MOVE`) have not run on a routed database;
+  flat timing (top-45 setup -16.6 ps at SS, hold -7.7 ps at FF; revision B
+  never timed flat); the clock budget's latest register (top-45 734.8 ps,
+  revb-16 776.5 ps, against 720 ps, from the tree stage);
+* P17, revision A's short on the feed-through bus at `u_fe0`'s east edge in
+  the previous release build: the ECO's route repair with a guide on M4 to
+  M6 is set and not yet run;
+* the views check holds partition pins to the cells' 320 ps rather than
+  their views' 280 ps (a weakness of the check); the top's own views now
+  allow 240 ps at its inputs, not yet written on a new layout;
+* P16: the top's synthesized netlist differs from build to build in about
+  170 lines of net names, so a build's figures are its own;
+* release 1.0: not released, no `signoff run --release`, no tag.
 
 ## Use
 
@@ -237,8 +178,10 @@ ends with a line `N passed, N failed`.
 `make` builds every level to GDS, and `make signoff` runs the tool's full
 sign-off of every level and then the project's own checks: the floorplan
 check, the clock budget report, the scan-shift and four-state reset
-simulations, the port-buffer check, revision B against revision A
-(`scripts/compare_revisions.tcl`), flat timing (`make flat`), coverage, and
+simulations, the port-buffer check and the port nets' distance to their
+partition pins (`scripts/port_nets.tcl`), revision B against revision A
+(`scripts/compare_revisions.tcl`), flat timing of both revisions
+(`make flat`), coverage, and
 `make ir-check`: the top's IR drop with each partition's power spread over
 its pins (`scripts/ir_partitions.tcl`), which stands in for sign-off's `ir`
 on the top, where sign-off draws a partition's current at its centre. `make views`
