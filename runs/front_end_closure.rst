@@ -279,3 +279,20 @@ registers differently in this netlist; it was not looked into further. The
 clock slew at TT and the ingress and read-data misses are open with the
 rest. Both tops were started on fe-20's views and stopped in their
 floorplans when its sign-off failed.
+
+Even with the waiver, fe-20's tree stage left 819 hold buffers in that
+corner. Followed to the first register or port behind them, on fe-20's
+tree-stage database::
+
+    246 u_ingress.entry_data    105 rd_data          49 read_addr_1
+     29 rb_end                   29 reg_count_q      26 bundles_q
+     23 shift_q                  23 columns_q        20 u_ingress.issue_dmrs
+     18 rb_count_q               18 u_ingress.entry_prb
+
+The largest share is the RE stream's input registers: ``re_data`` has a
+minimum input delay of 0, and the ingress sits in that corner. On fe-19's
+tree-stage database the setup path into ``u_ingress.entry_data`` read the
+capture clock 76.5 ps before the port budgets' reference (317.5 against
+394.0 ps at SS), so those registers have setup to spare and miss hold only
+at the fast corner; an earlier capture clock or a register placed away from
+the north pins' path would need no buffers there. Neither was tried.
