@@ -547,7 +547,8 @@ run yet.
        failed.
      - moderate
      - Every row is keyed by its item (``NAME:CHECK:ITEM``), and the own
-       checks' misses stand under ``own-`` keys.
+       checks' misses stand under keys without a colon (``flat-pdcch-hold-FF``,
+       say).
      - Sign-off's ``lock`` check reads the list on every level; the new
        layout's full sign-off runs are not run yet.
    * - P23

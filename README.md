@@ -113,7 +113,7 @@ Closed:
 * flat timing fails on any negative setup or hold slack and times both
   revisions (`make flat`);
 * the pending rows are keyed by item (`NAME:CHECK:ITEM`), and the own
-  checks' misses stand under `own-` keys with their figures;
+  checks' misses stand under keys without a colon, with their figures;
 * the scorer on this commit's flow: rebuilt byte for byte as scorer-10 and
   SIGNOFF PASS;
 * the tree and route stages leave a bounded overflow to the detailed
