@@ -572,7 +572,7 @@ run yet.
        given as 12 cycles, where the RTL takes 59.
      - moderate
      - The plan's Pass scheduling gives the RTL's counts and a worst case
-       that holds for a short slot (1,196 cycles); the interface gives the
-       slot start's two moments.
+       that holds for every legal slot (1,275 cycles, for a short slot of
+       three CORESETs); the interface gives the slot start's two moments.
      - Counted from the RTL and measured by simulation of the cases named
        in the plan.

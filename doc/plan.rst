@@ -392,16 +392,28 @@ overlaps the next pass. The hashing chain ends ``H - 2`` cycles after the
 front ends take the slot's first REG. At full rate, and with the input buffer
 full when the slot starts, that is ``T_H = H + 1 - R`` cycles after the last
 REG, where ``R`` is the slot's REG count per antenna (the sum of ``N_REG`` over
-its CORESETs). The walks, the forwarding and the next start follow the later
-of the two:
+its CORESETs).
 
-``T_pause <= max(T_I, T_H) + sum over c of (N_c + K_c + W) + LIST_DEPTH + S``
+With three scored CORESETs the third pass needs the first CORESET's bank,
+which is free only when the first walk has ended. The first walk cannot start
+before the hashing ends, and the third pass starts 3 cycles after that walk
+takes its last CCE, well within the walk's term. The third pass and its noise
+division, ``P = 2 N_2 + F + D``, can therefore follow the hashing chain and the
+first walk. With one or two scored CORESETs ``P`` is 0. The walks, the
+forwarding and the next start follow the later chain:
 
-With three scored CORESETs the third pass waits for the first walk to free a
-bank. That stays inside the bound when the intake chain is the longer, because
-the second pass and walk together take longer than ``D``. When the hashing
-chain is the longer, the third pass and its noise division
-(``2 N_2 + F + D``) are added to ``T_H``.
+``T_pause <= max(T_I, T_H + P) + sum over c of (N_c + K_c + W) + LIST_DEPTH + S``
+
+``P`` is added to ``T_H`` even when ``T_I`` is the larger, because the hashing
+can still end after the first noise scale and hold back the first walk. As an
+example, take CORESETs of 2, 2 and 60 CCEs (384 REGs) with four UE-specific
+search spaces on the last, 8 candidates at every level and ``n_s = 19``. Then
+``H = 625``, ``T_I = 244`` and ``T_H = 242``, but the first walk starts only
+with the hashing and the third pass follows it, giving ``T_H + P = 411``. For
+RNTIs that give ``K_2 = 34`` the bound is 612 cycles and the slot pauses 589.
+When the first noise scale comes after the hashing instead, the first walk
+starts as soon as its division ends, and the third pass waits less than that
+walk's term, which the bound counts after ``T_I``.
 
 For a slot of one CCE with its hashing done, the bound gives 159 cycles, and
 such a slot pauses 155, 96 of them to its last descriptor. A short slot is limited
@@ -422,18 +434,31 @@ and its division (``2 x 135 + 20 + 29`` at most) 465, so
 
 In practice each walk runs behind the next pass, and the slot above with all
 four search spaces on its largest CORESET pauses 697 cycles. The longest
-pause comes from a short slot. One CORESET of 16 CCEs (96 REGs) is the
-smallest with candidates at level 16, so four UE-specific search spaces with 8
-candidates at every level and ``n_s = 127`` give the full ``H = 1,165``, and
-at most 31 candidates (16 + 8 + 4 + 2 + 1 nodes). Then ``T_H = 1,165 + 1 - 96 = 1,070`` and
+pause comes from a short slot. A CORESET of 16 CCEs (96 REGs) is the smallest
+with candidates at level 16, so four UE-specific search spaces on it with 8
+candidates at every level and ``n_s = 127`` give the full ``H = 1,165``. It has
+31 nodes (16 + 8 + 4 + 2 + 1), and its walk takes at most one cycle per node,
+which holds ``N_c + K_c`` to 31. On its own this CORESET gives
+``T_H = 1,165 + 1 - 96 = 1,070`` and a bound of
+``1,070 + 31 + 12 + 8 + 59 = 1,180`` cycles, which a slot whose candidates
+cover every node reaches.
 
-``T_pause <= 1,070 + 16 + 31 + 12 + 8 + 59 = 1,196 cycles``,
+Two CORESETs of one CCE (6 REGs each) ahead of it make the pause longer. They
+shorten ``T_H`` by 12 cycles but add two walks of 13 cycles, and they make the
+16-CCE CORESET the third, whose pass and noise division
+(``P = 2 x 16 + 20 + 29 = 81``) then wait for the first walk. With
+``T_H = 1,165 + 1 - 108 = 1,058``,
 
-or 1.2 us. Such a slot whose candidates cover every node pauses 1,180 cycles,
-because its walk then takes one cycle per candidate, 43 in all, where the bound
-counts 59. A larger CORESET adds a cycle of intake
-for every REG, and a smaller one loses a level of hashing (100 cycles), so no
-slot pauses longer. Each further entry of the list adds one cycle.
+``T_pause <= 1,058 + 81 + 13 + 13 + 43 + 8 + 59 = 1,275 cycles``,
+
+or 1.3 us. Such a slot pauses 1,253 cycles. The bound counts both short walks
+in full, whereas the second runs beside the third pass and the third pass
+starts 7 cycles after the first walk does. No slot pauses longer. Each further
+CCE costs 6 cycles of intake and adds at most 2 cycles of pass, 1 of walk and,
+on average, less than 1 for nodes above level 1. A CORESET of fewer than 16
+CCEs has no node at level 16, which costs each of its search spaces 25 cycles
+of hashing. With the search spaces on the first or second CORESET, the third
+pass is a short one. Each further entry of the list adds one cycle.
 
 Slots
 -----

@@ -89,7 +89,8 @@ Closed:
   (`STATUS` active, then the front ends taking REGs 56 cycles later), the
   first strobe after a reset, the REGs that still count for a closing slot
   and which registers are shadow registers; the plan's pause terms are the
-  RTL's counts, with a worst case of 1,196 cycles for a short slot (P24);
+  RTL's counts, with a worst case of 1,275 cycles for a short slot of three
+  CORESETs (P24);
 * the bit-exact reference model, its cases and the exhaustive bank-map check;
 * the RTL of every level at full size with the mends of P18 to P20: tags
   judged by window, with stale entries dropped, the starting slot's tag held
