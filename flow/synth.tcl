@@ -5,7 +5,29 @@ hierarchy -check -top $::env(DESIGN_NAME)
 
 # Generic synthesis
 set synth_args [env_var_or_empty SYNTH_ARGS]
-synth -flatten -run :fine {*}$synth_args
+# Coarse synthesis
+# The memory passes run without widening: they merged neighbouring words of
+# a register array into one wide port, whose registers came out under names
+# the RTL does not have (u_gold.x1_state[0][37]), and sign-off's comparison
+# with the RTL found no partner for them.
+synth -flatten -run :coarse {*}$synth_args
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print

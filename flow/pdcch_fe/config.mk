@@ -41,10 +41,13 @@ export GLOBAL_ROUTE_ADJUSTMENTS = M6 0.0
 # trial route get a buffer of their own. Sign-off allows 60 ps at the typical
 # corner, which reads 6 to 10% below SS.
 export CTS_PIN_SLEW = 60
-# The registers that capture the RE streams are balanced to 15 ps before
-# the other registers, so that they sit a little before the mean arrival
-# that the input delays count from.
-export CTS_BALANCE_EARLY_PORTS = re_*
+# The registers that capture the RE streams and the spine's inputs are
+# balanced to 15 ps before the other registers, so that they sit a little
+# before the mean arrival that the input delays count from. With the RE
+# streams alone, balancing delayed the configuration registers' gates to the
+# common target, and fe-20's tree put cfg_base's registers 44 ps after the
+# reference register at SS (hold -35.5 ps before repair).
+export CTS_BALANCE_EARLY_PORTS = re_* cfg_* slot_* intake_close rst_n
 export CTS_BALANCE_EARLY_PS = 15
 
 # Global route

@@ -6,5 +6,11 @@ export ECO = 1
 # every corner loaded (fe-13), so hold paths are slowed to 20 ps.
 export ECO_HOLD_MARGIN = 20
 
+# Port budgets measured on the extracted wires, as the top's ECO does:
+# fe-20's ECO read +0.3 ps of setup on its first parasitics and -14.5 ps
+# (rd_data[3]) once the reference register was picked again on the routed
+# wires, which is what sign-off read.
+export ECO_SDC_WITH_PARASITICS = 1
+
 # The clock's root net, without the tree's double spacing at its pin
 export ECO_PLAIN_NETS = clk

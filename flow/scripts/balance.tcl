@@ -297,7 +297,7 @@ proc split_wide_leaves {buffer span} {
 # legalized 26 um west of it, so that its input wire ran round u_fe1 and its
 # registers came 46.2 ps after the median against a window of 20 ps, where
 # u_fe2's, legalized into the spine, ran straight down and stayed inside.
-proc split_slow_clock_pins {buffer limit} {
+proc split_slow_clock_pins {buffer limit {prefix clkslew}} {
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set block [ord::get_db_block]
   set spine_y 0
@@ -334,7 +334,7 @@ proc split_slow_clock_pins {buffer limit} {
     }
     insert_buffer -buffer_cell $buffer -load_pins $pins \
       -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
-      -buffer_name clkslew_$added -net_name clkslew_$added
+      -buffer_name ${prefix}_$added -net_name ${prefix}_$added
     incr added
   }
   puts "Clock pins over $limit ps: $pin_count on [dict size $slow_pins] nets, $added buffers"

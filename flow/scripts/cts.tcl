@@ -489,6 +489,16 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 read_sdc $::env(FUNC_SDC)
 refresh_parasitics
 
+# Clock pins over the slew limit after repair
+# Legalizing the repair buffers moves registers away from their leaf
+# buffers: fe-20's sign-off found 14 u_index registers at 89.4 ps of clock
+# slew at TT, some 25 um from the leaf buffer that the tree had put beside
+# them. The route stage repairs the timing that these buffers move.
+if {[info exists ::env(CTS_PIN_SLEW)]} {
+  split_slow_clock_pins $::env(CTS_SPLIT_BUFFER) $::env(CTS_PIN_SLEW) clkslew_repaired
+  refresh_parasitics
+}
+
 detailed_placement -max_displacement $::env(DETAIL_MAX_DISPLACEMENT)
 check_placement -verbose
 write_stage 4_cts
