@@ -3,7 +3,8 @@
 # CORNER names, its parasitics and the functional SDC. Prints a line
 # "REFERENCE clock pin" for each clock; scripts/flat_timing.tcl reads them.
 set project [file normalize [file dirname [info script]]/..]
-set build $project/build
+# FLAT_BUILD names another build folder, for a bad input
+set build [expr {[info exists ::env(FLAT_BUILD)] ? $::env(FLAT_BUILD) : "$project/build"}]
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tag [dict get {slow SS fast FF typical TT} $corner]

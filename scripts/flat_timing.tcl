@@ -2,7 +2,8 @@
 # and the partitions' final netlists and parasitics in one session, at the
 # corner that CORNER names. Fails on negative setup or hold slack.
 set project [file normalize [file dirname [info script]]/..]
-set build $project/build
+# FLAT_BUILD names another build folder, for a bad input
+set build [expr {[info exists ::env(FLAT_BUILD)] ? $::env(FLAT_BUILD) : "$project/build"}]
 set corner $::env(CORNER)
 set level $::env(LEVEL)
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -43,22 +43,28 @@ if {[info exists ::env(CTS_PARTITION_BRANCH)]} {
 # the tree builder padded every free branch to match (run top-16). Where
 # CTS_GATE_GROUP is set, the registers of a larger gate are split into
 # groups of at most that many by location, and each group gets a copy of the
-# gate with the same clock, enable and test enable.
-proc register_groups {points limit} {
-  if {[llength $points] <= $limit} {
+# gate with the same clock, enable and test enable. A group wider or taller
+# than CTS_LEAF_SPAN is split too: revb-16's latest registers, at 776.5 ps,
+# were nine behind one copy whose leaf spread over 94 x 36 um.
+proc register_groups {points limit span} {
+  if {[llength $points] <= 1} {
     return [list $points]
   }
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $limit && max($width, $height) <= $span} {
+    return [list $points]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
   set half [expr {[llength $sorted] / 2}]
-  concat [register_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [register_groups [lrange $sorted $half end] $limit]
+  concat [register_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [register_groups [lrange $sorted $half end] $limit $span]
 }
 
 if {[info exists ::env(CTS_GATE_GROUP)]} {
+  set gate_span [expr {$::env(CTS_LEAF_SPAN) * $dbu}]
   set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
     list [[$inst getMaster] getName] $inst}] {ICG*}]
   set copies 0
@@ -71,7 +77,7 @@ if {[info exists ::env(CTS_GATE_GROUP)]} {
         lappend points [list $iterm $x $y]
       }
     }
-    set groups [register_groups $points $::env(CTS_GATE_GROUP)]
+    set groups [register_groups $points $::env(CTS_GATE_GROUP) $gate_span]
     foreach group [lrange $groups 1 end] {
       set name [$gate getName]_split$copies
       set copy [odb::dbInst_create $block [$gate getMaster] $name]
