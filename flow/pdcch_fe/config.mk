@@ -37,10 +37,12 @@ export FEED_THROUGH_BUFFER = BUFx6f_ASAP7_75t_SL
 export GLOBAL_ROUTE_ADJUSTMENTS = M6 0.0
 
 # Clock tree
-# Registers of a leaf that see more than 60 ps of clock slew at SS after the
+# Registers of a leaf that see more than 50 ps of clock slew at SS after the
 # trial route get a buffer of their own. Sign-off allows 60 ps at the typical
-# corner, which reads 6 to 10% below SS.
-export CTS_PIN_SLEW = 60
+# corner, which reads 6 to 10% below SS, but the routed leaves read more
+# than the trial route: with 60 ps here, fe-21's sign-off found eight pins
+# at 65.7 ps at TT, where the tree stage had found none over 60 ps at SS.
+export CTS_PIN_SLEW = 50
 # The registers that capture the RE streams and the spine's inputs are
 # balanced to 15 ps before the other registers, so that they sit a little
 # before the mean arrival that the input delays count from. With the RE

@@ -12,5 +12,10 @@ export ECO_HOLD_MARGIN = 20
 # wires, which is what sign-off read.
 export ECO_SDC_WITH_PARASITICS = 1
 
+# Drivers of pins within 5% of the slew limit at SS take a faster flavour:
+# fe-21's sign-off found two data pins at 324.6 and 320.9 ps, against 320.
+export ECO_SLEW_LIMIT = 320
+export ECO_SLEW_MARGIN = 5
+
 # The clock's root net, without the tree's double spacing at its pin
 export ECO_PLAIN_NETS = clk
