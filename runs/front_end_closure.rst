@@ -296,3 +296,70 @@ capture clock 76.5 ps before the port budgets' reference (317.5 against
 394.0 ps at SS), so those registers have setup to spare and miss hold only
 at the fast corner; an earlier capture clock or a register placed away from
 the north pins' path would need no buffers there. Neither was tried.
+
+fe-21: the flow's own causes
+----------------------------
+
+Before fe-21 we read fe-20's tree-stage database (``4_1_tree.odb``, global
+route parasitics, the SDC without the waiver). 1,906 hold endpoints were
+negative before repair, 389 of them by more than 20 ps, and 915 of the
+paths started at a port. Two mechanisms stood out in the worst paths:
+
+* Balancing delays every leaf towards the common target, the configuration
+  registers' gates too. ``cfg_base[12]`` into ``base_q[12]`` read -35.5 ps
+  at SS, its capture clock 44 ps after the reference register, behind a
+  balancing buffer (``clkgate_0_03139``) in front of its gate. Only the RE
+  streams' leaves were aimed early.
+* The gated and free branches part at the clock port, so the whole
+  insertion delay of a path between them carries the 5% derates with no
+  common path to credit. ``u_dmrs_delay.g_stage[0].data[56]`` into
+  ``u_index.valid[5]`` (a scan hop) read -23.9 ps at SS with 72 ps between
+  launch and capture clocks.
+
+Sign-off's ``rtl`` item on fe-20 had another cause. The memory passes of
+synthesis merged neighbouring words of a register array into one wide port,
+so that registers came out as ``u_gold.x1_state[0][37]`` and
+``u_correlate.h_i[0][26]``, names the RTL does not have, and 155 registers
+were paired with the wrong elements. The top had been spared since top-16 by
+mapping its arrays before synthesis.
+
+fe-21 took four changes (commit bccd76f): synthesis without widened memory
+ports for every level, the leaves of the registers that capture any spine
+input (``cfg_*``, ``slot_*``, ``intake_close``, ``rst_n``) aimed early as
+the RE streams' are, the ECO's port budgets measured on the extracted wires
+(``ECO_SDC_WITH_PARASITICS``, as the top's ECO does), and clock pins over
+the limit split again after the tree stage's repairs. The scorer's netlist
+came out byte for byte the same, and so did its layout. The gate-span
+change of commit 5bfc501 reaches only levels that split their clock gates;
+the front end's tree-stage stamp was brought up to date without running the
+stage again (a rerun had started and was stopped).
+
+=======================================  ============  ============
+Front end                                fe-20         fe-21
+=======================================  ============  ============
+Hold endpoints under 20 ps at the tree   6,085         6,458
+Hold buffers after the tree stage        about 4,380   4,641
+Of them in the north-west corner         819           1,065
+Global-route overflow                    0             0
+Setup / hold at global route             0.0 / -5.4    +0.2 / +2.2
+Detailed-route violations, first pass    5,832         12,571
+Detailed-route violations at the end     0             0
+Setup / hold after the ECO (ps)          -14.5 / -11.3 +1.1 / +1.1
+=======================================  ============  ============
+
+fe-20's figures are with the configuration waiver, fe-21's without it.
+fe-21's sign-off (``signoff run signoff/pdcch_fe.toml``) ended SIGNOFF FAIL
+with 26 passed, ``rtl`` and ``slack`` among them (+2.4 ps of setup and
++1.1 ps of hold at the worst corner)::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst u_dmrs_delay.g_stage[0].data[56]$_DFFE_PP_/D 0.3246 ns (at most 0.32), _54120_/Y 0.3209 ns (at most 0.32)
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 65.719 ps (at most 60), u_index.coordinate_6[5]$_DFFE_PP_/CLK; 8 of 4957 pins over
+
+The slow clock pins hang on a tree buffer (``clkbuf_4_6_0__30560_``) whose
+nine registers read 19.0 ps at its output and 65.7 ps at the far pin after
+21 ps of routed wire; the tree stage, on its global routes, had found no
+pin over 60 ps at SS. The top met the same gap between estimated and routed
+leaves and splits at 50 ps; fe-22 does so too, and its ECO makes the
+drivers of pins within 5% of the slew limit faster (commit 02bc839).
