@@ -334,18 +334,18 @@ change of commit 5bfc501 reaches only levels that split their clock gates;
 the front end's tree-stage stamp was brought up to date without running the
 stage again (a rerun had started and was stopped).
 
-=======================================  ============  ============
-Front end                                fe-20         fe-21
-=======================================  ============  ============
-Hold endpoints under 20 ps at the tree   6,085         6,458
-Hold buffers after the tree stage        about 4,380   4,641
-Of them in the north-west corner         819           1,065
-Global-route overflow                    0             0
-Setup / hold at global route             0.0 / -5.4    +0.2 / +2.2
-Detailed-route violations, first pass    5,832         12,571
-Detailed-route violations at the end     0             0
-Setup / hold after the ECO (ps)          -14.5 / -11.3 +1.1 / +1.1
-=======================================  ============  ============
+========================================  ===============  ===============
+Front end                                 fe-20            fe-21
+========================================  ===============  ===============
+Hold endpoints under 20 ps at the tree    6,085            6,458
+Hold buffers after the tree stage         about 4,380      4,641
+Of them in the north-west corner          819              1,065
+Global-route overflow                     0                0
+Setup / hold at global route (ps)         0.0 / -5.4       +0.2 / +2.2
+Detailed-route violations, first pass     5,832            12,571
+Detailed-route violations at the end      0                0
+Setup / hold after the ECO (ps)           -14.5 / -11.3    +1.1 / +1.1
+========================================  ===============  ===============
 
 fe-20's figures are with the configuration waiver, fe-21's without it.
 fe-21's sign-off (``signoff run signoff/pdcch_fe.toml``) ended SIGNOFF FAIL
