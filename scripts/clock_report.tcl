@@ -84,6 +84,8 @@ set latencies [::clock_arrival::latencies]
 dict for {clock pins} $latencies {
   set registers {}
   set partitions {}
+  set latest_pin ""
+  set latest_latency -1
   dict for {pin corners} $pins {
     set latency [expr {[dict get $corners slow] * 1e12}]
     set inst [$block findInst [file dirname [get_full_name $pin]]]
@@ -93,6 +95,10 @@ dict for {clock pins} $latencies {
       lappend partitions [list [$inst getName] $latency [expr {$latency + $insertion}]]
     } else {
       lappend registers $latency
+      if {$latency > $latest_latency} {
+        set latest_latency $latency
+        set latest_pin [get_full_name $pin]
+      }
     }
   }
   set registers [lsort -real $registers]
@@ -119,7 +125,7 @@ dict for {clock pins} $latencies {
   }
   lassign [dict get $budget $clock] latest_budget spread_budget window
   if {$latest > $latest_budget} {
-    puts [format "FAIL  clock %s: latest register at %.1f ps, budget %s ps" $clock $latest $latest_budget]
+    puts [format "FAIL  clock %s: latest register at %.1f ps (%s), budget %s ps" $clock $latest $latest_pin $latest_budget]
     incr failures
   }
   if {$high - $low > $spread_budget} {
