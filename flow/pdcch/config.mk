@@ -189,6 +189,11 @@ export CTS_ALIGNED_CLOCKS = clk axi_clk
 # behind the front ends' registers.
 export CTS_BALANCE_PERCENTILE = 50
 
+# Placement
+# Each partition's reset copy is registered beside the partition's pin, as
+# the RTL means it to be (flow/scripts/global_place.tcl).
+export PARTITION_PIN_REGISTERS = rst_n
+
 # Timing repair
 # Hold repair leaves paths with less than 60 ps of setup slack alone. In run
 # top-20 it put up to six delay cells (about 300 ps) on the mode register's

@@ -97,6 +97,79 @@ if {$strips ne "NULL"} {
 
 }
 
+# Registers beside their partition pins
+# Where PARTITION_PIN_REGISTERS names partition inputs, a register whose
+# output reaches one such pin alone, directly or through one inverter or
+# buffer, goes beside that pin, with that cell, and detailed placement
+# legalizes both. The partitions' reset copies are
+# registered for their own partition, yet global placement left the
+# scorer's at x = 87 um in run top-47, some 300 um from its pin, and the
+# path missed setup by 80 ps behind the view's 275 ps of reset setup.
+# Before the chains are stitched, each scan flop's output feeds its own scan
+# input, which does not count.
+proc partition_input {net depth} {
+  set loads {}
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $drivers [$iterm getInst]] < 0} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [$net getBTerms] ne {}} {
+    return ""
+  }
+  set load [lindex $loads 0]
+  set master [[$load getInst] getMaster]
+  if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+    return [list $load]
+  }
+  if {$depth > 0 && [regexp {^(INV|BUF)} [$master getName]]} {
+    foreach iterm [[$load getInst] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set found [partition_input [$iterm getNet] [expr {$depth - 1}]]
+        return [expr {$found eq "" ? "" : [concat [list $load] $found]}]
+      }
+    }
+  }
+  return ""
+}
+set moved {}
+set reach [expr {round(($::env(MACRO_HALO) + 1.0) * $dbu)}]
+set pin_names [expr {[info exists ::env(PARTITION_PIN_REGISTERS)] ? $::env(PARTITION_PIN_REGISTERS) : {}}]
+foreach inst [expr {$pin_names eq {} ? {} : [$block getInsts]}] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set chain ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set chain [partition_input [$iterm getNet] 1]
+    }
+  }
+  if {$chain eq "" || [[[lindex $chain end] getMTerm] getName] ni $pin_names} {
+    continue
+  }
+  set pin [lindex $chain end]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [[$pin getInst] getBBox]
+  set sides [list [expr {$pin_x - [$box xMin]}] [expr {[$box xMax] - $pin_x}] \
+    [expr {$pin_y - [$box yMin]}] [expr {[$box yMax] - $pin_y}]]
+  set side [lsearch -exact $sides [tcl::mathfunc::min {*}$sides]]
+  set x [lindex [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}] $pin_x $pin_x] $side]
+  set y [lindex [list $pin_y $pin_y [expr {[$box yMin] - $reach}] [expr {[$box yMax] + $reach}]] $side]
+  foreach cell [concat [list $inst] [lmap iterm [lrange $chain 0 end-1] {$iterm getInst}]] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  lappend moved "[$inst getName] to [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+if {$pin_names ne {}} {
+  puts "Registers moved beside their partition pins: [llength $moved]"
+  foreach entry $moved {
+    puts "  $entry"
+  }
+}
+
 # Scan chains, and the constraint check that needs their ports driven
 source $::env(FLOW_DIR)/scripts/stitch.tcl
 check_setup -verbose -unconstrained_endpoints > $out/reports/unconstrained.rpt
