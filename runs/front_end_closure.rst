@@ -363,3 +363,21 @@ nine registers read 19.0 ps at its output and 65.7 ps at the far pin after
 pin over 60 ps at SS. The top met the same gap between estimated and routed
 leaves and splits at 50 ps; fe-22 does so too, and its ECO makes the
 drivers of pins within 5% of the slew limit faster (commit 02bc839).
+
+fe-22: signed off
+-----------------
+
+fe-22 is fe-21 with the two changes of commit 02bc839. The tree stage split
+45 clock pins over 50 ps on five nets (five buffers) and found none over the
+limit after its repairs. The route ended clean, and the ECO went from
+-12.6 ps of setup and +3.1 ps of hold on the extracted wires to +0.2 and
++3.1 ps, with no driver within 5% of the slew limit left to swap. Its
+sign-off (``runs/pdcch_fe_signoff.txt``) ended::
+
+    SIGNOFF PASS pdcch_fe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with +0.7 ps of setup and +3.4 ps of hold at the worst corner, 27.0 mW and
+286,430 um of wire. The views for the tops were written from this
+database. The placement script changed afterwards for the top alone (commit
+40ae9b0); the front end's placement ran again and came out byte for byte
+the same, and so did the scorer's.
