@@ -10,39 +10,37 @@ one top level (`pdcch`) with two hardened partitions: the antenna front end
 `pdcch_scorer` with two. Revision B (`pdcch_revb`) is the same block with
 the southern 11.07 um ceded to the PDSCH channel estimator.
 
-No release has been made: release 1.0 is open (see Status). The front end and both tops are to be laid out again for the mended RTL.
+No release has been made: release 1.0 is open (see Status). The front end is laid out again for the mended RTL and signed off (fe-22); both tops are to be laid out again on it.
 
 ![Revision A routed, run top-45: the four front ends and the scorer (blue), the top's own cells in the spine, the tie strips in the column channel and the scorer's clock band east of the keep-out](runs/pdcch_6_final.png)
 
 ![Revision B routed, run revb-16: the same partitions at the same coordinates on a die 11.07 um shorter](runs/pdcch_revb_6_final.png)
 
-![Front end routed, run fe-18: four SRAMs (blue) along the north edge, the feed-through chain's columns (green) and the logic below](runs/pdcch_fe_6_final.png)
+![Front end routed, run fe-22: four SRAMs (blue) along the north edge, the feed-through chain's columns (green) and the logic below](runs/pdcch_fe_6_final.png)
 
-The design changed after those layouts. The RTL now judges the RE streams'
-slot tags by window (the front end's `slot_next`, `slot_hold` and
+The design changed after the tops' layouts. The RTL now judges the RE
+streams' slot tags by window (the front end's `slot_next`, `slot_hold` and
 `slot_active` in place of `slot_tag`), lets the front ends take a new
 slot's tag only when they start it, and takes AXI4-Lite requests only at a
 handshake (commit c7e3d3e, review rows P18 to P20), and the top buffers its
-long port nets to the partitions (P23). Every level has to be laid out
-again, and that is open: the scorer is rebuilt byte for byte as scorer-10
-and signed off again, but the new front end has not closed (fe-19 and
-fe-20, `runs/front_end_closure.rst`, section Mended RTL), so neither top
-has been laid out on it. The sign-off below is of the previous layout, of
-the RTL at commit 90cbb29 (fe-18, scorer-10, top-45, revb-16), and
-describes that RTL, not this commit's.
+long port nets to the partitions (P23). The front end of that RTL is
+signed off (fe-22, SIGNOFF PASS, `runs/front_end_closure.rst`), and the
+scorer, whose netlist did not change, is rebuilt byte for byte as
+scorer-10 and signed off again. Neither top has been laid out on fe-22
+yet: the top rows below are of the previous layout, of the RTL at commit
+90cbb29 (top-45, revb-16), and describe that RTL, not this commit's.
 
 The outline is 444.5 x 221.4 um (2.008 to 1, 98,418 um2 against the goal of
 100,000 um2); revision B's is 444.5 x 210.3 um (2.113 to 1).
 
-Sign-off (`signoff run`, the installed command, version 1.6d), previous
-layout:
+Sign-off (`signoff run`, the installed command, version 1.6d):
 
 | Level | Run | Verdict | Open |
 |---|---|---|---|
-| `pdcch_fe` | fe-18 | SIGNOFF PASS, 28 checks | none |
-| `pdcch_scorer` | scorer-10 | SIGNOFF PASS, 28 checks (again on this commit's rebuild) | none |
-| `pdcch` (revision A) | top-45 | SIGNOFF OPEN, 27 checks passed | ir and electrical, each on a `tool:` row |
-| `pdcch_revb` (revision B) | revb-16 | SIGNOFF OPEN, 28 checks passed | electrical (four top inputs over 320 ps at SS, pending; and the `tool:` item), ir (`tool:`) |
+| `pdcch_fe` | fe-22 (this RTL) | SIGNOFF PASS, 28 checks | none |
+| `pdcch_scorer` | scorer-10 (this RTL) | SIGNOFF PASS, 28 checks (again on this commit's rebuild) | none |
+| `pdcch` (revision A) | top-45 (RTL of 90cbb29) | SIGNOFF OPEN, 27 checks passed | ir and electrical, each on a `tool:` row |
+| `pdcch_revb` (revision B) | revb-16 (RTL of 90cbb29) | SIGNOFF OPEN, 28 checks passed | electrical (four top inputs over 320 ps at SS, pending; and the `tool:` item), ir (`tool:`) |
 
 On the previous layout revision A met setup by +9.75 ps and hold by
 +3.4 ps at every corner and mode, and revision B by +0.19 ps and
@@ -58,8 +56,8 @@ named. Coverage is this commit's.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +0.5 ps, scorer +42.8 ps; top +9.75 ps (revision A, top-45), +0.19 ps (revision B, revb-16); sign-off, extracted, every mode | sign-off of fe-18, scorer-10, top-45 and revb-16 |
-| Hold, every corner | WNS >= 0 | front end +1.2 ps, scorer +15.0 ps; top +3.4 ps (A), +10.4 ps (B; revb-15 missed by 1.1 ps at FF on one port path into the scorer) | same |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +0.7 ps (fe-22), scorer +42.8 ps; top +9.75 ps (revision A, top-45), +0.19 ps (revision B, revb-16); sign-off, extracted, every mode | sign-off of fe-22, scorer-10, top-45 and revb-16 |
+| Hold, every corner | WNS >= 0 | front end +3.4 ps (fe-22), scorer +15.0 ps; top +3.4 ps (A), +10.4 ps (B; revb-15 missed by 1.1 ps at FF on one port path into the scorer) | same |
 | REG intake | 100 cycles per 100 REGs per antenna | 100 | bench `workload`, sign-off of scorer-10 and top-45 |
 | Gather throughput | 200 cycles per 100 CCEs | 200 | same |
 | Gather latency | at most 11 cycles | 11 | same |
@@ -115,6 +113,14 @@ Closed:
   revisions (`make flat`);
 * the pending rows are keyed by item (`NAME:CHECK:ITEM`), and the own
   checks' misses stand under keys without a colon, with their figures;
+* the front end of the mended RTL: fe-22 SIGNOFF PASS (28 checks, +0.7 ps
+  of setup and +3.4 ps of hold at the worst corner), with no hold waiver.
+  fe-20's configuration waiver was refused by sign-off and reverted; fe-21
+  took synthesis without widened memory ports (the `rtl` item's unmatched
+  registers), early capture leaves for every spine input, the ECO's port
+  budgets on the extracted wires and clock pins split again after repair,
+  and missed only two slew items, which fe-22 closed
+  (`runs/front_end_closure.rst`);
 * the scorer on this commit's flow: rebuilt byte for byte as scorer-10 and
   SIGNOFF PASS;
 * the tree and route stages leave a bounded overflow to the detailed
@@ -123,21 +129,6 @@ Closed:
 
 Open:
 
-* the front end of the mended RTL. fe-19 (this commit's flow, but for the
-  later route-stage and view fixes) put some 4,950 hold buffers in at the
-  tree stage, 1,235 of them in the corner west of the first SRAM under the
-  north pins, and left 167 overflow there and -88.8 ps of setup at global
-  route; it was stopped in detailed routing. fe-20 waived hold on the
-  configuration inputs and routed clean, but its sign-off failed
-  (SIGNOFF FAIL, 23 passed): `constrained` refuses a clocked port with its
-  hold cut, so the waiver is reverted (commit 3134958); and besides it
-  `slack` (output setup on `rd_data` -14.8 ps at SS, hold on `re_data`
-  into the ingress -11.8 ps at FF), `clocks` (14 clock pins of
-  `u_index.coreset` at 89.4 ps at TT, limit 60), `rtl` (155 of 4,930
-  registers of `u_gold` unmatched or different against the RTL, with 181
-  RTL registers and 157 netlist registers left without a partner) and
-  `record`. The next front end needs fewer hold buffers in that corner
-  without cutting a port's hold check;
 * the new layout of both tops and its sign-off, the own checks of
   `make signoff` on it, and the IR and port-buffer `tool:` rows tried
   again on it;
