@@ -99,10 +99,11 @@ if {$strips ne "NULL"} {
 
 # Registers beside their partition pins
 # Where PARTITION_PIN_REGISTERS names partition inputs, a register whose
-# output reaches one such pin alone, directly or through one inverter or
-# buffer, goes beside that pin, with that cell, and detailed placement
-# legalizes both. The partitions' reset copies are
-# registered for their own partition, yet global placement left the
+# output reaches one such pin alone, directly or through a chain of
+# inverters and buffers (timing-driven placement adds some), goes beside
+# that pin with the chain, and detailed placement legalizes them. The
+# partitions' reset copies are registered for their own partition, yet
+# global placement left the
 # scorer's at x = 87 um in run top-47, some 300 um from its pin, and the
 # path missed setup by 80 ps behind the view's 275 ps of reset setup.
 # Before the chains are stitched, each scan flop's output feeds its own scan
@@ -143,7 +144,7 @@ foreach inst [expr {$pin_names eq {} ? {} : [$block getInsts]}] {
   set chain ""
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set chain [partition_input [$iterm getNet] 1]
+      set chain [partition_input [$iterm getNet] 8]
     }
   }
   if {$chain eq "" || [[[lindex $chain end] getMTerm] getName] ni $pin_names} {
