@@ -67,7 +67,18 @@ candidate holds at the commit the README names.
   only at a handshake.
 - The top buffers every port net whose partition pins lie more than 20 um
   from its port; flat timing times both revisions and fails on any miss;
-  the pending rows are keyed by item.
+  the pending rows are keyed by item, and the own checks' misses by keys
+  without a colon.
+- Synthesis keeps every register array's elements apart (no widened memory
+  ports), so that each register has its RTL name; the front end's clock
+  tree aims the capture leaves of every spine input early, its ECO measures
+  the port budgets on the extracted wires, and its clock pins are split at
+  50 ps of estimated slew, again after the tree stage's repairs. The front
+  end of the mended RTL is signed off without a hold waiver (fe-22).
+- The top places each partition's reset copy beside that partition's reset
+  pin, and a clock gate's copy serves at most a leaf's span.
+- The pause bound between slots counts the third pass behind the hashing
+  whenever three CORESETs are scored; the worst case is 1,275 cycles.
 
 ### Known limits
 
