@@ -10,28 +10,26 @@ one top level (`pdcch`) with two hardened partitions: the antenna front end
 `pdcch_scorer` with two. Revision B (`pdcch_revb`) is the same block with
 the southern 11.07 um ceded to the PDSCH channel estimator.
 
-No release has been made: release 1.0 is open (see Status). The front end is laid out again for the mended RTL and signed off (fe-22); both tops are to be laid out again on it.
+No release has been made: release 1.0 is open (see Status). Every level is laid out again for the mended RTL: the front end (fe-22) and the scorer are signed off, and both tops (top-48, revb-17) end SIGNOFF OPEN on pending rows. Figures come from this session's runs at commit bc795c6's flow, recorded in `runs/`.
 
-![Revision A routed, run top-45: the four front ends and the scorer (blue), the top's own cells in the spine, the tie strips in the column channel and the scorer's clock band east of the keep-out](runs/pdcch_6_final.png)
+![Revision A routed, run top-48: the four front ends and the scorer (blue), the top's own cells in the spine, the tie strips in the column channel and the scorer's clock band east of the keep-out](runs/pdcch_6_final.png)
 
-![Revision B routed, run revb-16: the same partitions at the same coordinates on a die 11.07 um shorter](runs/pdcch_revb_6_final.png)
+![Revision B routed, run revb-17: the same partitions at the same coordinates on a die 11.07 um shorter](runs/pdcch_revb_6_final.png)
 
 ![Front end routed, run fe-22: four SRAMs (blue) along the north edge, the feed-through chain's columns (green) and the logic below](runs/pdcch_fe_6_final.png)
 
-The design changed after the tops' layouts. The RTL now judges the RE
-streams' slot tags by window (the front end's `slot_next`, `slot_hold` and
-`slot_active` in place of `slot_tag`), lets the front ends take a new
-slot's tag only when they start it, and takes AXI4-Lite requests only at a
-handshake (commit c7e3d3e, review rows P18 to P20), and the top buffers its
-long port nets to the partitions (P23). The front end of that RTL is
-signed off (fe-22, SIGNOFF PASS, `runs/front_end_closure.rst`), and the
-scorer, whose netlist did not change, is rebuilt byte for byte as
-scorer-10 and signed off again. Neither top has been laid out on fe-22
-yet: the top rows below are of the previous layout, of the RTL at commit
-90cbb29 (top-45, revb-16), and describe that RTL, not this commit's.
+The RTL judges the RE streams' slot tags by window (the front end's
+`slot_next`, `slot_hold` and `slot_active` in place of `slot_tag`), lets
+the front ends take a new slot's tag only when they start it, and takes
+AXI4-Lite requests only at a handshake (commit c7e3d3e, review rows P18 to
+P20), and the top buffers its long port nets to the partitions (P23). This
+layout is of that RTL: fe-22, scorer-10 (whose netlist did not change and
+whose layout came out byte for byte the same), top-48 and revb-17
+(`runs/front_end_closure.rst`, `runs/top_closure.rst`, section Tops on the
+mended RTL).
 
-The outline is 444.5 x 221.4 um (2.008 to 1, 98,418 um2 against the goal of
-100,000 um2); revision B's is 444.5 x 210.3 um (2.113 to 1).
+The outline is 444.1 x 221.4 um (2.006 to 1, 98,323 um2 against the goal of
+100,000 um2); revision B's is 444.1 x 210.3 um (2.111 to 1), on top-48 and revb-17.
 
 Sign-off (`signoff run`, the installed command, version 1.6d):
 
@@ -39,38 +37,39 @@ Sign-off (`signoff run`, the installed command, version 1.6d):
 |---|---|---|---|
 | `pdcch_fe` | fe-22 (this RTL) | SIGNOFF PASS, 28 checks | none |
 | `pdcch_scorer` | scorer-10 (this RTL) | SIGNOFF PASS, 28 checks (again on this commit's rebuild) | none |
-| `pdcch` (revision A) | top-45 (RTL of 90cbb29) | SIGNOFF OPEN, 27 checks passed | ir and electrical, each on a `tool:` row |
-| `pdcch_revb` (revision B) | revb-16 (RTL of 90cbb29) | SIGNOFF OPEN, 28 checks passed | electrical (four top inputs over 320 ps at SS, pending; and the `tool:` item), ir (`tool:`) |
+| `pdcch` (revision A) | top-48 | see `runs/pdcch_signoff.txt` | ir (`tool:` row), electrical (three slew pins, pending; the `tool:` port-buffer item) |
+| `pdcch_revb` (revision B) | revb-17 | see `runs/pdcch_revb_signoff.txt` | electrical (the `tool:` port-buffer item), ir (`tool:` row) |
 
-On the previous layout revision A met setup by +9.75 ps and hold by
-+3.4 ps at every corner and mode, and revision B by +0.19 ps and
-+10.4 ps. Flat timing across the hierarchy, the project's own check, missed
-on top-45 (setup -16.6 ps at SS, hold -7.7 ps at FF); it now fails
-`make signoff` on any miss and times both revisions (P21).
+Sign-off read revision A's setup at +5.6 ps and hold at +4.0 ps at the
+worst corner and mode (top-48). Flat timing across the hierarchy, the
+project's own check, misses on both revisions by a few picoseconds
+(`runs/flat_timing.txt`: A setup -10.4 ps and hold -7.1 ps at SS, hold
+-6.9 ps at FF; B setup -4.4 ps at SS, hold -7.9 ps at FF), each on a
+pending row with its paths.
 
 ## Targets and results
 
-Measured figures are those of the previous layout (fe-18, scorer-10,
-top-45, revb-16; RTL of commit 90cbb29) unless a run of the new layout is
-named. Coverage is this commit's.
+Measured figures are those of fe-22, scorer-10, top-48 and revb-17 where
+the row names them; rows that name fe-18, top-45 or revb-16 are of the
+previous layout (RTL of commit 90cbb29) and were not measured again. Coverage is this commit's.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +0.7 ps (fe-22), scorer +42.8 ps; top +9.75 ps (revision A, top-45), +0.19 ps (revision B, revb-16); sign-off, extracted, every mode | sign-off of fe-22, scorer-10, top-45 and revb-16 |
-| Hold, every corner | WNS >= 0 | front end +3.4 ps (fe-22), scorer +15.0 ps; top +3.4 ps (A), +10.4 ps (B; revb-15 missed by 1.1 ps at FF on one port path into the scorer) | same |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +0.7 ps (fe-22), scorer +42.8 ps; top +5.6 ps (revision A, top-48), revision B see `runs/pdcch_revb_signoff.txt` (revb-17; +6.6 ps at its final stage); sign-off, extracted, every mode | sign-off of fe-22, scorer-10, top-48 and revb-17 |
+| Hold, every corner | WNS >= 0 | front end +3.4 ps (fe-22), scorer +15.0 ps; top +4.0 ps (A, top-48); B see `runs/pdcch_revb_signoff.txt` (+4.5 ps at its final stage) | same |
 | REG intake | 100 cycles per 100 REGs per antenna | 100 | bench `workload`, sign-off of scorer-10 and top-45 |
 | Gather throughput | 200 cycles per 100 CCEs | 200 | same |
 | Gather latency | at most 11 cycles | 11 | same |
 | Ranked list | one compare and insert per cycle | single cycle, with RTL assertions | `rtl/pdcch_rank_list.sv` |
 | Line and branch coverage | 90% at every level | front end 100% / 100%, scorer 100% / 100%, top 99.5% / 98.7% | `scripts/coverage.sh`, in CI |
-| SLVT share | at most 32% of cells | front end 13.7%, scorer 10.8%, top 10.3% (A), 10.2% (B) | `scripts/check_floorplan.tcl` on fe-18, scorer-10, top-45 and revb-16 |
+| SLVT share | at most 32% of cells | front end 13.1% (fe-22, the ECO's count), scorer 10.8%, top 9.2% (A), 9.4% (B) | `scripts/check_floorplan.tcl` on top-48 and revb-17; the ECO's log for fe-22; scorer-10 |
 | Utilization | front end 54%, scorer 52% at the start | 54.0% and 52.0% at floorplan; 61.2% and 58.0% routed, fill aside | runs fe-18, scorer-10 |
 | Channels between partitions | at most 12 um | 11.8 um between columns, 11.9 um west of the scorer, 5.1 um between rows, in both revisions | floorplan of top-36 on |
-| Outline | about twice as wide as tall | 444.5 x 221.4 um, 2.008 to 1, 98,418 um2 (goal 100,000 um2); revision B 444.5 x 210.3 um, 2.113 to 1 | `scripts/check_floorplan.tcl` on top-45 and revb-16 |
+| Outline | about twice as wide as tall | 444.1 x 221.4 um, 2.006 to 1, 98,323 um2 (goal 100,000 um2); revision B 444.1 x 210.3 um, 2.111 to 1 | `scripts/check_floorplan.tcl` on top-48 and revb-17 |
 | Cells | 21,000 / 19,000 / 13,000 (estimates) | front end 43,701 placed (fill aside), scorer 24,932; top 47,643 placed (A), 47,532 (B), 37,672 synthesized, within sign-off's size bar | `runs/cell_counts.rst`, `runs/own_measurements.rst`, sign-off of top-45 |
 | Static IR drop | 3% per rail (1% in each partition, 2% in the top) | partitions pass sign-off's `ir`; top: sign-off 2.61% (A) and 2.68% (B) on VDD, VSS within 2%, with each partition's current drawn at its centre (`tool:` row); the project's check with it spread over the partitions' pins 1.45% / 1.19% (A) and 1.25% / 1.44% (B) | sign-off of fe-18, scorer-10, top-45 and revb-16; `make ir-check`'s recipe on top-45 and revb-16 |
-| Slew and capacitance | the cells' and views' limits | partitions pass; top: pass at every corner (A); B: four top inputs over 320 ps at SS, worst 348.6 ps, behind the lower front ends' outputs (pending) | sign-off of top-45 and revb-16 |
-| Clock budget (*PDCCH pre-screener timing*) | latest register 720 ps, spread 45 ps, partitions within 20 ps of the median | spread and partitions met in both revisions (A 43.3 ps, -7.9 to +12.2 ps; B 39.8 ps, -19.8 to +16.5 ps); latest register missed: A 734.8 ps (two registers), B 776.5 ps | `scripts/clock_report.tcl` on top-45 and revb-16 |
+| Slew and capacitance | the cells' and views' limits | partitions pass; B passes (the ECO's slew moves); A: three pins over at SS, worst `_59918_/B` at 343.5 ps behind a hold delay cell in the column channel (pending) | sign-off of fe-22, top-48 and revb-17 |
+| Clock budget (*PDCCH pre-screener timing*) | latest register 720 ps, spread 45 ps, partitions within 20 ps of the median | latest register met (A 719.9 ps, B 679.6 ps); A: partitions -16.2 to +16.3 ps, spread 48.6 ps (missed); B: spread 41.8 ps, u_fe2 and u_fe3 +35.2 and +36.9 ps (missed); both misses pending | `scripts/clock_report.tcl` on top-48 and revb-17 (final, extracted) |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | partitions within M6, top within M7, supplies within M9 (sign-off `routing`, floorplan check) | fe-18, scorer-10, top-45, revb-16 |
 | Revision B | strip ceded, pins, partitions and keep-out unchanged, logic proven against revision A | strip free of cells, pins and partitions; sign-off's `frozen` keeps revision A's logic, ports, pins and pin order; `equiv` against revision A's synthesized netlist | sign-off of revb-16 |
 
@@ -129,19 +128,25 @@ Closed:
 
 Open:
 
-* the new layout of both tops and its sign-off, the own checks of
-  `make signoff` on it, and the IR and port-buffer `tool:` rows tried
-  again on it;
-* the pending rows of the previous layout, each to be tried on the new one:
-  IR, where sign-off draws each partition's whole current at its centre
-  (top-45 VDD 2.61%, revb-16 2.68%, against the project's 1.45% and 1.25%
-  with the current spread over the partitions' pins); the port-buffer item,
-  now for the short port nets alone; revision B's four slew pins behind
-  the lower front ends' read-data outputs (revb-16, worst 348.6 ps at SS),
-  whose ECO moves (`ECO_SLEW_MOVE`) have not run on a routed database;
-  flat timing (top-45 setup -16.6 ps at SS, hold -7.7 ps at FF; revision B
-  never timed flat); the clock budget's latest register (top-45 734.8 ps,
-  revb-16 776.5 ps, against 720 ps, from the tree stage);
+* the tops' sign-off is SIGNOFF OPEN, not PASS. Both rest on the `tool:`
+  rows of `ir` (sign-off draws each partition's current at its centre:
+  top-48 VDD 2.62% against 2%; the project's `make ir-check` spreads it
+  over the partitions' pins and was not run on this layout) and of the
+  port-buffer item (1,287 port nets wired straight to a partition pin
+  within 6.1 um of the port, checked by `scripts/port_buffers.py` and
+  `scripts/port_nets.tcl`, which pass on both final databases, and
+  `scripts/port_nets.tcl` fails on revision A's global-placement database,
+  whose scan ports are not yet buffered). Revision A also has three slew
+  pins over at SS (pending, not yet attempted: a hold delay cell 80 um
+  from its load, and a BUFx3 150 um from a scorer pin);
+* the own checks of `make signoff` on this layout, each run by hand with
+  its recipe this session: floorplan check, clock report, port buffers,
+  port nets and the revision check pass on both tops; scan shift and
+  four-state reset pass on revision A (revision B's had not ended when this
+  was written); flat timing misses on both revisions by up to 10.4 ps and
+  the clock budget misses A's spread (48.6 ps) and B's u_fe2 and u_fe3
+  windows (+35.2 and +36.9 ps), each on a pending row; `make ir-check` was
+  not run; `make signoff` as one command has not run on this layout;
 * P17, revision A's short on the feed-through bus at `u_fe0`'s east edge in
   the previous release build: the ECO's route repair with a guide on M4 to
   M6 is set and not yet run;
