@@ -142,8 +142,7 @@ Open:
 * the own checks of `make signoff` on this layout, each run by hand with
   its recipe this session: floorplan check, clock report, port buffers,
   port nets and the revision check pass on both tops; scan shift and
-  four-state reset pass on revision A (revision B's had not ended when this
-  was written); flat timing misses on both revisions by up to 10.4 ps and
+  four-state reset pass on both (`runs/own_checks.txt`); flat timing misses on both revisions by up to 10.4 ps and
   the clock budget misses A's spread (48.6 ps) and B's u_fe2 and u_fe3
   windows (+35.2 and +36.9 ps), each on a pending row; `make ir-check` was
   not run; `make signoff` as one command has not run on this layout;
