@@ -539,8 +539,10 @@ run yet.
      - ``scripts/flat_timing.tcl`` fails on negative setup or hold slack
        or on no timed path, and ``make flat`` times both revisions at every
        corner. A miss stands in the pending list with its figure.
-     - ``make signoff`` on the new layout, not run yet; the script has not
-       yet been seen to fail on a bad input.
+     - Flat timing of top-48 and revb-17 at three corners, run as
+       ``make flat`` runs it: FLAT FAIL on both revisions at SS and FF (at
+       most -10.4 ps of setup, -7.9 ps of hold), with one pending row for
+       each miss; TT passes on both.
    * - P22
      - The pending rows were keyed by whole check, so that a new failure of
        a check under a row that named other items was marked open, not
@@ -549,8 +551,9 @@ run yet.
      - Every row is keyed by its item (``NAME:CHECK:ITEM``), and the own
        checks' misses stand under keys without a colon (``flat-pdcch-hold-FF``,
        say).
-     - Sign-off's ``lock`` check reads the list on every level; the new
-       layout's full sign-off runs are not run yet.
+     - Full sign-off runs of fe-22, scorer-10, top-48 and revb-17: revb-16's
+       slew rows had nothing failing under them on revb-17 and failed the
+       run until removed.
    * - P23
      - Repair kept every port net that reaches only partition pins
        unbuffered, the long ones too: ``u_fe3/scan_in[1]``, some 86 um of M7
@@ -562,8 +565,10 @@ run yet.
        port (``PORT_DIRECT_MAX_UM``); the scan ports get port buffers.
        Sign-off's port-buffer item stays a ``tool:`` row for the short nets
        alone.
-     - ``scripts/port_nets.tcl`` in ``make signoff``; the new layout's
-       sign-off, not run yet.
+     - ``scripts/port_nets.tcl`` on top-48 and revb-17: 1,287 direct port
+       nets, the farthest pin 6.1 um from its port; it fails on top-48's
+       global-placement database, whose eight scan ports are not yet
+       buffered (``scan_in[6]`` 142.0 um).
    * - P24
      - The plan's pause terms were wrong for a short slot: its hashing
        (five cycles per step of ``n_s``) outlasted the intake, and a slot of
