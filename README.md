@@ -38,7 +38,7 @@ Sign-off (`signoff run`, the installed command, version 1.6d):
 | `pdcch_fe` | fe-22 (this RTL) | SIGNOFF PASS, 28 checks | none |
 | `pdcch_scorer` | scorer-10 (this RTL) | SIGNOFF PASS, 28 checks (again on this commit's rebuild) | none |
 | `pdcch` (revision A) | top-48 | SIGNOFF OPEN, 28 checks passed | ir (`tool:` row), electrical (three slew pins, pending; the `tool:` port-buffer item) |
-| `pdcch_revb` (revision B) | revb-17 | see `runs/pdcch_revb_signoff.txt` | electrical (the `tool:` port-buffer item), ir (`tool:` row) |
+| `pdcch_revb` (revision B) | revb-17 | SIGNOFF OPEN, 29 checks passed | electrical (the `tool:` port-buffer item), ir (`tool:` row) |
 
 Sign-off read revision A's setup at +5.6 ps and hold at +4.0 ps at the
 worst corner and mode (top-48). Flat timing across the hierarchy, the
