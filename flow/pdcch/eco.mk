@@ -64,3 +64,12 @@ export ECO_ROUTE_REPAIR_OPEN = 1
 # on M7 2.7 um into the channel and met a VDD strap there; M5 steps down
 # between the channel's M7 straps (not run yet).
 export ECO_ROUTE_REPAIR_OPEN_TOP = M6
+
+# Port registers within 30 ps of their clock's mean once every other move
+# is done (the limit is 50): swaps of up to three clock cells above a
+# register, then its clock pin moved up past its leaf buffers where the
+# setup and hold slack of its paths exceed the time gained by 20 ps (see
+# eco.tcl).
+export ECO_PORT_SKEW_FINAL = 30
+export ECO_PORT_SKEW_DEPTH = 3
+export ECO_PORT_SKEW_SLACK = 20

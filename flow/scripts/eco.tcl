@@ -160,7 +160,7 @@ proc hold_clock_swaps {margin} {
 # the mean at SS (enable_q[0]). The buffer that clocks each register later
 # than the guard takes the next faster flavour, kept unless setup or hold
 # gets worse.
-proc port_skew_swaps {guard} {
+proc port_registers {} {
   set registers {}
   foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
     if {![catch {$pin instance} inst] && $inst ne "NULL"} {
@@ -172,7 +172,10 @@ proc port_skew_swaps {guard} {
       lappend registers [get_full_name $inst]
     }
   }
-  set registers [lsort -unique $registers]
+  lsort -unique $registers
+}
+proc port_skew_swaps {guard} {
+  set registers [port_registers]
 
   # Means by clock, over registers alone: at the top the partitions' clock
   # pins, which arrive a partition's insertion delay early, and the other
@@ -1000,6 +1003,334 @@ proc slew_moves {margin share} {
 if {[info exists ::env(ECO_SLEW_MOVE)] && $::env(ECO_SLEW_MOVE)} {
   slew_moves [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}] \
     [expr {[info exists ::env(ECO_SLEW_MOVE_SHARE)] ? $::env(ECO_SLEW_MOVE_SHARE) : 0.5}]
+}
+
+# Port registers' clocks after every other move
+# Sign-off holds the registers on port paths within 5% of the period of
+# their clock's mean arrival over those registers, at every corner. The pass
+# above runs before the capture-clock, partition-branch, shift and slew
+# swaps, which move clocks again, and it swaps only the buffer straight
+# above a register. Where ECO_PORT_SKEW_FINAL (ps) is set, every port
+# register is measured again at each loaded corner against that mean, and
+# one further than this bound from it
+# - first has the clock buffers and gates above it, up to
+#   ECO_PORT_SKEW_DEPTH and nearest first, one flavour faster (slower if
+#   early), each swap kept if its own offset gets smaller, the worst offset
+#   of the port registers no worse, and setup and hold no worse;
+# - then, if still late, has its clock pin moved up the buffers above its
+#   leaf (never past a clock gate, so that its clock stays gated as it was)
+#   to the nearest buffer input where its clock's arrival, predicted as that
+#   pin's, lies within the bound at every loaded corner (or else nearest
+#   the mean), if the slew there is under CTS_PIN_SLEW at SS, and the
+#   register's setup slack and the hold slack of the paths it launches, in
+#   both modes, exceed the time it gains by ECO_PORT_SKEW_SLACK (ps). Its
+#   old and new clock nets lose their wires and are routed again below, the
+#   new one with a guide over the register and that buffer; buffers left
+#   without loads go.
+# The last lines name every port register still over the bound, a moved one
+# as predicted; sign-off judges the routed result.
+proc port_arrivals {registers} {
+  set arrivals [dict create]
+  set clocks [dict create]
+  set insts [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set name [get_full_name [$pin instance]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [lsearch -sorted $registers $name] < 0} {
+        continue
+      }
+      dict for {corner seconds} $corners {
+        dict set arrivals $name $corner [expr {$seconds * 1e12}]
+      }
+      dict set clocks $name $clock
+      dict set insts $name $inst
+    }
+  }
+  list $arrivals $clocks $insts
+}
+proc port_offsets {arrivals clocks} {
+  set values [dict create]
+  dict for {name corners} $arrivals {
+    dict for {corner ps} $corners {
+      dict lappend values [list [dict get $clocks $name] $corner] $ps
+    }
+  }
+  set offsets [dict create]
+  dict for {name corners} $arrivals {
+    dict for {corner ps} $corners {
+      set all [dict get $values [list [dict get $clocks $name] $corner]]
+      dict set offsets $name $corner [expr {$ps - [tcl::mathop::+ {*}$all] / [llength $all]}]
+    }
+  }
+  return $offsets
+}
+# The offset furthest from the mean over a register's corners, signed
+proc register_offset {offsets name} {
+  set worst 0.0
+  dict for {corner offset} [dict get $offsets $name] {
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+proc worst_port_offset {offsets} {
+  set worst 0.0
+  set where ""
+  foreach name [dict keys $offsets] {
+    set offset [register_offset $offsets $name]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set where $name
+    }
+  }
+  list $worst $where
+}
+proc port_offsets_now {registers} {
+  lassign [port_arrivals $registers] arrivals clocks insts
+  port_offsets $arrivals $clocks
+}
+# Clock cells above a register, nearest first: buffers, and clock gates
+# where gates is 1
+proc clock_cells_above {inst depth gates} {
+  set cells {}
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength $cells] < $depth && $net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input [$driver findITerm A]
+    } elseif {$gates && [string match ICG* $master]} {
+      set input [$driver findITerm CLK]
+    } else {
+      break
+    }
+    lappend cells $driver
+    set net [$input getNet]
+  }
+  return $cells
+}
+# Worst slack in ps of the paths a register launches (hold) or captures
+# (setup), in the mode whose SDC is loaded
+proc launch_hold {name} {
+  set worst 1e30
+  foreach path [find_timing_paths -from [get_pins $name/CLK] -path_delay min -group_path_count 20 \
+      -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+proc capture_setup {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$slack ne "INF"} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+proc port_skew_final {bound depth slack_margin} {
+  set registers [port_registers]
+  lassign [port_arrivals $registers] arrivals clocks insts
+  set offsets [port_offsets $arrivals $clocks]
+  lassign [worst_port_offset $offsets] worst where
+  puts [format "Port registers: %d, worst %+.1f ps from their clock's mean (%s), bound %.0f ps" \
+    [dict size $offsets] $worst $where $bound]
+
+  # Flavour swaps above the registers over the bound
+  set swapped 0
+  foreach name [dict keys $offsets] {
+    set offset [register_offset $offsets $name]
+    if {abs($offset) <= $bound} {
+      continue
+    }
+    set step [expr {$offset > 0 ? $::vt_faster : $::vt_slower}]
+    foreach cell [clock_cells_above [dict get $insts $name] $depth 1] {
+      set old [$cell getMaster]
+      set master [flavour_of $cell $step]
+      if {$master eq "NULL"} {
+        continue
+      }
+      lassign [worst_port_offset $offsets] worst where
+      set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+      set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
+      $cell swapMaster $master
+      read_eco_parasitics
+      set trial [port_offsets_now $registers]
+      set new_offset [register_offset $trial $name]
+      lassign [worst_port_offset $trial] new_worst new_where
+      if {abs($new_offset) >= abs($offset) || abs($new_worst) > max(abs($worst), $bound) ||
+          [sta::worst_slack_cmd max] < $setup_floor || [sta::worst_slack_cmd min] < $hold_floor} {
+        $cell swapMaster $old
+        read_eco_parasitics
+        puts [format "Port skew: %s to %s above %s read %+.1f ps (worst %+.1f) or cost slack; put back" \
+          [$cell getName] [$master getName] $name $new_offset $new_worst]
+        continue
+      }
+      incr swapped
+      puts [format "Port skew: %s to %s above %s, %+.1f to %+.1f ps" [$cell getName] [$master getName] $name \
+        $offset $new_offset]
+      set offsets $trial
+      set offset $new_offset
+      if {abs($offset) <= $bound} {
+        break
+      }
+    }
+  }
+  lassign [port_arrivals $registers] arrivals clocks insts
+  set offsets [port_offsets $arrivals $clocks]
+
+  # Clock pins moved up past their leaf buffers
+  set moves {}
+  foreach name [dict keys $offsets] {
+    set offset [register_offset $offsets $name]
+    if {$offset <= $bound} {
+      continue
+    }
+    set inst [dict get $insts $name]
+    set clock [dict get $clocks $name]
+    set now_slow [dict get $arrivals $name slow]
+    # timing up to date after the SDC was read again
+    sta::worst_slack_cmd max
+    set best ""
+    set best_offset $offset
+    foreach buffer [clock_cells_above $inst $depth 0] {
+      set pin [get_pins [$buffer getName]/A]
+      set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $at $clock]} {
+        break
+      }
+      set trial $arrivals
+      dict for {corner seconds} [dict get $at $clock] {
+        if {[dict exists $trial $name $corner]} {
+          dict set trial $name $corner [expr {$seconds * 1e12}]
+        }
+      }
+      set trial_offsets [port_offsets $trial $clocks]
+      set trial_offset [register_offset $trial_offsets $name]
+      lassign [worst_port_offset $trial_offsets] trial_worst trial_where
+      set slew [get_property $pin slew_max]
+      puts [format "Port skew: %s from %s/A would read %+.1f ps (worst %+.1f), slew %.1f ps" $name \
+        [$buffer getName] $trial_offset $trial_worst $slew]
+      if {$slew > $::env(CTS_PIN_SLEW) || $trial_where ne $name && abs($trial_worst) > max(abs($offset), $bound)} {
+        break
+      }
+      if {abs($trial_offset) < abs($best_offset)} {
+        set best [list $buffer $trial [expr {$now_slow - [dict get $trial $name slow]}]]
+        set best_offset $trial_offset
+      }
+      if {abs($trial_offset) <= $bound} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      puts [format "Port skew: %s at %+.1f ps has no buffer input to move to" $name $offset]
+      continue
+    }
+    lassign $best buffer trial gain
+    set setup [capture_setup $inst]
+    set hold [launch_hold $name]
+    read_sdc $::env(SHIFT_SDC)
+    set shift_hold [launch_hold $name]
+    read_sdc $::env(FUNC_SDC)
+    if {min($setup, $hold, $shift_hold) < $gain + $slack_margin} {
+      puts [format "Port skew: %s left at %+.1f ps; %.1f ps earlier would leave setup %.1f, hold %.1f, shift hold %.1f ps" \
+        $name $offset $gain [expr {$setup - $gain}] [expr {$hold - $gain}] [expr {$shift_hold - $gain}]]
+      continue
+    }
+    lappend moves [list $inst $buffer]
+    set arrivals $trial
+    set offsets [port_offsets $arrivals $clocks]
+    puts [format "Port skew: %s moves to the input of %s, %+.1f to %+.1f ps, %.1f ps earlier" $name \
+      [$buffer getName] $offset $best_offset $gain]
+  }
+
+  # The moves, once every measurement is done
+  if {$moves ne {}} {
+    set guided 0
+    foreach net [$::block getNets] {
+      if {[llength [$net getGuides]] > 0} {
+        set guided 1
+        break
+      }
+    }
+    if {!$guided} {
+      read_guides $::out/route.guide
+    }
+    set grow [expr {2 * $::dbu}]
+    set step [lindex [[$::block getGCellGrid] getGridX] 1]
+    foreach move $moves {
+      lassign $move inst buffer
+      set clock_pin [$inst findITerm CLK]
+      set old_net [$clock_pin getNet]
+      set new_net [[$buffer findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $new_net
+      # buffers left without loads go, up to the new net
+      set net $old_net
+      while {$net ne $new_net} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          } else {
+            incr loads
+          }
+        }
+        if {$loads > 0 || $driver eq ""} {
+          lappend ::eco_new_nets [$net getName]
+          break
+        }
+        set above [[$driver findITerm A] getNet]
+        puts "Port skew: [$driver getName] drives nothing now and goes"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $above
+      }
+      if {[$new_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$new_net getWire]
+      }
+      set box [$buffer getBBox]
+      set other [$inst getBBox]
+      guide_net $new_net [odb::new_Rect \
+        [expr {(min([$box xMin], [$other xMin]) - $grow) / $step * $step}] \
+        [expr {(min([$box yMin], [$other yMin]) - $grow) / $step * $step}] \
+        [expr {((max([$box xMax], [$other xMax]) + $grow) / $step + 1) * $step}] \
+        [expr {((max([$box yMax], [$other yMax]) + $grow) / $step + 1) * $step}]]
+      lappend ::eco_new_nets [$new_net getName]
+    }
+  }
+  set over 0
+  foreach name [dict keys $offsets] {
+    set offset [register_offset $offsets $name]
+    if {abs($offset) > $bound} {
+      incr over
+      puts [format "Port skew: %s still %+.1f ps from its clock's mean" $name $offset]
+    }
+  }
+  lassign [worst_port_offset $offsets] worst where
+  puts [format "Port registers after the ECO: %d swaps, %d clock pins moved, worst %+.1f ps (%s), %d over %.0f ps" \
+    $swapped [llength $moves] $worst $where $over $bound]
+}
+if {[info exists ::env(ECO_PORT_SKEW_FINAL)]} {
+  port_skew_final $::env(ECO_PORT_SKEW_FINAL) $::env(ECO_PORT_SKEW_DEPTH) $::env(ECO_PORT_SKEW_SLACK)
 }
 
 # SLVT share
