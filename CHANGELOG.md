@@ -79,6 +79,11 @@ candidate holds at the commit the README names.
   pin, and a clock gate's copy serves at most a leaf's span.
 - The pause bound between slots counts the third pass behind the hashing
   whenever three CORESETs are scored; the worst case is 1,275 cycles.
+- The top's ECO measures its port registers again after every other move,
+  and one more than 30 ps from its clock's mean gets faster (or slower)
+  flavours of up to three clock cells above it, then, if still late, its
+  clock pin moved up past its leaf buffers where slew and slack allow
+  (`ECO_PORT_SKEW_FINAL`).
 
 ### Known limits
 
