@@ -10,7 +10,7 @@ one top level (`pdcch`) with two hardened partitions: the antenna front end
 `pdcch_scorer` with two. Revision B (`pdcch_revb`) is the same block with
 the southern 11.07 um ceded to the PDSCH channel estimator.
 
-No release has been made: release 1.0 is open (see Status). Every level is laid out again for the mended RTL: the front end (fe-22) and the scorer are signed off, and both tops (top-48, revb-17) end SIGNOFF OPEN on pending rows. Figures come from this session's runs at commit bc795c6's flow, recorded in `runs/`.
+No release has been made: release 1.0 is open (see Status). Every level is laid out again for the mended RTL: the front end (fe-22) and the scorer are signed off, and both tops end SIGNOFF OPEN on pending rows. Revision A's figures in the sign-off table come from top-50, built from an empty `build/` at commit 5fdc497's flow (the ECO's port-register pass after every other move); the other figures are of fe-22, scorer-10, top-48 and revb-17 at commit bc795c6's flow, as each row names, recorded in `runs/` (`runs/top_closure.rst`, section Port registers after the ECO).
 
 ![Revision A routed, run top-48: the four front ends and the scorer (blue), the top's own cells in the spine, the tie strips in the column channel and the scorer's clock band east of the keep-out](runs/pdcch_6_final.png)
 
@@ -37,11 +37,11 @@ Sign-off (`signoff run`, the installed command, version 1.6d):
 |---|---|---|---|
 | `pdcch_fe` | fe-22 (this RTL) | SIGNOFF PASS, 28 checks | none |
 | `pdcch_scorer` | scorer-10 (this RTL) | SIGNOFF PASS, 28 checks (again on this commit's rebuild) | none |
-| `pdcch` (revision A) | top-48 | SIGNOFF OPEN, 28 checks passed | ir (`tool:` row), electrical (three slew pins, pending; the `tool:` port-buffer item) |
+| `pdcch` (revision A) | top-50 | SIGNOFF OPEN, 28 checks passed (clocks among them) | ir (`tool:` row), electrical (two slew pins at SS, pending; the `tool:` port-buffer item) |
 | `pdcch_revb` (revision B) | revb-17 | SIGNOFF OPEN, 29 checks passed | electrical (the `tool:` port-buffer item), ir (`tool:` row) |
 
-Sign-off read revision A's setup at +5.6 ps and hold at +4.0 ps at the
-worst corner and mode (top-48). Flat timing across the hierarchy, the
+Sign-off read revision A's setup at +0.4 ps and hold at +7.2 ps at the
+worst corner and mode (top-50; top-48 read +5.6 and +4.0 ps). Flat timing across the hierarchy, the
 project's own check, misses on both revisions by a few picoseconds
 (`runs/flat_timing.txt`: A setup -10.4 ps and hold -7.1 ps at SS, hold
 -6.9 ps at FF; B setup -4.4 ps at SS, hold -7.9 ps at FF), each on a
@@ -128,6 +128,23 @@ Closed:
 
 Open:
 
+* the port registers' window (sign-off's `clocks`, at most 50 ps from
+  their clock's mean): a clean build of commit 3d8c275 on two other
+  machines read `u_slot_ctrl.g_derive[0].u_derive.columns[7]`, the register
+  on a scan output there, 70.3 ps after the mean at SS (66.1 at TT, 64.1 at
+  FF), on no pending row. The same commit built clean on this machine
+  (top-49) placed another register on that port and passed at 36.1 ps
+  (`partition_rst_n[2]`), so that miss is of the other machines' layout and
+  was not reproduced here. The ECO now measures the port registers again
+  after every other move and swaps clock cells above those over 30 ps
+  (`ECO_PORT_SKEW_FINAL`); top-50 passes at 24.1, 29.7 and 33.2 ps at SS, TT
+  and FF. Its last resort, moving a late register's clock pin up past its
+  leaf buffers, has not run on any layout (in trials on top-49 one buffer
+  up overshot the mean); whether the pass brings the reported register
+  within 50 ps on that layout is not known here. Revision B was not built
+  again with the pass: this machine's clean build of it (revb-18) was
+  stopped in its ECO's route at 108 violations after 56 iterations, so its
+  figures remain revb-17's;
 * the tops' sign-off is SIGNOFF OPEN, not PASS. Both rest on the `tool:`
   rows of `ir` (sign-off draws each partition's current at its centre:
   top-48 VDD 2.62% against 2%; the project's `make ir-check` spreads it
