@@ -81,7 +81,7 @@ ORFS_SYNTH := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # synthesize again.
 SYNTH_SETTINGS := $(DESIGN_NAME) $(PLATFORM) $(CORNER) $(ASAP7_USE_VT) $(SYNTH_HDL_FRONTEND) $(SYNTH_ARGS) \
   adder=$(ADDER_MAP_FILE) $(ABC_CLOCK_PERIOD_IN_PS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_FLOPS) \
-  $(DONT_USE_PATTERNS) $(SYNTH_BLACKBOXES) $(MACRO_LEFS) $(MACRO_LIBS)
+  $(DONT_USE_PATTERNS) $(SYNTH_BLACKBOXES) $(MACRO_LEFS) $(MACRO_LIBS) names=$(SYNTH_NAME_BUFFERS)
 ifdef SYNTH_FROM
 # A revision of another level takes that level's netlist as it is.
 $(eval $(call stamp,1_synth,$(PROJECT_DIR)/build/$(SYNTH_FROM)/1_synth.v,$(SYNTH_FROM)))

@@ -54,6 +54,15 @@ hilomap -singleton \
   -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
   -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+# insbuf adds its buffers in the order in which Yosys lists the module's
+# connections, and at the top level that order is not the same from one run
+# to the next: the buffers, and with them the netlist's order, then take
+# other names, and the layout comes out otherwise. Where SYNTH_NAME_BUFFERS
+# is 1, each of these buffers is named after the wire that it drives, so
+# that the netlist follows from the design alone.
+if {[info exists ::env(SYNTH_NAME_BUFFERS)] && $::env(SYNTH_NAME_BUFFERS) == 1} {
+  renames -wire -suffix _buf "$::env(DESIGN_NAME)/\$auto\$insbuf*"
+}
 
 # Reports and netlist
 tee -o $::env(REPORTS_DIR)/synth_check.txt check

@@ -21,6 +21,10 @@ FLOORPLAN_INPUTS = $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/$(block)/$
 # registers with the wrong elements.
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/pdcch/arrays.tcl
 SYNTH_INPUTS = $(SYNTH_CANONICALIZE_TCL)
+# The buffers that synthesis puts on passed-through wires are named after
+# the wires they drive (see the synthesis script): the order in which Yosys
+# adds them changes from run to run at this level.
+export SYNTH_NAME_BUFFERS = 1
 
 # Floorplan
 # The die is 221.4 um high, so that the southern strip of 5% (11.07 um) is a
