@@ -462,19 +462,28 @@ run yet.
        -19.8 ps from the median in the clock report) and three of
        ``u_fe2``'s; sign-off reads hold +10.4 ps at FF.
    * - P16
-     - The top's synthesized netlist is not reproducible byte for byte:
-       every synthesis of the top so far (top-45's, a clean clone's, the
-       release build's, two more from the same inputs with address-space
-       randomization off) differs from the others in about 170 lines of
-       net names among a net's aliases, while the frontend's output is the
-       same. Its placement, tree and routes then differ from build to
-       build. The partitions' netlists have come out the same each time.
+     - The top's synthesized netlist was not reproducible: five syntheses
+       of the same inputs, whose frontend output
+       (``1_1_yosys_canonicalize.rtlil``) was byte for byte the same, gave
+       three netlists. They differ only in the order of the 123 buffers
+       that ``insbuf`` puts on passed-through wires (the combiner's prefix
+       carries, scan outputs, AXI response bits): ``insbuf`` follows the
+       order of the module's connections, which Yosys lists differently
+       from run to run, and the buffers then take other numbers and the
+       netlist another order. Placement, tree and routes then differ from
+       build to build, so that a clean build elsewhere failed sign-off's
+       port skew on a register that this machine's build did not place on
+       a port. The partitions' netlists came out the same each time.
      - moderate
-     - None in the flow: the variation lies in Yosys. A build's figures are
-       its own; the release's are those of the release build, and the
-       README says so.
-     - Release build, first session: 169 lines against top-45's; two
-       syntheses from the same inputs differ in the same lines.
+     - Synthesis names each such buffer after the wire it drives
+       (``rename -wire``), where ``SYNTH_NAME_BUFFERS`` is 1: the top, and
+       revision B, which takes its netlist. The partitions keep their
+       names and their signed-off layouts.
+     - Eight syntheses of the top with the names, in four folders, gave one
+       netlist; global placement run again on top-49's scan database gave
+       a byte-identical database. The clean build of the top on this flow
+       is ``runs/top_closure.rst``, section Reproducible top-level
+       synthesis.
    * - P17
      - The release build's top-level route (revision A) ended with one
        short, between ``thru0_data[139]`` and ``u_fe0``'s east edge on M6:
