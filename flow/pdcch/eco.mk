@@ -45,6 +45,8 @@ export ECO_PLAIN_KEPT = 1
 export ECO_HOLD_INSERT_MARGIN = 12
 export ECO_HOLD_INSERT_PORT_MARGIN = 20
 export ECO_HOLD_INSERT_SETUP = 100
+# The same again once every clock move is done (see eco.tcl).
+export ECO_HOLD_INSERT_AFTER_CLOCKS = 1
 
 # The SDC is read again with the parasitics, so that the port budgets'
 # reference register is the one sign-off takes on the extracted wires, and

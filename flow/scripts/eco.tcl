@@ -265,7 +265,7 @@ proc guide_net {net box} {
     odb::dbGuide_create $net $layer $layer $box 0
   }
 }
-proc hold_delay_inserts {margin port_margin setup_room} {
+proc hold_delay_inserts {margin port_margin setup_room {prefix eco_hold}} {
   set cell HB1xp67_ASAP7_75t_R
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   # Paths from input ports within their own margin, then any within the
@@ -307,7 +307,7 @@ proc hold_delay_inserts {margin port_margin setup_room} {
     incr count
     insert_buffer -buffer_cell $cell -load_pins [list $pin] \
       -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
-      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
     # the new cell drives the register's pin (insert_buffer may extend its name)
     set new_net [$load getNet]
     set buffer NULL
@@ -1331,6 +1331,22 @@ proc port_skew_final {bound depth slack_margin} {
 }
 if {[info exists ::env(ECO_PORT_SKEW_FINAL)]} {
   port_skew_final $::env(ECO_PORT_SKEW_FINAL) $::env(ECO_PORT_SKEW_DEPTH) $::env(ECO_PORT_SKEW_SLACK)
+}
+
+# Delay cells after the clock moves
+# The partition-window, shift and slew swaps, the slew moves and the
+# port-register pass move cells and clocks after the delay cells above are in, and
+# each keeps only the worst hold slack, which those cells have brought to
+# zero in this session: a partition's branch made earlier can take the
+# paths from its outputs from the margin to just above zero here, and sign-off
+# then reads them below it. Where ECO_HOLD_INSERT_AFTER_CLOCKS is 1, the
+# delay cells are placed again, by the same rules, once every clock move is
+# done.
+if {[info exists ::env(ECO_HOLD_INSERT_MARGIN)] && [info exists ::env(ECO_HOLD_INSERT_AFTER_CLOCKS)] &&
+    $::env(ECO_HOLD_INSERT_AFTER_CLOCKS)} {
+  hold_delay_inserts $::env(ECO_HOLD_INSERT_MARGIN) \
+    [expr {[info exists ::env(ECO_HOLD_INSERT_PORT_MARGIN)] ? $::env(ECO_HOLD_INSERT_PORT_MARGIN) : $::env(ECO_HOLD_INSERT_MARGIN)}] \
+    $::env(ECO_HOLD_INSERT_SETUP) eco_hold_late
 }
 
 # SLVT share
