@@ -84,6 +84,12 @@ candidate holds at the commit the README names.
   flavours of up to three clock cells above it, then, if still late, its
   clock pin moved up past its leaf buffers where slew and slack allow
   (`ECO_PORT_SKEW_FINAL`).
+- The top's synthesis gives one netlist from run to run: the buffers that
+  Yosys puts on passed-through wires are named after the wires they drive
+  (`SYNTH_NAME_BUFFERS`), where their order used to change between runs and
+  with it the whole layout (review row P16).
+- The top's ECO places delay cells on hold paths again once every clock
+  move is done (`ECO_HOLD_INSERT_AFTER_CLOCKS`).
 
 ### Known limits
 

@@ -10,9 +10,9 @@ one top level (`pdcch`) with two hardened partitions: the antenna front end
 `pdcch_scorer` with two. Revision B (`pdcch_revb`) is the same block with
 the southern 11.07 um ceded to the PDSCH channel estimator.
 
-No release has been made: release 1.0 is open (see Status). Every level is laid out again for the mended RTL: the front end (fe-22) and the scorer are signed off, and both tops end SIGNOFF OPEN on pending rows. Revision A's figures in the sign-off table come from top-50, built from an empty `build/` at commit 5fdc497's flow (the ECO's port-register pass after every other move); the other figures are of fe-22, scorer-10, top-48 and revb-17 at commit bc795c6's flow, as each row names, recorded in `runs/` (`runs/top_closure.rst`, section Port registers after the ECO).
+No release has been made: release 1.0 is open (see Status). The top's synthesis now gives one netlist from run to run (commit 009d625; before it, each clean build of the top was another layout). The front end (fe-22) and the scorer (scorer-10) are signed off; revision A on the reproducible netlist (top-51, flow of commit a5f1540) fails sign-off on one hold path at SS, now on a pending row; revision B on that netlist (revb-19) has no ECO and was not signed off, so its row is still revb-17's, an earlier netlist. Each figure names its run, recorded in `runs/` (`runs/top_closure.rst`, sections Port registers after the ECO and Reproducible top-level synthesis).
 
-![Revision A routed, run top-48: the four front ends and the scorer (blue), the top's own cells in the spine, the tie strips in the column channel and the scorer's clock band east of the keep-out](runs/pdcch_6_final.png)
+![Revision A routed, run top-51: the four front ends and the scorer (blue), the top's own cells in the spine, the tie strips in the column channel and the scorer's clock band east of the keep-out](runs/pdcch_6_final.png)
 
 ![Revision B routed, run revb-17: the same partitions at the same coordinates on a die 11.07 um shorter](runs/pdcch_revb_6_final.png)
 
@@ -37,11 +37,11 @@ Sign-off (`signoff run`, the installed command, version 1.6d):
 |---|---|---|---|
 | `pdcch_fe` | fe-22 (this RTL) | SIGNOFF PASS, 28 checks | none |
 | `pdcch_scorer` | scorer-10 (this RTL) | SIGNOFF PASS, 28 checks (again on this commit's rebuild) | none |
-| `pdcch` (revision A) | top-50 | SIGNOFF OPEN, 28 checks passed (clocks among them) | ir (`tool:` row), electrical (two slew pins at SS, pending; the `tool:` port-buffer item) |
-| `pdcch_revb` (revision B) | revb-17 | SIGNOFF OPEN, 29 checks passed | electrical (the `tool:` port-buffer item), ir (`tool:` row) |
+| `pdcch` (revision A) | top-51 | SIGNOFF FAIL on `slack` (one hold path 2.2 ps short at SS, listed on a pending row after the run); `clocks` passed | slack (hold at SS), electrical (two slew pins at SS, pending; the `tool:` port-buffer item), ir (`tool:` row) |
+| `pdcch_revb` (revision B) | revb-17 (earlier netlist; revb-19 not signed off) | SIGNOFF OPEN, 29 checks passed | electrical (the `tool:` port-buffer item), ir (`tool:` row) |
 
-Sign-off read revision A's setup at +0.4 ps and hold at +7.2 ps at the
-worst corner and mode (top-50; top-48 read +5.6 and +4.0 ps). Flat timing across the hierarchy, the
+The final stage read revision A's setup at +13.9 ps and hold at -2.2 ps
+(top-51; top-50 read +0.4 and +7.2 ps at sign-off). Flat timing across the hierarchy, the
 project's own check, misses on both revisions by a few picoseconds
 (`runs/flat_timing.txt`: A setup -10.4 ps and hold -7.1 ps at SS, hold
 -6.9 ps at FF; B setup -4.4 ps at SS, hold -7.9 ps at FF), each on a
@@ -130,22 +130,29 @@ Open:
 
 * the port registers' window (sign-off's `clocks`, at most 50 ps from
   their clock's mean): a clean build of commit 3d8c275 on two other
-  machines read `u_slot_ctrl.g_derive[0].u_derive.columns[7]`, the register
-  on a scan output there, 70.3 ps after the mean at SS (66.1 at TT, 64.1 at
-  FF), on no pending row. The same commit built clean on this machine
-  (top-49) placed another register on that port and passed at 36.1 ps
-  (`partition_rst_n[2]`), so that miss is of the other machines' layout and
-  was not reproduced here. The ECO now measures the port registers again
-  after every other move and swaps clock cells above those over 30 ps
-  (`ECO_PORT_SKEW_FINAL`); top-50 passes at 24.1, 29.7 and 33.2 ps at SS, TT
-  and FF. Its last resort, moving a late register's clock pin up past its
-  leaf buffers, has not run on any layout (in trials on top-49 one buffer
-  up overshot the mean); whether the pass brings the reported register
-  within 50 ps on that layout is not known here. Revision B was not built
-  again with the pass: this machine's clean build of it (revb-18) was
-  stopped in its ECO's route at 108 violations after 56 iterations, so its
-  figures remain revb-17's;
-* the tops' sign-off is SIGNOFF OPEN, not PASS. Both rest on the `tool:`
+  machines read `u_slot_ctrl.g_derive[0].u_derive.columns[7]` 70.3 ps
+  after the mean at SS (66.1 at TT, 64.1 at FF). Each clean build of the
+  top was another layout, because Yosys ordered the buffers on
+  passed-through wires differently from run to run (review row P16); the
+  top's synthesis now names them after their wires and gave one netlist
+  in eight runs. On that netlist (top-51) the ECO's port-register pass
+  left every port register within 30 ps of its clock's mean, and
+  sign-off's `clocks` check passed, in a run that the kernel's
+  out-of-memory killer stopped in its drc check; the full sign-off on
+  top-51's final database is recorded in `runs/pdcch_signoff.txt` with
+  its verdict. The pass's last resort, moving a late register's clock pin
+  up past its leaf buffers, ran in a trial on a register made 77 ps late
+  (to +13.2 ps, route clean, `clocks` passed) and on revb-19, whose ECO was
+  stopped in its route;
+* revision A (top-51) misses hold at SS by 2.2 ps on one path,
+  `u_fe3/rd_data[110]` into the gather of antenna 3, which the ECO's
+  session read above its 12 ps margin for delay cells; the cause of the
+  difference was not found (pending row, not yet mended);
+* revision B on the reproducible netlist (revb-19) routed clean, and its
+  ECO was stopped twice (once for the ECO script's change, once for memory
+  beside revision A's sign-off): it has no final database, and its row in
+  the sign-off table is revb-17's, an earlier netlist;
+* the tops' sign-off is not PASS (A: see above; B: revb-17 SIGNOFF OPEN). Both rest on the `tool:`
   rows of `ir` (sign-off draws each partition's current at its centre:
   top-48 VDD 2.62% against 2%; the project's `make ir-check` spreads it
   over the partitions' pins and was not run on this layout) and of the
@@ -153,11 +160,12 @@ Open:
   within 6.1 um of the port, checked by `scripts/port_buffers.py` and
   `scripts/port_nets.tcl`, which pass on both final databases, and
   `scripts/port_nets.tcl` fails on revision A's global-placement database,
-  whose scan ports are not yet buffered). Revision A also has three slew
-  pins over at SS (pending, not yet attempted: a hold delay cell 80 um
-  from its load, and a BUFx3 150 um from a scorer pin);
-* the own checks of `make signoff` on this layout, each run by hand with
-  its recipe this session: floorplan check, clock report, port buffers,
+  whose scan ports are not yet buffered). Revision A (top-51) also has two
+  slew pins over at SS, both partition inputs driven by top cells, 286.5
+  and 282.0 ps against the views' 280 ps (pending, not yet attempted);
+* the own checks were not run on top-51 and revb-19, and their pending
+  rows still name top-48 and revb-17; on those, each run by hand with its
+  recipe in an earlier session: floorplan check, clock report, port buffers,
   port nets and the revision check pass on both tops; scan shift and
   four-state reset pass on both (`runs/own_checks.txt`); flat timing misses on both revisions by up to 10.4 ps and
   the clock budget misses A's spread (48.6 ps) and B's u_fe2 and u_fe3
@@ -169,8 +177,6 @@ Open:
 * the views check holds partition pins to the cells' 320 ps rather than
   their views' 280 ps (a weakness of the check); the top's own views now
   allow 240 ps at its inputs, not yet written on a new layout;
-* P16: the top's synthesized netlist differs from build to build in about
-  170 lines of net names, so a build's figures are its own;
 * release 1.0: not released, no `signoff run --release`, no tag.
 
 ## Use
