@@ -3,6 +3,10 @@
 LEVELS := pdcch_fe pdcch_scorer pdcch pdcch_revb
 STAGES := synth floorplan global place cts grt route final gds
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
+# The lock that keeps an ECO's route apart from other large jobs
+# (flow/level.mk)
+ROUTE_LOCK ?= /tmp/pdcch-route.lock
+export ROUTE_LOCK
 
 .PHONY: all ci images views $(LEVELS) $(foreach level,$(LEVELS),$(addprefix $(level)-,$(STAGES)))
 
@@ -17,6 +21,9 @@ $(LEVELS): %: %-gds
 # The top is placed from the partitions' views, and its layout holds theirs.
 # Revision B takes revision A's netlist.
 $(addprefix pdcch-,$(filter-out synth,$(STAGES))): pdcch_fe-abstract pdcch_scorer-abstract
+# The top's synthesis needs no view, so a parallel make runs it beside the
+# partitions.
+$(addprefix pdcch-,$(filter-out synth,$(STAGES))): pdcch-synth
 $(addprefix pdcch_revb-,$(filter-out synth,$(STAGES))): pdcch_fe-abstract pdcch_scorer-abstract
 pdcch_revb-synth: pdcch-synth
 # Its scan chains follow revision A's placed database. Revision A's later
@@ -110,9 +117,16 @@ flat: pdcch-final pdcch_revb-final
 SIGNOFF_OUT := build/signoff
 PORT_DIRECT_MAX_UM = $$(sed -n 's/^export PORT_DIRECT_MAX_UM = //p' flow/pdcch/config.mk)
 .PHONY: signoff $(addprefix signoff-,$(LEVELS)) own-checks
-signoff: $(addprefix signoff-,$(LEVELS)) own-checks
+# Every level's sign-off runs even where another's fails (make -k), and the
+# own checks follow them, since ir-check reads their power figures; the
+# target fails if any of them fails.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -k $(addprefix signoff-,$(LEVELS)) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 $(addprefix signoff-,$(LEVELS)): signoff-%: %-gds
-	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+	flock -s $(ROUTE_LOCK) signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
 signoff-pdcch signoff-pdcch_revb: signoff-pdcch_fe signoff-pdcch_scorer
 own-checks: $(addsuffix -gds,$(LEVELS))
 	status=0; \

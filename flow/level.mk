@@ -16,6 +16,15 @@ export SHIFT_SDC ?= $(PROJECT_DIR)/flow/constraints/$(LEVEL)_shift.sdc
 
 # Threads are pinned so that runs repeat.
 NUM_CORES := 6
+
+# Memory: a top's detailed route takes about 19 GB, and the detailed route
+# inside its ECO up to 38 GB, on a machine of 48 GB. Every OpenROAD stage,
+# GDS writing and sign-off run (Makefile) takes a shared lock, and an ECO
+# the same lock exclusively, so that a parallel make (make -j3) never runs
+# an ECO beside another large job. The lock lies outside the build folder,
+# so that every build on the machine shares it.
+ROUTE_LOCK ?= /tmp/pdcch-route.lock
+export ROUTE_LOCK
 export NUM_CORES
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 VIEWS := $(MACRO_LEFS) $(sort $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST))
@@ -65,7 +74,7 @@ endef
 define stage
 $(call stamp,$(1),$(OUT)/$(2) $(3) $(SETTINGS) $(VIEWS) $(4),$(FUNC_SDC))
 $(OUT)/$(1).odb: $(OUT)/.$(1).hash
-	$(5) $(OPENROAD) $(3) > $(OUT)/logs/$(1).log 2>&1 || { tail -20 $(OUT)/logs/$(1).log; exit 1; }
+	$(if $(5),$(5),flock -s $(ROUTE_LOCK)) $(OPENROAD) $(3) > $(OUT)/logs/$(1).log 2>&1 || { tail -20 $(OUT)/logs/$(1).log; exit 1; }
 	@grep -h "^\[ERROR\|^Error" $(OUT)/logs/$(1).log || true
 endef
 
@@ -135,14 +144,7 @@ $(eval $(call stage,4_cts,3_place.odb,$(FLOW_DIR)/scripts/cts.tcl,$(SDC_FILES) $
   $(PARTITION_CLOCK_SCRIPT) $(PADDING_SCRIPT)))
 $(eval $(call stage,5_1_grt,4_cts.odb,$(FLOW_DIR)/scripts/global_route.tcl,$(SDC_FILES) $(REPORT_SCRIPT) $(BALANCE_SCRIPT) \
   $(FLOW_DIR)/scripts/vt_swap.tcl $(PADDING_SCRIPT)))
-# Memory: a top's detailed route takes about 19 GB, and the detailed route
-# inside its ECO up to 35 GB (revb-16), on a machine of 48 GB. Routes of
-# several levels run side by side under a shared lock, and an ECO alone
-# under the same lock held exclusively, so that a parallel make (make -j2)
-# never runs an ECO beside another route. The lock lies outside the build
-# folder, so that every build on the machine shares it.
-ROUTE_LOCK ?= /tmp/pdcch-route.lock
-$(eval $(call stage,5_2_route,5_1_grt.odb,$(FLOW_DIR)/scripts/detail_route.tcl,,flock -s $(ROUTE_LOCK)))
+$(eval $(call stage,5_2_route,5_1_grt.odb,$(FLOW_DIR)/scripts/detail_route.tcl))
 
 # ECO on the routed database
 # A level with an eco.mk that sets ECO to 1 mends its routed database on
@@ -176,7 +178,7 @@ $(OUT)/klayout.lyt: $(SETTINGS)
 
 # SRAMs have no layout in the kit and stay empty cells.
 $(OUT)/6_final.gds: $(OUT)/6_final.def $(OUT)/klayout.lyt $(MACRO_GDS)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(OUT)/6_final.def \
+	GDS_ALLOW_EMPTY='fakeram.*' flock -s $(ROUTE_LOCK) klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(OUT)/6_final.def \
 	  -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file= -rd out_file=$@ \
 	  -rd tech_file=$(OUT)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  > $(OUT)/logs/6_gds.log 2>&1 || { tail -20 $(OUT)/logs/6_gds.log; rm -f $@; exit 1; }
