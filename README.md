@@ -10,7 +10,7 @@ one top level (`pdcch`) with two hardened partitions: the antenna front end
 `pdcch_scorer` with two. Revision B (`pdcch_revb`) is the same block with
 the southern 11.07 um ceded to the PDSCH channel estimator.
 
-No release has been made: release 1.0 is open (see Status). The top's synthesis now gives one netlist from run to run (commit 009d625; before it, each clean build of the top was another layout). The front end (fe-22) and the scorer (scorer-10) are signed off; revision A on the reproducible netlist (top-51, flow of commit a5f1540) fails sign-off on one hold path at SS, now on a pending row; revision B on that netlist (revb-19) has no ECO and was not signed off, so its row is still revb-17's, an earlier netlist. Each figure names its run, recorded in `runs/` (`runs/top_closure.rst`, sections Port registers after the ECO and Reproducible top-level synthesis).
+No release has been made: release 1.0 is open (see Status). The record of this layout is one run of `make -j3 signoff` on a clean checkout of commit 9194019 with an empty `build/`. In it the front end (fe-23) and the scorer (scorer-11) are signed off (SIGNOFF PASS, `runs/pdcch_fe_signoff.txt`, `runs/pdcch_scorer_signoff.txt`). Its tops (top-52 and revb-20) had not finished when this was written: revision A's last finished sign-off is top-50's (`runs/pdcch_signoff.txt`, an earlier netlist, SIGNOFF OPEN), and revision B's revb-17's (`runs/pdcch_revb_signoff.txt`, an earlier netlist, SIGNOFF OPEN); top-51's sign-off (the reproducible netlist, ECO of commit 009d625's flow) was stopped by the out-of-memory killer in its drc check and gave no verdict. Neither earlier netlist is what a clean build makes now.
 
 ![Revision A routed, run top-51: the four front ends and the scorer (blue), the top's own cells in the spine, the tie strips in the column channel and the scorer's clock band east of the keep-out](runs/pdcch_6_final.png)
 
@@ -35,10 +35,10 @@ Sign-off (`signoff run`, the installed command, version 1.6d):
 
 | Level | Run | Verdict | Open |
 |---|---|---|---|
-| `pdcch_fe` | fe-22 (this RTL) | SIGNOFF PASS, 28 checks | none |
-| `pdcch_scorer` | scorer-10 (this RTL) | SIGNOFF PASS, 28 checks (again on this commit's rebuild) | none |
-| `pdcch` (revision A) | top-51 | SIGNOFF FAIL on `slack` (one hold path 2.2 ps short at SS, listed on a pending row after the run); `clocks` passed | slack (hold at SS), electrical (two slew pins at SS, pending; the `tool:` port-buffer item), ir (`tool:` row) |
-| `pdcch_revb` (revision B) | revb-17 (earlier netlist; revb-19 not signed off) | SIGNOFF OPEN, 29 checks passed | electrical (the `tool:` port-buffer item), ir (`tool:` row) |
+| `pdcch_fe` | fe-23 (clean build of 9194019) | SIGNOFF PASS, 28 checks | none |
+| `pdcch_scorer` | scorer-11 (clean build of 9194019) | SIGNOFF PASS, 28 checks | none |
+| `pdcch` (revision A) | top-52 (clean build of 9194019) | not finished when this was written; the last verdict, top-50 (earlier netlist), SIGNOFF OPEN | top-50: ir and port buffers (`tool:` rows), two slew pins at SS |
+| `pdcch_revb` (revision B) | revb-20 (clean build of 9194019) | not finished when this was written; the last verdict, revb-17 (earlier netlist), SIGNOFF OPEN | revb-17: ir and port buffers (`tool:` rows) |
 
 The final stage read revision A's setup at +13.9 ps and hold at -2.2 ps
 (top-51; top-50 read +0.4 and +7.2 ps at sign-off). Flat timing across the hierarchy, the
@@ -138,9 +138,8 @@ Open:
   in eight runs. On that netlist (top-51) the ECO's port-register pass
   left every port register within 30 ps of its clock's mean, and
   sign-off's `clocks` check passed, in a run that the kernel's
-  out-of-memory killer stopped in its drc check; the full sign-off on
-  top-51's final database is recorded in `runs/pdcch_signoff.txt` with
-  its verdict. The pass's last resort, moving a late register's clock pin
+  out-of-memory killer stopped in its drc check, with no verdict; no
+  whole sign-off of top-51 is recorded. The pass's last resort, moving a late register's clock pin
   up past its leaf buffers, ran in a trial on a register made 77 ps late
   (to +13.2 ps, route clean, `clocks` passed) and on revb-19, whose ECO was
   stopped in its route;
