@@ -237,13 +237,15 @@ Records
   with the trial runs fe-14 to fe-16.
 * ``pdcch_signoff_quick.txt``: the failing items of top-16's partial sign-off
   run (slack, clocks and electrical), kept as the first top record.
-* ``pdcch_signoff.txt``: the output of top-45's full sign-off run
-  (SIGNOFF OPEN, 27 passed; open only on its two ``tool:`` rows).
-* ``pdcch_revb_signoff.txt``: the output of revb-16's full sign-off
-  run (SIGNOFF OPEN, 28 passed; open: ir, electrical, on their pending rows).
-* ``pdcch_fe_signoff.txt`` and ``pdcch_scorer_signoff.txt``: the verdict
-  lines of the full sign-off runs of fe-18 and scorer-10 (both SIGNOFF
-  PASS).
+* ``pdcch_signoff.txt``: the output of top-52's full sign-off run, in the
+  clean ``make -j3 signoff`` of commit 9194019 (see ``top_closure.rst``,
+  section Clean build of the repaired commit).
+* ``pdcch_revb_signoff.txt``: the output of revb-17's full sign-off run
+  (SIGNOFF OPEN, 29 passed), an earlier netlist; revision B of the clean
+  build was stopped in its detailed route and has no sign-off.
+* ``pdcch_fe_signoff.txt`` and ``pdcch_scorer_signoff.txt``: the output of
+  the full sign-off runs of fe-23 and scorer-11 in that clean build (both
+  SIGNOFF PASS).
 * ``signoff.csv``: figures that ``signoff run --record`` wrote, one line
   for each level and figure, from the last recorded run of each level.
 * ``own_measurements.rst``: the project's own measurements on the final
@@ -254,8 +256,8 @@ Records
 Pictures
 --------
 
-``pdcch_6_final.png`` (top-45), ``pdcch_revb_6_final.png`` (revb-16),
-``pdcch_fe_6_final.png`` (fe-18) and ``pdcch_scorer_6_final.png`` (scorer-10) show the
+``pdcch_6_final.png`` (top-52), ``pdcch_revb_6_final.png`` (revb-17),
+``pdcch_fe_6_final.png`` (fe-23) and ``pdcch_scorer_6_final.png`` (scorer-11) show the
 routed levels, each cell as a box coloured by kind: SRAMs blue, flops and
 clock gates orange, buffers green, other logic grey; at the top the
 partitions are drawn from their LEF outlines. ``pdcch_3_place.png`` is the

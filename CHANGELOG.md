@@ -3,7 +3,9 @@
 ## 1.0 (not yet released)
 
 Release 1.0 is not tagged: its clean-checkout build and sign-off
-(`make`, then `make signoff`, from an empty `build/`) has not run, and
+(`make -j3 signoff` from an empty `build/`, on commit 9194019) did not
+finish, since revision B's detailed route was stopped by hand to let
+revision A's ECO and sign-off end within a session, and
 `signoff run --release` has not passed on the top, whose pending rows are
 listed in the README (Status). This section lists what the release
 candidate holds at the commit the README names.
@@ -90,6 +92,10 @@ candidate holds at the commit the README names.
   with it the whole layout (review row P16).
 - The top's ECO places delay cells on hold paths again once every clock
   move is done (`ECO_HOLD_INSERT_AFTER_CLOCKS`).
+- A parallel `make signoff` runs every ECO alone: every OpenROAD stage,
+  GDS writing and sign-off run takes a lock shared and an ECO exclusively.
+  The own checks follow every level's sign-off, which runs with `-k`, and
+  the top's synthesis runs beside the partitions.
 
 ### Known limits
 
