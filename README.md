@@ -15,7 +15,7 @@ this layout is one run of `make -j3 signoff` on a clean checkout of commit
 9194019 with an empty `build/`: every level synthesized, placed, routed and
 mended by its ECO from committed files alone. In it the front end (fe-23)
 and the scorer (scorer-11) are signed off, revision A (top-52) gave
-no verdict yet: its sign-off was still in its drc check when this was written, and every check that had ended passed except slack and electrical, open on their pending rows (`runs/pdcch_signoff.txt`), and revision B (revb-20) has no layout: its detailed
+SIGNOFF OPEN, 27 checks passed, open on ir, slack and electrical, each on its pending rows (`runs/pdcch_signoff.txt`), and revision B (revb-20) has no layout: its detailed
 route was stopped by hand at its third iteration so that revision A's ECO
 and sign-off could end within the session, and the target's own checks,
 which follow every level's sign-off, did not run. The own checks were run
@@ -48,7 +48,7 @@ Sign-off (`signoff run`, the installed command, version 1.6d):
 |---|---|---|---|
 | `pdcch_fe` | fe-23 (clean build of 9194019) | SIGNOFF PASS, 28 checks | none |
 | `pdcch_scorer` | scorer-11 (clean build of 9194019) | SIGNOFF PASS, 28 checks | none |
-| `pdcch` (revision A) | top-52 (clean build of 9194019) | no verdict yet: its sign-off was still in its drc check when this was written, and every check that had ended passed except slack and electrical, open on their pending rows; `clocks` passed 16 of 16 items | slack (hold at SS, 2.2 ps short on one path, pending), electrical (two slew pins at SS, pending; the `tool:` port-buffer item), ir (`tool:` row) |
+| `pdcch` (revision A) | top-52 (clean build of 9194019) | SIGNOFF OPEN, 27 checks passed; `clocks` passed 16 of 16 items | slack (hold at SS, 2.2 ps short on one path, pending), electrical (two slew pins at SS, pending; the `tool:` port-buffer item), ir (`tool:` row, VDD 2.62%) |
 | `pdcch_revb` (revision B) | revb-20 (clean build of 9194019) | no verdict: its detailed route was stopped by hand (see Status); the last verdict is revb-17's (earlier netlist), SIGNOFF OPEN, 29 checks passed | revb-17: ir and port buffers (`tool:` rows) |
 
 The final stage read revision A's setup at +13.9 ps and hold at -2.2 ps
@@ -70,7 +70,7 @@ CI).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +0.7 ps (fe-23), scorer +42.8 ps (scorer-11); top +13.9 ps (revision A, top-52); revision B not measured (revb-17: +6.6 ps at its final stage); sign-off, extracted, every mode | sign-off of fe-23, scorer-11 and top-52 |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | front end +0.7 ps (fe-23), scorer +42.8 ps (scorer-11); top +13.9 ps (revision A, top-52, sign-off as the final stage); revision B not measured (revb-17: +6.6 ps at its final stage); sign-off, extracted, every mode | sign-off of fe-23, scorer-11 and top-52 |
 | Hold, every corner | WNS >= 0 | front end +3.4 ps (fe-23), scorer +15.0 ps; top -2.2 ps at SS, one path (pending) (A, top-52); B not measured | same |
 | REG intake | 100 cycles per 100 REGs per antenna | 100 | bench `workload`, sign-off of scorer-11 and top-52 |
 | Gather throughput | 200 cycles per 100 CCEs | 200 | same |
@@ -82,7 +82,7 @@ CI).
 | Channels between partitions | at most 12 um | 11.8 um between columns, 11.9 um west of the scorer, 5.1 um between rows, in both revisions | floorplan of top-36 on |
 | Outline | about twice as wide as tall | 444.1 x 221.4 um, 2.006 to 1, 98,323 um2 (goal 100,000 um2; top-52); revision B 444.1 x 210.3 um, 2.111 to 1 (revb-17) | `scripts/check_floorplan.tcl` on top-52 and revb-17 |
 | Cells | 21,000 / 19,000 / 13,000 (estimates) | as the floorplan check counts them: front end 41,099, scorer 23,266, top 45,350 (A); within sign-off's size bar | floorplan check and sign-off `size` of fe-23, scorer-11 and top-52 |
-| Static IR drop | 3% per rail (1% in each partition, 2% in the top) | partitions pass sign-off's `ir` (fe-23, scorer-11); top A: sign-off not yet read on VDD with each partition's current drawn at its centre (`tool:` row); the project's check with it spread over the partitions' pins 1.39% / 1.32% (VDD / VSS); B not measured (revb-16: sign-off 2.68% on VDD, the project's check 1.25% / 1.44%) | sign-off of fe-23, scorer-11 and top-52; `make ir-check`'s recipe on top-52 |
+| Static IR drop | 3% per rail (1% in each partition, 2% in the top) | partitions pass sign-off's `ir` (fe-23, scorer-11); top A: sign-off 2.62% on VDD with each partition's current drawn at its centre (`tool:` row); the project's check with it spread over the partitions' pins 1.39% / 1.32% (VDD / VSS); B not measured (revb-16: sign-off 2.68% on VDD, the project's check 1.25% / 1.44%) | sign-off of fe-23, scorer-11 and top-52; `make ir-check`'s recipe on top-52 |
 | Slew and capacitance | the cells' and views' limits | partitions pass; A: two pins over at SS, `u_fe2/rd_lane[1]` at 286.5 ps and `u_scorer/cfg_cs_cces[5]` at 282.0 ps against the views' 280 ps (pending); B not measured (revb-17 passed) | sign-off of fe-23, scorer-11 and top-52 |
 | Clock budget (*PDCCH pre-screener timing*) | latest register 720 ps, spread 45 ps, partitions within 20 ps of the median | partitions met (front end spread 32.4 ps, scorer 20.2 ps); A: latest register 721.3 ps, spread 51.7 ps and u_fe2 +29.6 ps from the median, all three missed (pending); the other partitions within 17.1 ps; B not measured (revb-17 missed u_fe2 and u_fe3 at +35.2 and +36.9 ps) | `scripts/clock_report.tcl` on the final, extracted databases of fe-23, scorer-11 and top-52 |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 power | partitions within M6, top within M7, supplies within M9 | sign-off `routing` and floorplan check of fe-23, scorer-11 and top-52 |
@@ -175,7 +175,7 @@ Open:
   inputs driven by top cells, 286.5 and 282.0 ps against the views' 280 ps;
   each on a pending row, not yet mended. It rests besides on the `tool:`
   rows of `ir` (sign-off draws each partition's current at its centre:
-  VDD not yet read against 2%; `make ir-check`'s recipe, which spreads it over
+  VDD 2.62% against 2%; `make ir-check`'s recipe, which spreads it over
   the partitions' pins, reads 1.39% / 1.32%) and of the port-buffer item (1,287
   port nets wired straight to a partition pin within 6.1 um of the port;
   `scripts/port_buffers.py` and `scripts/port_nets.tcl` pass on top-52);
