@@ -12,8 +12,7 @@ the southern 11.07 um ceded to the PDSCH channel estimator.
 
 No release has been made: release 1.0 is open (see Status). The record of
 this layout is one run of `make -j3 signoff` on a clean checkout of commit
-9194019 with an empty `build/`: every level synthesized, placed, routed and
-mended by its ECO from committed files alone. In it the front end (fe-23)
+9194019 with an empty `build/`, from committed files alone. In it the front end (fe-23)
 and the scorer (scorer-11) are signed off, revision A (top-52) gave
 SIGNOFF OPEN, 27 checks passed, open on ir, slack and electrical, each on its pending rows (`runs/pdcch_signoff.txt`), and revision B (revb-20) has no layout: its detailed
 route was stopped by hand at its third iteration so that revision A's ECO
